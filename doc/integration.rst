@@ -1,0 +1,159 @@
+============================
+Bangka-DSV integration notes
+============================
+
+Bangka-DSV sits between one SM's sampler and its texture L1, and the GPU
+carries 96 copies, one per SM. Each copy is the same hardened ``dsv_top``, a
+rectangle of 1.6:1 with its long side north, holding four copies of the
+hardened ``dsv_slice``. The outline is fixed at RTL freeze, which has not
+been declared. The current estimate is 326 x 203.75 um (Bangka-DSV
+specification, Floorplan and clocking).
+
+Pin plan
+========
+
+The four wide interfaces share the north edge. The sampler's take the west
+half and the L1's the east half, each in its neighbour's port order, so that
+the buses run straight into the sampler and the L1. APB, clocks, resets and
+scan are on the west edge. The south and east edges carry no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - edge
+     - layers
+     - pins in order
+   * - north, west half
+     - M5, M7
+     - west to east: ``req_valid``, ``req_ready``, ``req_data[0]`` to
+       ``[127]``, ``ret_valid``, ``ret_ready``, ``ret_tag[0]`` to ``[9]``,
+       ``ret_data[0]`` to ``[127]`` (270 pins)
+   * - north, east half
+     - M5, M7
+     - west to east: ``rfq_valid``, ``rfq_credit``, ``rfq_data[0]`` to
+       ``[63]``, ``rfr_valid``, ``rfr_id[0]`` to ``[7]``, ``rfr_data[0]`` to
+       ``[255]`` (331 pins)
+   * - west
+     - M4, M6
+     - north to south: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
+       ``apb_pslverr``, ``apb_clk``, ``apb_rst_n``, ``core_clk``,
+       ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[0]`` to
+       ``[16]``, ``scan_out[0]`` to ``[16]`` (121 pins)
+
+The pin order file used by the layout is written from this table. Signals
+inside the block route on M1 to M7, so chip routing must not cross it below
+M8. Power enters on the M9 straps at the bump sites.
+
+Clocks and resets
+=================
+
+``core_clk`` is the SM's 1.0 GHz clock. The north port budgets count from the
+mean clock arrival at the block's port registers, and the block's Liberty
+gives its internal insertion delay. The chip's clock tree must therefore give
+the sampler's and the L1's port registers the same mean arrival as the
+block's. Skew between them comes out of the shares below, which are the
+neighbours' part of each cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - neighbour's share
+   * - ``req_*`` into the block
+     - 450 ps
+   * - ``ret_*`` out of the block
+     - 500 ps
+   * - ``rfr_*`` into the block
+     - 400 ps
+   * - ``rfq_*`` out of the block
+     - 450 ps
+   * - APB, on ``apb_clk``
+     - 4 ns both ways
+
+Ports are timed with a BUFx2 driver and a 4 fF load. ``apb_clk`` is 100 MHz,
+of any phase to ``core_clk``. Each reset is asserted asynchronously and
+released inside the block through its own synchronizers. Either can be
+asserted alone (interface specification, Resets). The SM's core reset must
+drive ``core_rst_n`` together with the sampler's outstanding tags and the
+L1's port to this block, because the block relies on both being reset with
+it.
+
+For test, ``scan_en`` and ``scan_mode`` are 0 in functional use and 1 in
+shift, with both clocks at 10 ns. The 17 chains are about 1,530 flops on
+``core_clk`` (chains 0 to 15) and about 50 on ``apb_clk`` (chain 16), lengths
+estimated before synthesis.
+
+The 96 copies
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - one copy
+     - 96 copies
+   * - cells as placed (budget)
+     - about 109,000
+     - about 10.5 million
+   * - SRAMs
+     - 22 (20 of 128x64, 2 of 256x64)
+     - 2,112
+   * - area (estimated outline)
+     - 0.066 mm2
+     - 6.4 mm2
+
+Power per copy comes from the sign-off power run on the testbench's workload,
+which has not been run yet.
+
+Views handed off
+================
+
+The Makefile builds every view from a clean checkout, once for the baseline
+and once for the ECO of the kit update. None has been built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - view
+     - levels
+     - content
+   * - GDS
+     - top, slice
+     - the top merged with the slice's GDS at each of its four places
+   * - LEF
+     - top, slice
+     - abstract with pins and obstructions
+   * - Liberty
+     - top, slice
+     - slow and fast corners, each written in a session of its own
+   * - netlist
+     - top, slice
+     - final Verilog, with scan stitched
+   * - SPEF
+     - top, slice
+     - extracted parasitics per corner
+   * - SDC
+     - top, slice
+     - ``func`` and ``shift`` modes, with the scan ports in a second file
+   * - pin order
+     - top
+     - the table above, as read by the layout
+   * - ECO record
+     - top, slice
+     - the changed instances per level and the figures before and after
+
+Neighbours
+==========
+
+The sampler drives reserved request bits to zero and accepts returns in any
+order, matching them by tag. Its texel FIFO is sized for 9 cycles, and hits
+without contention return in 7. Longer waits, on contention or a miss, are
+carried by ``req_ready`` and ``ret_ready``. The L1 honours the credits, returns
+each request's beats in order without interleaving them, and sends no initial
+credits. The full list is in the interface specification, Obligations of the
+neighbours. Software programs each view through the staging registers and a
+commit, and invalidates after it changes a surface's format, clear values,
+memory or metadata.

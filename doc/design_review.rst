@@ -1,0 +1,178 @@
+========================
+Bangka-DSV design review
+========================
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it (R1 to R17), and a second review of the plan added four cases (S1
+to S4). Each was worked through a concrete failing case. The fix column gives
+the rule as it now stands in the Bangka-DSV specification. The last column
+names the testbench run (``+test=NAME``) or the flow run that covers the case.
+Results of those runs are kept with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With a register at each of eight stages, a request taken at edge E
+       returns at E + 8, one cycle more than planned.
+     - serious
+     - The SRAM read and the crossbar share stage 4, so a hit without
+       contention takes 7 cycles, counted from handshake edge to handshake
+       edge.
+     - test=workload (``hit_latency_max_cycles``), hits on every slice with
+       ``ret_ready`` high
+   * - R2
+     - A D32F_S8X24 stencil footprint at (3, 1) spans four stencil words and
+       needs four reads of the one stencil bank.
+     - serious
+     - None within the required SRAMs, because no word layout avoids it.
+       Extra reads are contention, one cycle each, and the rate and latency
+       limits hold for quads without contention. The README states the
+       limit.
+     - test=conflicts (separate-plane stencil rate figure), test=workload
+   * - R3
+     - With fill room reserved per request, 8 raw misses take 16 serial L1
+       round trips.
+     - serious
+     - Raw beats land in the pending slot's own rows. Since S3, compressed
+       beats land there too, so no room is reserved for any fill.
+     - test=outstanding, test=misses
+   * - R4
+     - A registered grant from the merge makes a slice overwrite an unsent
+       return, or halves the rate if the slice waits for it.
+     - serious
+     - Both directions of the slice boundary run on credits, with buffers
+       sized as in S4.
+     - test=backpressure
+   * - R5
+     - A credit pulse during reset is lost for good, and a beat of an old
+       request lands in a new tile that reused its id.
+     - serious
+     - The credit counter resets to ``REFILL_CREDITS``, the L1 sends no
+       initial credits and resets with ``core_rst_n``, and a beat whose id is
+       not outstanding is dropped and counted.
+     - test=core_reset, test=credits
+   * - R6
+     - A pending tag entry behind a closed clock gate keeps its state through
+       reset, and its miss never completes.
+     - serious
+     - Every clock gate's enable includes the synchronized reset, and the tag
+       gates also include invalidate.
+     - test=core_reset
+   * - R7
+     - A stencil request joins a depth-only fill of a D32F_S8X24 clear tile
+       and replays stale stencil words.
+     - serious
+     - Both planes are always filled together (S1), so a join always finds
+       its plane and per-plane valid bits are not needed.
+     - test=same_tile
+   * - R8
+     - Two views of one surface hold different clear values, and whichever
+       misses first decides what the other reads.
+     - serious
+     - Clear values belong to the surface. Views of one surface must agree,
+       and software invalidates after a change. The interface specification
+       states the outcome otherwise.
+     - test=invalidate
+   * - R9
+     - A core reset alone returned the descriptors to zero, and the next
+       request read the wrong surface.
+     - moderate
+     - Descriptors and staging are reset only by ``apb_rst_n``.
+     - test=core_reset
+   * - R10
+     - The core leaves a short reset, sees the held request still high and
+       performs a write that the APB side reported as an error.
+     - moderate
+     - After its reset the core acts only on a request it has first seen
+       low. A transfer that overlaps the assertion reports an error and may
+       or may not take effect, as the interface specification states.
+     - test=core_reset
+   * - R11
+     - After a core reset and new descriptors, a stale metadata word hits and
+       a raw tile is filled as clear.
+     - moderate
+     - Valid bits per metadata set and way in flops, cleared by core reset
+       and invalidate.
+     - test=core_reset
+   * - R12
+     - A request reads a descriptor between the writes of its base and its
+       metadata base.
+     - moderate
+     - Descriptor words are staged and committed together after a drain.
+     - test=invalidate (descriptor rewrite with requests in flight)
+   * - R13
+     - Hold, scan-shift and port buffers and repeaters add about 15% after
+       synthesis, so a synthesized budget overruns when placed.
+     - moderate
+     - The budgets are as placed, and ``OUTSTANDING_MISSES`` is set against
+       the placed counts.
+     - cell counts at synthesis and after placement in runs/
+   * - R14
+     - The slice was given far more IR drop than its 0.15% need, and the top
+       read 2.7% with one feed point per bump.
+     - moderate
+     - 0.5% in the slice and 2.5% at the top, with feed points on a stated
+       bump pitch.
+     - sign-off IR at both levels
+   * - R15
+     - An 8-beat refill holds slice 0's banks, and hits to the other slices
+       wait behind the next slice 0 request.
+     - moderate
+     - The four-entry request buffer of each slice absorbs short stalls.
+       Deeper queues in the distributor only if the runs show a loss.
+     - test=misses (hits across slices during refills, loss reported)
+   * - R16
+     - Four texels at one offset were counted as four reads.
+     - moderate
+     - A conflict needs different rows of one SRAM, and masked texels are
+       ignored.
+     - test=conflicts
+   * - R17
+     - Metadata SRAMs in the middle of the band block the east-west buses,
+       since only M6 crosses them.
+     - moderate
+     - The metadata SRAMs stand at the east end of the band.
+     - global route of the top with no overflow in the band
+   * - S1
+     - A depth-only clear of a D24S8 tile fills depth alone. A later stencil
+       miss either returns a stencil never read from memory, or fetches raw
+       beats that overwrite the clear depth while it stays valid. Raw tiles
+       with the stencil flag set fail the same way.
+     - serious
+     - Both planes are filled together. The L1 request is skipped only when
+       both planes are clear, and the cleared plane's bits are replaced as
+       each word is written (specification, Fill rules).
+     - test=same_tile, and the reference model's fill table test
+   * - S2
+     - During an APB reset alone the port still accepts quads, which read
+       zeroed descriptors, and misses already accepted use cleared values.
+     - serious
+     - The APB reset is latched in ``core_clk``. ``req_ready`` closes, the
+       accepted requests drain with the old descriptors, then descriptors and
+       staging are cleared, and the port reopens once the reset has ended.
+     - test=apb_reset
+   * - S3
+     - Room for a whole compressed tile reserved in a 2,000-flop buffer
+       allows only one or two outstanding compressed misses per slice.
+     - serious
+     - Compressed beats land in the pending slot's own rows and are decoded
+       from there through the one-tile decode buffer, so no room is reserved
+       and ``OUTSTANDING_MISSES`` is the only bound.
+     - test=outstanding (8 compressed misses to one slice at the L1 before
+       the first return), test=misses
+   * - S4
+     - Two-entry credited buffers give 667 quads per 1,000 cycles from one
+       slice, and 400 on the return side. A workload spread over the slices
+       hides it.
+     - serious
+     - 4 request entries and 5 return entries, sized for registered round
+       trips of 2 and 5 cycles. Throughput is also measured with every quad
+       in one resident tile.
+     - test=workload (one tile), test=backpressure

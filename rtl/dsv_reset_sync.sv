@@ -2,12 +2,15 @@ module dsv_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
+  output logic rst_async_n,
   output logic rst_sync_n
 );
 
   logic clear_n;
   logic first_stage;
   logic second_stage;
+  logic third_stage;
+  logic fourth_stage;
 
   // the pin reset reaches the flops directly in scan mode, so the chains can load them
   assign clear_n = scan_mode | rst_n;
@@ -22,6 +25,14 @@ module dsv_reset_sync (
     end
   end
 
-  assign rst_sync_n = scan_mode ? rst_n : second_stage;
+  // assertion reaches synchronous logic and gate enables only through two plain flops,
+  // because an asynchronous edge inside a gate's setup window can load part of a register
+  always_ff @(posedge clk) begin
+    third_stage <= second_stage;
+    fourth_stage <= third_stage;
+  end
+
+  assign rst_async_n = scan_mode ? rst_n : second_stage;
+  assign rst_sync_n = scan_mode ? rst_n : fourth_stage;
 
 endmodule

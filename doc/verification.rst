@@ -1,0 +1,226 @@
+=======================
+Bangka-DSV verification
+=======================
+
+Testbench
+=========
+
+The top-level testbench ``dsv_top_tb`` (tb/dsv_top_tb.sv) drives ``dsv_top`` as
+``dut`` through its ports only and checks it against the interface
+specification and the Bangka-DSV specification. It was written from those
+documents, not from the RTL. The four slices are tested where they stand, so
+the same bench serves the slice level through ``dut.u_slice0``.
+
+The bench contains the following parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - function
+   * - clocks and resets
+     - ``core_clk`` at ``+period_ns`` (1.0 by default) and ``apb_clk`` at
+       10 ns with an offset phase. Resets are asserted between clock edges.
+   * - surface memory
+     - A function of the beat address and a seed, with byte overrides for
+       metadata and chosen words, so no memory array is needed. Any beats
+       read as a compressed tile give base plus deltas, so every mode has
+       computable texels. The data changes only when no tile or metadata
+       word can be cached (after an invalidate or in a core reset).
+   * - reference
+     - The package ``dsv_tb_pkg`` computes each texel from the fill table,
+       the tile layouts and the closed form of the D24 conversion, the beat
+       count that a miss must fetch, and the read cycles of a quad.
+   * - L1 model
+     - Takes refill requests against a credit count of ``REFILL_CREDITS``,
+       returns credits after a set delay, and returns each request's beats
+       after a random latency, in address order, never interleaved with
+       another request's beats, in order of arrival or in random order. It
+       checks every request word, the id map, id reuse, and that the address
+       and beat count belong to a tile of some committed descriptor. It can
+       send beats whose id is never outstanding. It resets with
+       ``core_rst_n``.
+   * - sampler
+     - Sends requests with reserved bits zero from a tag pool, holds
+       ``req_valid`` until the handshake, and drives ``ret_ready`` high,
+       random, toggling or low.
+   * - scoreboard
+     - Computes each request's return when it is accepted, matches returns
+       by tag in any order, checks that every tag returns exactly once and
+       that a stalled return stays stable, and checks latency where the
+       specification fixes it. During a descriptor commit a request may match
+       the whole old or the whole new descriptor, never a mix.
+   * - APB master
+     - Stages and commits descriptors and waits for the drain, reads back
+       descriptors, invalidates, and reads the event counters. At the end of
+       each run and phase, counters 0, 1, 6 and 7 must equal the bench's own
+       counts, and counters 2, 3 and 4 must add up to counter 0.
+   * - port checks
+     - ``req_ready``, ``ret_valid`` and ``rfq_valid`` are 0 from the first
+       edge of a core reset, ``req_ready`` is 0 from the first edge of an
+       APB reset, and the APB outputs are 0 during an APB reset.
+
+A watchdog ends a run after 400,000 cycles, after 20,000 cycles without a
+return while requests are outstanding, or when an APB transfer is not
+complete after 3,000 ``apb_clk`` cycles. It then lists the outstanding
+requests and the L1 state. Stimulus comes from the bench's own generator,
+seeded by ``+seed`` (1 by default), so a run repeats exactly. ``+trace`` logs
+every handshake, refill request and beat with its cycle.
+
+Runs
+====
+
+tb/runs.txt lists the runs, one line of arguments each. A run prints its
+findings, ``FIGURE cycles``, and ends with ``BENCH PASS`` only if every check
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 14 24
+
+   * - run
+     - checks
+     - review case
+     - figures
+   * - ``+test=workload``
+     - Warm-up fill of every mode, then a hit on every slice alone (7
+       cycles), 1,400 conflict-free hits over every view kind (four formats,
+       both planes) and 1,400 within one tile of one slice. Every hit takes
+       exactly 7 cycles and both streams return 1,000 quads per 1,000 cycles.
+       No miss or contention is counted. This run gives the activity for
+       power.
+     - R1, R2, S4
+     - ``hit_quads_per_kcycle`` (lower of the two streams),
+       ``hit_latency_max_cycles``, ``hit_window_start_ns``,
+       ``hit_window_end_ns``
+   * - ``+test=misses``
+     - Two rounds over four surfaces, one per format, with eight tiles each,
+       covering every mode and stencil flag through both planes. They include
+       a compressed base that wraps, clear values 0, 1 and 0xFFFFFF, a
+       surface that wraps past 2^32, a base with low bits set and an
+       unaligned metadata base. Miss and metadata miss counts are exact, no
+       beat address is fetched twice, and a second pass only hits. Three
+       metadata words share one set of the two ways. An invalidate and new
+       memory contents separate the rounds. Last, hits over all slices run
+       while raw refills land in slice 0.
+     - R3, R15, S3
+     - ``hit_quads_per_kcycle_under_refill`` (reported, not judged)
+   * - ``+test=outstanding``
+     - 8 raw misses per slice, then 8 compressed misses per slice, are all at
+       the L1 before the slice's first beat (L1 latency 400 and 300 cycles).
+       Compressed, raw D32F_S8X24 and clear-flag-0 tiles then refill back to
+       back with beats in consecutive cycles.
+     - R3, S3
+     - 
+   * - ``+test=backpressure``
+     - Hits and misses on slices 0 and 1 with ``ret_ready`` random, toggling
+       and stopped for 60 cycles at a time, with refills arriving. Every tag
+       returns once and stalled returns stay stable. Then conflict-free hits
+       from the two slices return 1,000 quads per 1,000 cycles.
+     - R4
+     - 
+   * - ``+test=conflicts``
+     - Directed quads alone on every view: footprints, repeated offsets, one
+       bank with 2 and 4 rows, two lanes of one row, a masked conflict. Every
+       separate-plane stencil footprint alone. The latency is 6 plus the read
+       count. Streams of footprints and random quads return exactly one quad
+       per read count. Counter 7 equals the extra reads.
+     - R2, R16
+     - ``stencil_footprint_quads_per_kcycle`` (612 expected)
+   * - ``+test=invalidate``
+     - Invalidate while misses wait at the L1 and requests keep arriving.
+       After an idle invalidate and new memory contents, every tile misses and
+       the metadata is fetched again. A descriptor rewrite with requests to
+       the view in flight, where no request accepted after one that saw the
+       new descriptor sees the old one. A clear value change on four views of
+       one surface, then invalidate.
+     - R8, R11, R12
+     - 
+   * - ``+test=credits``
+     - With credits returned after 80 to 120 cycles, the block uses all 8
+       and never a ninth. Beats with ids that are never issued arrive among
+       refills, and beats with free ids of the id map arrive while idle. All
+       are dropped and counted in counter 6.
+     - R5
+     - 
+   * - ``+test=core_reset``
+     - Core reset alone with refills in flight and new memory and metadata
+       during the reset. APB transfers in the reset give an error and no
+       effect (a commit included). A request in the first cycle after
+       release. Descriptors and staging survive, every tile is fetched again,
+       and all 8 credits are usable. Ten short core resets across an APB
+       write and read, where the response must match the effect.
+     - R5, R6, R9, R10, R11
+     - 
+   * - ``+test=apb_reset``
+     - APB reset alone in mid-traffic. ``req_ready`` stays low, accepted
+       requests finish with the old descriptors, and the APB outputs are 0.
+       A write and a request in the first cycle after release both act, with
+       the request using the cleared descriptor. Descriptors and staging read
+       zero, counters are kept. Register map edges follow (unlisted
+       addresses, read-only writes, reads of COMMIT, unused bits).
+     - S2
+     - 
+   * - ``+test=same_tile``
+     - Two requests to one missing tile make one fetch, one miss and one
+       join. Depth and stencil views of a D24S8 and a D32F_S8X24 surface miss
+       on one tile back to back in both orders, in six modes including a
+       depth-only clear (flag 0) and raw with flag 1. Three requests join a
+       pending tile while hits to another tile of the slice take 7 cycles.
+     - R7, S1
+     - 
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - 2,400 random requests over random view mappings, 24 tiles per surface
+       (so tiles are evicted), random L1 latency, order and gaps, random
+       ``ret_ready`` and request gaps, stray beats, an invalidate and a
+       descriptor rewrite with traffic in flight.
+     - 
+     - 
+   
+Build and results
+=================
+
+The bench is built with Verilator and run once per line of tb/runs.txt, with
+``+period_ns`` added last::
+
+   verilator --binary --timing --assert -Wno-fatal -Irtl rtl/dsv_pkg.sv \
+       <other rtl files> tb/models/*.sv tb/*.sv --top-module dsv_top_tb \
+       -Mdir build/bench/obj
+   build/bench/obj/Vdsv_top_tb +test=workload +period_ns=1.0
+
+All twelve runs take about 6 seconds together, after a build of about 30 seconds. On the RTL as it stands,
+eleven pass and ``+test=core_reset`` fails one check, listed in tb/pending. An
+APB transfer whose acknowledge is already crossing back to the APB side when
+``core_rst_n`` falls completes with ``apb_pslverr`` = 0 and keeps its effect.
+The interface specification requires ``apb_pslverr`` = 1 for every transfer
+that overlaps the assertion. The response still matches the effect, so
+either the bridge or that statement must change. The last APB cycle of a
+transfer is not counted as overlap, because its response is already on the
+bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - goal
+   * - ``hit_quads_per_kcycle``
+     - 1000
+     - 1000
+   * - ``hit_latency_max_cycles``
+     - 7
+     - at most 9 (7 by the specification)
+   * - ``stencil_footprint_quads_per_kcycle``
+     - 612
+     - 612
+   * - ``hit_quads_per_kcycle_under_refill``
+     - 518
+     - reported only
+
+Two checks were seen to fail on altered copies of the RTL (a wrong exponent
+for d = 1 in the conversion, and a refill credit counter that resets to 7),
+caught by ``+test=workload`` and by ``+test=credits`` and ``+test=core_reset``.
+A reset asserted close to the clock edge of a descriptor commit cannot be
+shown in RTL simulation, which always shows the whole old or the whole new
+value.

@@ -1,7 +1,7 @@
 package dsv_pkg;
 
   // sizing
-  localparam int OUTSTANDING_MISSES = 8;
+  localparam int OUTSTANDING_MISSES = 12;
   localparam int QUEUE_DEPTH = 2 * OUTSTANDING_MISSES;
   localparam int REFILL_CREDITS = 8;
   localparam int TAG_SLOTS = 16;

@@ -1,0 +1,140 @@
+Timing budgets
+==============
+
+Both levels are constrained in picoseconds and femtofarads, the units of the
+ASAP7 Liberty files. Each level has one constraint file per mode
+(``constraints/<level>.func.sdc`` and ``<level>.shift.sdc``) and a second file
+for the scan ports (``<level>.scan.sdc``) that both modes read. Port delays
+count from the mean clock arrival at the registers (``at_mean_arrival``), so
+they hold before and after the clock tree.
+
+Common terms
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - value
+   * - ``core_clk`` period, functional mode
+     - 1000 ps
+   * - ``core_clk`` and ``apb_clk`` period, shift mode; ``apb_clk`` always
+     - 10000 ps
+   * - setup and hold uncertainty, every clock
+     - 30 ps and 8 ps
+   * - derate on cells and nets
+     - 0.95 early, 1.05 late
+   * - derate on the SRAMs, which have a typical view only
+     - 0.90 early, 1.10 late
+   * - bound on each crossing and reset input
+     - ``set_max_delay 1000 -ignore_clock_latency`` and no hold check
+
+Top ports
+---------
+
+The top's north and west ports carry the specification's external delays. Every
+input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF. The
+minimum delay of every port is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - external delay
+   * - sampler request
+     - ``req_valid``, ``req_data`` in, ``req_ready`` out
+     - ``core_clk``
+     - 450 ps
+   * - sampler return
+     - ``ret_valid``, ``ret_data``, ``ret_tag`` out, ``ret_ready`` in
+     - ``core_clk``
+     - 500 ps
+   * - refill request
+     - ``rfq_valid``, ``rfq_data`` out, ``rfq_credit`` in
+     - ``core_clk``
+     - 450 ps
+   * - refill return
+     - ``rfr_valid``, ``rfr_data``, ``rfr_id`` in
+     - ``core_clk``
+     - 400 ps
+   * - APB
+     - ``apb_p*``
+     - ``apb_clk``
+     - 4000 ps
+
+Slice boundary
+--------------
+
+Every data port of the slice is registered inside it, and a register of the top
+launches or captures it in the same cycle. After the 30 ps of uncertainty the
+cycle leaves 970 ps to share between the two levels.
+
+On the input side the top's path starts at a register in the band, reads the
+descriptor and adds the tile offset (stage 1 of the hit pipeline), and then
+crosses up to 100 um of M7 and a channel to a far slice's north edge. The
+trunk alone is small: with the platform's RC, 100 um of M7 is 1.25 kohm and
+14.7 fF, about 9 ps of distributed delay, and a flop's clock-to-output (about
+60 ps for ``SDFHx1`` at SS) and two buffers take about 150 ps. The descriptor
+read and the add take most of the rest, so the top gets 600 ps. The slice keeps
+370 ps from the pin to its first register. Its placed view asks for 75 to
+140 ps of setup at ``sreq_data``, 70 to 130 ps at ``sbeat_data`` and about
+300 ps at ``core_rst_n``, which fans out to every synchronous reset.
+
+On the output side the slice's return, miss and status registers drive the pin
+through a buffer. The top then has the trunk and its return merge, whose
+bypass feeds the return output register. The slice is given an output delay of
+500 ps, which leaves it 470 ps, and each output is loaded with 20 fF, the
+trunk's 14.7 fF and a buffer with margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - direction
+     - outside (port delay)
+     - inside
+   * - ``core_rst_n``, ``sreq_*``, ``sret_credit``, ``scmd_*``, ``sbeat_*``,
+       ``sinvalidate``
+     - in
+     - 600 ps
+     - 370 ps
+   * - ``sreq_credit``, ``sret_*``, ``smiss_*``, ``sidle``, ``sevents``
+     - out
+     - 500 ps
+     - 470 ps
+
+The slice's inputs, its clock included, are driven by ``BUFx2_ASAP7_75t_R``.
+The session that writes the slice's Liberty views leaves the clock's driver
+out, because a timing model counts that driver into every arc.
+
+Scan ports
+----------
+
+The functional mode holds ``scan_en`` at 0, and at the top also
+``scan_mode``, as the chip does outside test. The shift mode holds both at 1
+and runs both clocks at 10 ns. The layout releases the two ports from the
+case analysis, so that repair gives ``scan_en`` a buffer tree and can later
+repair the hold of the shift paths, and so that the slice's views keep the
+scan enable's arcs for the top's shift mode. The slice's ``scan_en`` reaches
+every scan flop and clock gate, and its placed view asks for about 570 ps of
+setup at the pin.
+
+``scan_en`` and ``scan_mode`` arrive 10% of the ``core_clk`` period after the
+clock edge. ``scan_in`` and ``scan_out`` take 40% of the period of their
+chain's clock: chains 0 to 15 are on ``core_clk`` and chain 16 on ``apb_clk``.
+
+Crossings and resets
+--------------------
+
+The APB bridge is the only place where ``apb_clk`` and ``core_clk`` meet. In
+each direction a request or acknowledge level enters a two-flop synchronizer,
+and the held words beside it (address and write data toward the core, read
+word and error bit toward the APB side) are sampled only after that
+synchronizer has seen the level. Each direction is therefore bounded to one
+``core_clk`` period with ``set_max_delay -ignore_clock_latency`` and has no
+hold check between the clocks. The reset inputs ``core_rst_n`` and
+``apb_rst_n`` assert the synchronizers asynchronously and, in scan mode, pass
+through them to the registers, so they are bounded the same way from the pins.
+Each has an input delay of 0 on the clock of its own domain.

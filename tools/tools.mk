@@ -1,0 +1,251 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD := $(PROJECT_ROOT)/build
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+comma := ,
+
+include $(PROJECT_ROOT)/flow/common.mk
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+SYNTH_RTL = $(PROJECT_ROOT)/rtl/dsv_pkg.sv $(filter-out %/dsv_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+
+# synthesis
+
+SLICE_SYNTH = $(BUILD)/dsv_slice/synth
+TOP_SYNTH = $(BUILD)/dsv_top/synth
+SLICE_VIEWS = $(BUILD)/dsv_slice/views
+
+synth_libs = $(dsv_ss_libs) $(addprefix $(ASAP7_LIB_DIR)/,$(1))
+synth_lefs = $(dsv_cell_lefs) $(addprefix $(ASAP7_DIR)/lef/,$(1))
+
+.PHONY: synth-slice synth-top
+synth-slice: $(SLICE_SYNTH)/dsv_slice.v
+synth-top: $(TOP_SYNTH)/dsv_top.v
+
+$(SLICE_SYNTH)/dsv_slice.v: $(SYNTH_RTL) $(PROJECT_ROOT)/tools/synth.tcl \
+    $(PROJECT_ROOT)/constraints/dsv_slice.func.sdc $(PROJECT_ROOT)/constraints/dsv_slice.scan.sdc
+	rm -rf $(SLICE_SYNTH) && mkdir -p $(SLICE_SYNTH)
+	NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIBS="$(call synth_libs,fakeram7_128x64.lib)" \
+	SYNTH_LEFS="$(call synth_lefs,fakeram7_128x64.lef)" \
+	SYNTH_DONT_USE="$(DSV_DONT_USE)" \
+	SYNTH_BLACKBOXES="" \
+	SYNTH_FILES="$(SYNTH_RTL)" \
+	SYNTH_SDC="$(PROJECT_ROOT)/constraints/dsv_slice.func.sdc $(PROJECT_ROOT)/constraints/dsv_slice.scan.sdc" \
+	$(GATESYN) --run-record $(SLICE_SYNTH)/run.json $(PROJECT_ROOT)/tools/synth.tcl dsv_slice $(SLICE_SYNTH) \
+	  > $(SLICE_SYNTH)/synth.log 2>&1 || (tail -30 $(SLICE_SYNTH)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(SLICE_SYNTH)/synth.log || true
+
+# the slice is a hardened block at the top, timed by its slow view once that exists
+$(TOP_SYNTH)/dsv_top.v: $(SYNTH_RTL) $(PROJECT_ROOT)/tools/synth.tcl \
+    $(PROJECT_ROOT)/constraints/dsv_top.func.sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc \
+    $(wildcard $(SLICE_VIEWS)/dsv_slice_slow.lib)
+	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
+	NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIBS="$(call synth_libs,fakeram_256x64.lib) $(wildcard $(SLICE_VIEWS)/dsv_slice_slow.lib)" \
+	SYNTH_LEFS="$(call synth_lefs,fakeram_256x64.lef) $(wildcard $(SLICE_VIEWS)/dsv_slice.lef)" \
+	SYNTH_DONT_USE="$(DSV_DONT_USE)" \
+	SYNTH_BLACKBOXES="dsv_slice" \
+	SYNTH_FILES="$(SYNTH_RTL)" \
+	SYNTH_SDC="$(PROJECT_ROOT)/constraints/dsv_top.func.sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc" \
+	$(GATESYN) --run-record $(TOP_SYNTH)/run.json $(PROJECT_ROOT)/tools/synth.tcl dsv_top $(TOP_SYNTH) \
+	  > $(TOP_SYNTH)/synth.log 2>&1 || (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(TOP_SYNTH)/synth.log || true
+
+# floorplan and pin order
+
+floorplan_lefs = $(foreach vt,L R SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(BUILD)/dsv_slice/floorplan/floorplan.mk: $(SLICE_SYNTH)/dsv_slice.v $(PROJECT_ROOT)/flow/floorplan.py \
+    $(PROJECT_ROOT)/flow/pin_order.py $(PROJECT_ROOT)/rtl/dsv_slice.sv
+	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan.py dsv_slice --netlist $< $(floorplan_lefs) \
+	  --lef $(ASAP7_DIR)/lef/fakeram7_128x64.lef --out $(@D)
+	$(PYTHON) $(PROJECT_ROOT)/flow/pin_order.py dsv_slice --rtl $(PROJECT_ROOT)/rtl/dsv_slice.sv \
+	  --floorplan $(@D)/floorplan.json --out $(@D)/pin_order.tcl
+
+$(BUILD)/dsv_top/floorplan/floorplan.mk: $(TOP_SYNTH)/dsv_top.v $(SLICE_VIEWS)/dsv_slice.lef $(PROJECT_ROOT)/flow/floorplan.py \
+    $(PROJECT_ROOT)/flow/pin_order.py $(PROJECT_ROOT)/rtl/dsv_top.sv
+	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan.py dsv_top --netlist $< $(floorplan_lefs) \
+	  --lef $(ASAP7_DIR)/lef/fakeram_256x64.lef --lef $(SLICE_VIEWS)/dsv_slice.lef --out $(@D)
+	$(PYTHON) $(PROJECT_ROOT)/flow/pin_order.py dsv_top --rtl $(PROJECT_ROOT)/rtl/dsv_top.sv \
+	  --floorplan $(@D)/floorplan.json --out $(@D)/pin_order.tcl
+
+# the flow reads one constraint file: the functional one, the scan ports, and the release of the scan
+# ports for layout; placed timing is judged on the first two alone, as sign-off's functional mode
+$(BUILD)/%/flow.sdc: $(PROJECT_ROOT)/constraints/%.func.sdc $(PROJECT_ROOT)/constraints/%.scan.sdc \
+    $(PROJECT_ROOT)/flow/scan_release.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+$(BUILD)/%/func.sdc: $(PROJECT_ROOT)/constraints/%.func.sdc $(PROJECT_ROOT)/constraints/%.scan.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+# layout by OpenROAD-flow-scripts with laypnr in place of openroad
+
+# the netlist and constraints enter the flow as its synthesis results, copied only when they changed,
+# and the flow's own synthesis step is passed over (-o), so its rules restart from the first stage
+# whose inputs are newer.
+orfs = $(MAKE) --no-print-directory -C $(BUILD)/$(1)/flow -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk DSV_BUILD=$(BUILD)/$(1) SLICE_VIEWS=$(SLICE_VIEWS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DSV_DONT_USE)" \
+  -o results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil
+results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
+
+define flow_inputs
+	mkdir -p $(call results,$(1))
+	cmp -s $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v \
+	  || cp -p $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
+	cmp -s $(BUILD)/$(1)/flow.sdc $(call results,$(1))/1_2_yosys.sdc \
+	  || cp -p $(BUILD)/$(1)/flow.sdc $(call results,$(1))/1_2_yosys.sdc
+endef
+
+# each stage's database is kept; a DEF and netlist of it go beside for the checks
+define export_stage
+	EXPORT_ODB=$(call results,$(1))/$(2).odb EXPORT_DEF=$(BUILD)/$(1)/$(3).def EXPORT_VERILOG=$(BUILD)/$(1)/$(3).v \
+	  $(LAYPNR) -exit $(PROJECT_ROOT)/flow/export.tcl > $(BUILD)/$(1)/export_$(3).log 2>&1
+	REPORT_ODB=$(call results,$(1))/$(2).odb REPORT_SDC=$(BUILD)/$(1)/func.sdc PLATFORM_DIR=$(ASAP7_DIR) \
+	  REPORT_LIBS="$(dsv_ss_libs) $(4)" \
+	  $(LAYPNR) -exit $(PROJECT_ROOT)/flow/report_placed.tcl > $(BUILD)/$(1)/$(3).timing.rpt 2>&1
+	grep -E "^(wns|tns|hold) " $(BUILD)/$(1)/$(3).timing.rpt
+endef
+
+# the placed level fails on an unconstrained endpoint, an unclocked register, a constraint that
+# matches nothing, an open supply pin or an illegal macro
+check_failures = unconstrained endpoint|unclocked|missing set_(input|output)_delay|not found|STA-[0-9]+|^Error|supply pins: [1-9]|illegal macros: [1-9]
+
+define check_placed
+	CHECK_ODB=$(call results,$(1))/$(2).odb CHECK_SDC=$(BUILD)/$(1)/func.sdc CHECK_LIBS="$(dsv_ss_libs) $(3)" \
+	  $(LAYPNR) -exit $(PROJECT_ROOT)/flow/check_placed.tcl > $(BUILD)/$(1)/check_placed.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/check_placed.log; exit 1)
+	grep -E "supply pins|illegal macros" $(BUILD)/$(1)/check_placed.log
+	! grep -v -E "^read |STA-1122|STA-1140" $(BUILD)/$(1)/check_placed.log | grep -E "$(check_failures)"
+endef
+
+SLICE_FLOW_INPUTS = $(SLICE_SYNTH)/dsv_slice.v $(BUILD)/dsv_slice/flow.sdc $(BUILD)/dsv_slice/func.sdc \
+  $(BUILD)/dsv_slice/floorplan/floorplan.mk
+SLICE_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
+
+.PHONY: floorplan-slice place-slice place-slice-full
+floorplan-slice: $(SLICE_FLOW_INPUTS)
+	$(call flow_inputs,dsv_slice)
+	$(call orfs,dsv_slice) floorplan
+
+place-slice: $(SLICE_FLOW_INPUTS)
+	$(call flow_inputs,dsv_slice)
+	$(call orfs,dsv_slice) 3_3_place_gp
+	$(call export_stage,dsv_slice,3_3_place_gp,global_place,$(SLICE_MACRO_LIBS))
+	$(call check_placed,dsv_slice,3_3_place_gp,$(SLICE_MACRO_LIBS))
+
+# detailed placement, then a round of timing repair on it
+place-slice-full: place-slice
+	$(call orfs,dsv_slice) place_repair_timing
+	$(call export_stage,dsv_slice,3_6_place_repair_timing,placed,$(SLICE_MACRO_LIBS))
+
+# slice views for the top, written from the placed slice
+
+dsv_corner_libs = $(foreach vt,$(DSV_VT), \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+define slice_view
+	DESIGN_NAME=dsv_slice VIEW_CORNER=$(1) VIEW_LIBS="$(call dsv_corner_libs,$(2)) $(SLICE_MACRO_LIBS)" \
+	  VIEW_ODB=$(call results,dsv_slice)/3_6_place_repair_timing.odb VIEW_SDC=$(BUILD)/dsv_slice/flow.sdc \
+	  VIEW_LIB=$(SLICE_VIEWS)/dsv_slice_$(1).lib $(3) PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(LAYPNR) -exit $(PROJECT_ROOT)/flow/write_views.tcl > $(SLICE_VIEWS)/$(1).log 2>&1 \
+	  || (tail -20 $(SLICE_VIEWS)/$(1).log; exit 1)
+endef
+
+.PHONY: abstract-slice
+abstract-slice: $(SLICE_VIEWS)/dsv_slice.lef
+
+$(SLICE_VIEWS)/dsv_slice.lef: $(call results,dsv_slice)/3_6_place_repair_timing.odb $(PROJECT_ROOT)/flow/write_views.tcl
+	mkdir -p $(SLICE_VIEWS)
+	$(call slice_view,slow,SS,VIEW_LEF=$(SLICE_VIEWS)/dsv_slice.lef)
+	$(call slice_view,fast,FF,)
+	$(call slice_view,typical,TT,)
+
+# the top, with the slice as a hardened block
+
+TOP_FLOW_INPUTS = $(TOP_SYNTH)/dsv_top.v $(BUILD)/dsv_top/flow.sdc $(BUILD)/dsv_top/func.sdc \
+  $(BUILD)/dsv_top/floorplan/floorplan.mk \
+  $(SLICE_VIEWS)/dsv_slice.lef
+TOP_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(SLICE_VIEWS)/dsv_slice_slow.lib
+
+.PHONY: place-top
+place-top: $(TOP_FLOW_INPUTS)
+	$(call flow_inputs,dsv_top)
+	$(call orfs,dsv_top) 3_3_place_gp
+	$(call export_stage,dsv_top,3_3_place_gp,global_place,$(TOP_MACRO_LIBS))
+	$(call orfs,dsv_top) place_repair_timing
+	$(call export_stage,dsv_top,3_6_place_repair_timing,placed,$(TOP_MACRO_LIBS))
+
+# equivalence of the slice placed through global placement against the RTL; eqcheck refuses paths
+# through links and inputs in its own folder, so it runs in the real folder with the inputs one below
+SLICE_EQ = $(realpath $(BUILD))/dsv_slice/eqcheck
+
+.PHONY: eqcheck-slice
+eqcheck-slice: $(BUILD)/dsv_slice/global_place.v
+	rm -rf $(SLICE_EQ) && mkdir -p $(SLICE_EQ)/in
+	$(GATESYN) ref --top dsv_slice $(addprefix --lib ,$(call synth_libs,fakeram7_128x64.lib)) \
+	  -o $(SLICE_EQ)/in/ref.v --findings $(SLICE_EQ)/in/ref.findings $(SYNTH_RTL) > $(SLICE_EQ)/ref.log 2>&1
+	cp $(BUILD)/dsv_slice/global_place.v $(SLICE_EQ)/in/net.v
+	cp -r $(SLICE_SYNTH)/stages $(SLICE_EQ)/in/stages
+	( echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'dsv_slice'"; \
+	  echo "verilog_design2_top: 'dsv_slice'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(call synth_libs,fakeram7_128x64.lib)))]"; \
+	  echo "mode: replace"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case)' $(SLICE_EQ)/in/ref.findings; \
+	    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: ['TAPCELL_ASAP7_75t_L']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'" ) > $(SLICE_EQ)/job.yaml
+	cd $(SLICE_EQ) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+# floorplan and scan targets on the globally placed levels
+
+check_lefs = $(foreach vt,L R SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: floorplan-check-slice floorplan-check-top
+floorplan-check-slice: $(BUILD)/dsv_slice/global_place.def
+	$(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py dsv_slice --def $< \
+	  --floorplan $(BUILD)/dsv_slice/floorplan/floorplan.json --pin-order $(BUILD)/dsv_slice/floorplan/pin_order.tcl \
+	  --config $(PROJECT_ROOT)/flow/dsv_slice/config.mk --netlist $(SLICE_SYNTH)/dsv_slice.v \
+	  $(check_lefs) --lef $(ASAP7_DIR)/lef/fakeram7_128x64.lef
+
+floorplan-check-top: $(BUILD)/dsv_top/global_place.def
+	$(PYTHON) $(PROJECT_ROOT)/flow/check_floorplan.py dsv_top --def $< \
+	  --floorplan $(BUILD)/dsv_top/floorplan/floorplan.json --pin-order $(BUILD)/dsv_top/floorplan/pin_order.tcl \
+	  --config $(PROJECT_ROOT)/flow/dsv_top/config.mk --netlist $(TOP_SYNTH)/dsv_top.v \
+	  $(check_lefs) --lef $(ASAP7_DIR)/lef/fakeram_256x64.lef --lef $(SLICE_VIEWS)/dsv_slice.lef
+
+# pictures of the placed levels, drawn by OpenROAD from the DEF
+
+OPENROAD ?= openroad
+picture_lefs = $(dsv_cell_lefs) $(ASAP7_DIR)/lef/fakeram7_128x64.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: picture-slice picture-top
+picture-slice: $(BUILD)/dsv_slice/placed.def
+	PICTURE_LEFS="$(picture_lefs)" PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/dsv_slice/placed.png PICTURE_RESOLUTION=0.1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/picture.tcl > $(BUILD)/dsv_slice/picture.log 2>&1
+
+picture-top: $(BUILD)/dsv_top/placed.def
+	PICTURE_LEFS="$(picture_lefs) $(SLICE_VIEWS)/dsv_slice.lef" PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/dsv_top/placed.png \
+	  PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/picture.tcl \
+	  > $(BUILD)/dsv_top/picture.log 2>&1

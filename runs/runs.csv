@@ -1,0 +1,32 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+r01,dsv_slice,synthesis,-7,-,-,-,-,4024.2,14338,r01_first_synthesis.rst
+r02,dsv_top,synthesis,1,-,-,-,-,4990.4,21759,r01_first_synthesis.rst
+r03,dsv_slice,synthesis OUTSTANDING_MISSES=12,-8,-,-,-,-,4314.0,15615,r03_sizing_parameter.rst
+r03,dsv_top,synthesis OUTSTANDING_MISSES=12,4,-,-,-,-,5421.4,25154,r03_sizing_parameter.rst
+r04,dsv_slice,global placement,36.3,0,18.4,-,-,4578,15465,r05_top_first_placement.rst
+r04,dsv_slice,detailed placement,40.6,0,18.2,-,-,4578,15465,r05_top_first_placement.rst
+r05,dsv_top,global placement,-57.3,-337.5,39.8,-,-,41239,-,r05_top_first_placement.rst
+r05,dsv_top,detailed placement,-45.9,-136.0,40.1,-,-,41239,-,r05_top_first_placement.rst
+r06,dsv_top,global placement,44.8,0,39.9,-,-,41360,-,r07_scan_enable.rst
+r06,dsv_top,detailed placement,38.6,0,40.1,-,-,41363,32395,r07_scan_enable.rst
+r07,dsv_top,global placement,-24.3,-24.3,40.3,-,-,-,-,r07_scan_enable.rst
+r07,dsv_top,detailed placement,-218.2,-363.9,40.0,-,-,-,-,r07_scan_enable.rst
+r08,dsv_top,detailed placement without timing-driven placement,-660.8,-298441.8,40.1,-,-,40962,29928,r08_top_without_timing_driven_placement.rst
+r09,dsv_slice,synthesis,0,-,-,-,-,4020.8,14148,r09_placement.rst
+r09,dsv_slice,global placement,69.1,0,17.7,-,-,4582,15606,r09_placement.rst
+r09,dsv_slice,placement with timing repair,45.0,0,17.7,-,-,4581,15517,r09_placement.rst
+r10,dsv_top,synthesis,1,-,-,-,-,5052.9,22834,r09_placement.rst
+r10,dsv_top,global placement,10.9,0,40.1,-,-,41388,32727,r09_placement.rst
+r10,dsv_top,placement with timing repair,45.2,0,40.3,-,-,41638,33137,r09_placement.rst
+r11,dsv_slice,equivalence of global placement,-,-,-,-,-,-,15606,r09_placement.rst
+r12,dsv_slice,placement checks on bad inputs,-,-,-,-,-,-,-,r12_placement_checks.rst
+r13,dsv_slice,early sign-off of global placement,-,-,-,-,-,-,15606,r13_early_signoff.rst
+r13,dsv_top,early sign-off of global placement,-,-,-,-,-,-,32727,r13_early_signoff.rst
+r13,dsv_slice,early sign-off of global placement (r14),-,-,-,-,-,-,17481,r13_early_signoff.rst
+r13,dsv_top,early sign-off of global placement (r15),-,-,-,-,-,-,33816,r13_early_signoff.rst
+r14,dsv_slice,synthesis OUTSTANDING_MISSES=12,1,-,-,-,-,4323.5,15934,r14_placement_outstanding_12.rst
+r14,dsv_slice,global placement,71.9,0,19.6,-,-,4950,17481,r14_placement_outstanding_12.rst
+r14,dsv_slice,placement with timing repair,62.3,0,19.4,-,-,4950,17349,r14_placement_outstanding_12.rst
+r15,dsv_top,synthesis OUTSTANDING_MISSES=12,1,-,-,-,-,5379.9,24344,r14_placement_outstanding_12.rst
+r15,dsv_top,global placement,37.4,0,18.4,-,-,44296,33816,r14_placement_outstanding_12.rst
+r15,dsv_top,placement with timing repair,71.8,0,18.5,-,-,44475,33881,r14_placement_outstanding_12.rst

@@ -293,4 +293,26 @@ module dsv_fill_path
   // no beat for an entry that expects none
   assert property (@(posedge core_clk) disable iff (!core_rst_n) !beat_valid || beat_kind != FILL_CLEAR);
 
+  // the l1 keeps a request's beats together, so the pairing register is free at every even beat;
+  // these flops serve the assertions alone
+  logic pair_held;
+  logic [ENTRY_BITS-1:0] pair_entry;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pair_held <= 1'b0;
+    end else if (beat_valid && beat_kind == FILL_RAW64) begin
+      pair_held <= !beat.index[0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (beat_valid && beat_kind == FILL_RAW64 && !beat.index[0]) begin
+      pair_entry <= beat.entry;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(beat_valid && pair_held && beat.entry != pair_entry));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(beat_valid && beat_kind == FILL_RAW64 && !beat.index[0] && pair_held));
+
 endmodule

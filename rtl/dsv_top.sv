@@ -41,7 +41,6 @@ module dsv_top
   logic apb_reset_n;
   logic apb_clear_n;
   logic apb_reset_core_n;
-  logic apb_clear_core_n;
 
   dsv_reset_sync u_core_reset_core (
     .clk        (core_clk),
@@ -70,13 +69,16 @@ module dsv_top
     .rst_sync_n (apb_reset_n)
   );
 
+  // the sampler keeps running through an apb reset, so the request port closes on the clean version
+  // verilator lint_off PINCONNECTEMPTY
   dsv_reset_sync u_apb_reset_core (
     .clk        (core_clk),
     .rst_n      (apb_rst_n),
     .scan_mode  (scan_mode),
-    .rst_async_n(apb_clear_core_n),
+    .rst_async_n(),
     .rst_sync_n (apb_reset_core_n)
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // port handshake flops hold nothing that outlives a reset, so they also take the
   // early, asynchronously asserted reset and close on the first edge of either reset.
@@ -346,7 +348,7 @@ module dsv_top
   logic       idle;
 
   assign slices_idle = &sidle;
-  assign open = ~close & core_clear_n & apb_clear_core_n;
+  assign open = ~close & core_clear_n & apb_reset_core_n;
   assign idle = skid_empty & slices_idle & arbiter_idle & merge_empty;
 
   dsv_drain_control u_drain_control (

@@ -3,8 +3,8 @@ Bangka-DSV design review
 ========================
 
 The architecture plan was reviewed before design work by reviewers who had no
-part in it (R1 to R17), and a second review of the plan added four cases (S1
-to S4). Each was worked through a concrete failing case. The fix column gives
+part in it (R1 to R17), and a second review of the plan added six cases (S1
+to S6). Each was worked through a concrete failing case. The fix column gives
 the rule as it now stands in the Bangka-DSV specification. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
 Results of those runs are kept with the runs.
@@ -62,8 +62,9 @@ Results of those runs are kept with the runs.
      - A pending tag entry behind a closed clock gate keeps its state through
        reset, and its miss never completes.
      - serious
-     - Every clock gate's enable includes the synchronized reset, and the tag
-       gates also include invalidate.
+     - Every clock gate in front of registers with a reset includes the
+       synchronous reset in its enable, and the tag gates also include
+       invalidate.
      - test=core_reset
    * - R7
      - A stencil request joins a depth-only fill of a D32F_S8X24 clear tile
@@ -91,8 +92,9 @@ Results of those runs are kept with the runs.
        performs a write that the APB side reported as an error.
      - moderate
      - After its reset the core acts only on a request it has first seen
-       low. A transfer that overlaps the assertion reports an error and may
-       or may not take effect, as the interface specification states.
+       low. A transfer that overlaps the assertion completes with
+       ``apb_pslverr`` = 0 only if it took effect exactly once (interface
+       specification, APB transfers and core reset).
      - test=core_reset
    * - R11
      - After a core reset and new descriptors, a stale metadata word hits and
@@ -111,9 +113,10 @@ Results of those runs are kept with the runs.
      - Hold, scan-shift and port buffers and repeaters add about 15% after
        synthesis, so a synthesized budget overruns when placed.
      - moderate
-     - The budgets are as placed, and ``OUTSTANDING_MISSES`` is set against
-       the placed counts.
-     - cell counts at synthesis and after placement in runs/
+     - The budgets are as placed. ``OUTSTANDING_MISSES`` was set to 12 from
+       synthesis at 8 and 12 and the growth seen in placement. The top stays
+       over its budget and the slices under theirs (specification, Budgets).
+     - runs r01 to r03 (synthesis), r09 and r10 (placement)
    * - R14
      - The slice was given far more IR drop than its 0.15% need, and the top
        read 2.7% with one feed point per bump.
@@ -165,8 +168,8 @@ Results of those runs are kept with the runs.
      - Compressed beats land in the pending slot's own rows and are decoded
        from there through the one-tile decode buffer, so no room is reserved
        and ``OUTSTANDING_MISSES`` is the only bound.
-     - test=outstanding (8 compressed misses to one slice at the L1 before
-       the first return), test=misses
+     - test=outstanding (``OUTSTANDING_MISSES`` compressed misses to one
+       slice at the L1 before the first return), test=misses
    * - S4
      - Two-entry credited buffers give 667 quads per 1,000 cycles from one
        slice, and 400 on the return side. A workload spread over the slices
@@ -176,3 +179,32 @@ Results of those runs are kept with the runs.
        trips of 2 and 5 cycles. Throughput is also measured with every quad
        in one resident tile.
      - test=workload (one tile), test=backpressure
+   * - S5
+     - Two raw D32F_S8X24 fills of one slice are at the L1, which returns
+       their beats interleaved. The second request's even beat overwrites the
+       stencil half waiting in the one pairing register, and both tiles are
+       marked valid with mixed stencil words. An L1 that finishes one request
+       before the next hides it.
+     - serious
+     - The L1 returns each request's beats in address order and never
+       interleaves them with another request's beats (interface
+       specification, Obligations of the neighbours). The slice asserts that
+       the pairing register is empty at each even beat of such a fill. That
+       assertion is not yet in the RTL.
+     - Murphi fault variant ``INTERLEAVE`` (fails as expected),
+       test=outstanding (two raw D32F_S8X24 misses in one slice, the
+       testbench L1 checks its own order)
+   * - S6
+     - ``core_rst_n`` falls close to the ``core_clk`` edge of a descriptor
+       commit. The reset, asserted asynchronously, reaches the descriptor
+       gate's enable inside its setup window, and a short clock pulse loads
+       part of the descriptor, which survives the core reset.
+     - serious
+     - Each reset synchronizer passes its output through two more plain
+       flops. That synchronous output drives every synchronous reset, write
+       enable and clock gate enable. The direct output drives only the
+       bridge's asynchronous clear and the handshake output flops, which
+       hold nothing past the reset (specification, Resets).
+     - Not shown by RTL simulation, which always loads the whole old or new
+       value. The users of each direct output were checked by reading the
+       top's RTL against the list in the specification, section Resets.

@@ -6,16 +6,18 @@ Bangka-DSV sits between one SM's sampler and its texture L1, and the GPU
 carries 96 copies, one per SM. Each copy is the same hardened ``dsv_top``, a
 rectangle of 1.6:1 with its long side north, holding four copies of the
 hardened ``dsv_slice``. The outline is fixed at RTL freeze, which has not
-been declared. The current estimate is 326 x 203.75 um (Bangka-DSV
+been declared. The current estimate is 312.12 x 195.21 um (Bangka-DSV
 specification, Floorplan and clocking).
 
 Pin plan
 ========
 
 The four wide interfaces share the north edge. The sampler's take the west
-half and the L1's the east half, each in its neighbour's port order, so that
-the buses run straight into the sampler and the L1. APB, clocks, resets and
-scan are on the west edge. The south and east edges carry no pins.
+half and the L1's the east half, so that the buses run straight into the
+sampler and the L1. APB, clocks, resets and scan are on the west edge beside
+the band. The south and east edges carry no pins. Within each group the pins
+follow the port list of ``dsv_top``, bits in ascending order, spread evenly
+and alternating between the two layers.
 
 .. list-table::
    :header-rows: 1
@@ -27,24 +29,24 @@ scan are on the west edge. The south and east edges carry no pins.
    * - north, west half
      - M5, M7
      - west to east: ``req_valid``, ``req_ready``, ``req_data[0]`` to
-       ``[127]``, ``ret_valid``, ``ret_ready``, ``ret_tag[0]`` to ``[9]``,
-       ``ret_data[0]`` to ``[127]`` (270 pins)
+       ``[127]``, ``ret_valid``, ``ret_ready``, ``ret_data[0]`` to ``[127]``,
+       ``ret_tag[0]`` to ``[9]`` (270 pins)
    * - north, east half
      - M5, M7
-     - west to east: ``rfq_valid``, ``rfq_credit``, ``rfq_data[0]`` to
-       ``[63]``, ``rfr_valid``, ``rfr_id[0]`` to ``[7]``, ``rfr_data[0]`` to
-       ``[255]`` (331 pins)
-   * - west
+     - west to east: ``rfq_valid``, ``rfq_data[0]`` to ``[63]``,
+       ``rfq_credit``, ``rfr_valid``, ``rfr_data[0]`` to ``[255]``,
+       ``rfr_id[0]`` to ``[7]`` (331 pins)
+   * - west, from the band's south edge to the die's north edge
      - M4, M6
-     - north to south: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+     - south to north: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
-       ``apb_pslverr``, ``apb_clk``, ``apb_rst_n``, ``core_clk``,
-       ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[0]`` to
+       ``apb_pslverr``, ``core_clk``, ``apb_clk``, ``core_rst_n``,
+       ``apb_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[0]`` to
        ``[16]``, ``scan_out[0]`` to ``[16]`` (121 pins)
 
-The pin order file used by the layout is written from this table. Signals
-inside the block route on M1 to M7, so chip routing must not cross it below
-M8. Power enters on the M9 straps at the bump sites.
+The layout writes its pin order file from the port list of ``dsv_top`` in the
+groups above. Signals inside the block route on M1 to M7, so chip routing must
+not cross it below M8. Power enters on the M9 straps at the bump sites.
 
 Clocks and resets
 =================
@@ -81,9 +83,9 @@ L1's port to this block, because the block relies on both being reset with
 it.
 
 For test, ``scan_en`` and ``scan_mode`` are 0 in functional use and 1 in
-shift, with both clocks at 10 ns. The 17 chains are about 1,530 flops on
-``core_clk`` (chains 0 to 15) and about 50 on ``apb_clk`` (chain 16), lengths
-estimated before synthesis.
+shift, with both clocks at 10 ns. The 17 chains are about 1,740 flops on
+``core_clk`` (chains 0 to 15) and 88 on ``apb_clk`` (chain 16), lengths
+estimated from the synthesized register counts.
 
 The 96 copies
 =============
@@ -94,15 +96,15 @@ The 96 copies
    * - item
      - one copy
      - 96 copies
-   * - cells as placed (budget)
-     - about 109,000
-     - about 10.5 million
+   * - cells as placed (estimate)
+     - about 104,000
+     - about 10.0 million
    * - SRAMs
      - 22 (20 of 128x64, 2 of 256x64)
      - 2,112
    * - area (estimated outline)
-     - 0.066 mm2
-     - 6.4 mm2
+     - 0.061 mm2
+     - 5.85 mm2
 
 Power per copy comes from the sign-off power run on the testbench's workload,
 which has not been run yet.
@@ -151,9 +153,10 @@ Neighbours
 The sampler drives reserved request bits to zero and accepts returns in any
 order, matching them by tag. Its texel FIFO is sized for 9 cycles, and hits
 without contention return in 7. Longer waits, on contention or a miss, are
-carried by ``req_ready`` and ``ret_ready``. The L1 honours the credits, returns
-each request's beats in order without interleaving them, and sends no initial
-credits. The full list is in the interface specification, Obligations of the
+carried by ``req_ready`` and ``ret_ready``. The L1 honours the credits,
+returns one when a request leaves its request queue, returns each request's
+beats in order without interleaving them, and sends no initial credits.
+The full list is in the interface specification, Obligations of the
 neighbours. Software programs each view through the staging registers and a
 commit, and invalidates after it changes a surface's format, clear values,
 memory or metadata.

@@ -217,16 +217,20 @@ Refill link
 
    * - id
      - use
-   * - ``{2'b00, slice[1:0], entry[3:0]}``
+   * - ``{2'b00, slice[1:0], entry[3:0]}``, entry 0 to 11
      - tile fill for miss entry ``entry`` of slice ``slice``, 3, 5, 8 or 16
        beats
    * - 0x80
      - metadata fetch, 1 beat
 
 The block starts with ``REFILL_CREDITS`` (8) credits after a core reset and
-sends a request only while it holds one. Beat k of a request holds the 32
-bytes at byte address (beat address + k) x 32. Every outstanding id is
-distinct, and an id is reused only after the last beat of its request.
+sends a request only while it holds one. It takes a credit in the cycle in
+which it sends the request, and the L1 returns it with one ``rfq_credit``
+pulse when the request leaves the L1's request queue. Since that is well
+before the beats return, up to 48 tile fills and one metadata fetch can be
+outstanding at once. Beat k of a request holds the 32 bytes at byte address
+(beat address + k) x 32. Every outstanding id is distinct, and an id is
+reused only after the last beat of its request.
 
 Registers
 =========
@@ -343,7 +347,8 @@ return buffers and output registers are empty.
    * - 5
      - metadata fetches
    * - 6
-     - beats dropped because their id was not outstanding
+     - beats dropped because their id was not outstanding (beats that arrive
+       during a core reset are dropped without being counted)
    * - 7
      - read cycles after the first of each request
 
@@ -358,6 +363,46 @@ progress, writes to the staging registers, COMMIT and CONTROL wait with
 ``apb_pready`` low until the drain has acted, and every other access
 completes as usual. The number of wait states of a transfer is not fixed,
 because the request and acknowledge each cross two synchronizers.
+
+APB transfers and core reset
+----------------------------
+
+The APB side sees the core in reset from about two ``apb_clk`` edges after
+``core_rst_n`` falls until about four edges after it rises. A transfer that
+starts while the APB side sees the core in reset completes at once with
+``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect.
+
+A transfer in progress when ``core_rst_n`` falls ends in one of three ways.
+In every case ``apb_pslverr`` = 0 means that the transfer has taken effect
+exactly once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - case
+     - ``apb_pslverr``
+     - effect
+   * - the core's acknowledge reached the APB side before the APB side saw
+       the core reset
+     - 0
+     - taken exactly once, and a read returns its data
+   * - the core acted on the transfer, and its acknowledge did not reach the
+       APB side first
+     - 1
+     - A write to a staging register, COMMIT or CONTROL may have taken
+       effect. The core can still act in the last few ``apb_clk`` cycles
+       before ``core_rst_n`` falls and in the two ``core_clk`` cycles after
+       it. The reset then clears CONTROL and the counters, and drops a commit
+       whose drain has not acted.
+   * - the core had not acted on the transfer
+     - 1
+     - none
+
+A transfer ending with ``apb_pslverr`` = 1 completes once the APB side sees
+the core reset, within about four ``apb_clk`` cycles of ``core_rst_n``
+falling. Software that needs to know whether such a write took effect reads
+the register back after the reset.
 
 Where requests meet
 ===================
@@ -421,8 +466,9 @@ Where requests meet
      - Both count, and the credit can be used in the next cycle.
    * - APB access while the core is in reset
      - Completes at once with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no
-       effect. A transfer that overlaps the assertion of ``core_rst_n`` may or
-       may not take effect and reports ``apb_pslverr`` = 1.
+       effect. A transfer that overlaps the assertion of ``core_rst_n``
+       completes with ``apb_pslverr`` = 0 only if it took effect exactly
+       once (section APB transfers and core reset).
    * - APB access while an APB reset's clear is pending
      - Waits until the clear is done, then completes normally.
 
@@ -444,7 +490,7 @@ the first ``core_clk`` edge after the assertion.
      - while ``apb_rst_n`` is asserted
    * - ``req_ready``
      - 0 from the first ``core_clk`` edge
-     - 0 from the first ``core_clk`` edge, until the clear after the drain
+     - 0 from the third ``core_clk`` edge, until the clear after the drain
        is done and the reset has ended in the core domain
    * - ``ret_valid``
      - 0 from the first ``core_clk`` edge
@@ -456,10 +502,12 @@ the first ``core_clk`` edge after the assertion.
      - ignored
      - normal
    * - ``rfr_*``
-     - beats dropped, not counted
+     - beats dropped, not counted, from the first ``core_clk`` edge until
+       the reset has ended in the core domain
      - normal
    * - APB
-     - completes at once with an error, as above
+     - completes at once with an error, as in section APB transfers and core
+       reset
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0
 
 What each reset clears is listed in the Bangka-DSV specification, section
@@ -470,11 +518,18 @@ After a core reset, ``req_ready`` rises a few cycles after the release, once
 the synchronized reset has ended and no APB reset holds the port. A request in
 the first cycle that ``req_ready`` is high is accepted and handled like any
 other. It misses, because the tags and metadata valid bits are clear, and the
-block has all 8 refill credits. A beat that arrives once the reset has ended
-in the core domain is dropped and counted, since no id is outstanding, and one
-that arrives before is dropped without being counted. An APB transfer after the
+block has all 8 refill credits. The reset ends in the core domain on the
+fourth ``core_clk`` edge after ``core_rst_n`` rises. A beat sampled on a later
+edge is dropped and counted in counter 6, since no id is outstanding, and one
+sampled earlier is dropped without being counted. An APB transfer after the
 APB side has seen the release completes normally, and the bridge never
 replays a transfer from before the reset.
+
+The sampler keeps running through an APB reset alone, so ``req_ready`` is
+driven from the APB reset's fully synchronous version in ``core_clk``. It is
+low from the third ``core_clk`` edge after ``apb_rst_n`` falls. A request
+accepted before then is served with the descriptor that was in effect,
+because the descriptors are cleared only after the drain.
 
 After an APB reset, the first APB transfer waits until the core has drained
 and cleared the descriptors, then takes effect, so a write in the first cycle
@@ -495,15 +550,22 @@ The sampler must:
 
 The L1 must:
 
-- take every ``rfq_valid``, for which the credits guarantee queue room
-- pulse ``rfq_credit`` once for each request that leaves its queue, never
-  more often than requests were sent, and send no initial credits
+- take every ``rfq_valid``, for which the credits guarantee room in its
+  request queue of ``REFILL_CREDITS`` (8) entries
+- pulse ``rfq_credit`` once for each request when it leaves that queue,
+  never more often than requests were sent, and send no initial credits
 - return every beat of a request in address order with the request's id, at
   most one beat per cycle
 - once the first beat of a request has been sent, send all its beats before
   any beat of another request (gaps are allowed)
-- reset its port to this block (credits and outstanding ids) together with
-  the block's ``core_rst_n``
+- reset its port to this block (request queue, accepted requests, credit
+  pulses in flight and outstanding ids) together with the block's
+  ``core_rst_n``
+
+The slice keeps one pairing register for the stencil halves of raw
+D32F_S8X24 beats and relies on the order and no-interleave rules. It asserts
+that the register is empty at each even beat of such a fill, so a simulation
+with an L1 that breaks the rule stops there.
 
 Software must give every view of one surface the same format and clear
 values, and invalidate after changing them or the surface's memory or

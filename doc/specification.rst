@@ -28,11 +28,12 @@ specification. Sizes and widths follow the package ``dsv_pkg``.
      - value
      - meaning
    * - ``OUTSTANDING_MISSES``
-     - 8 (4 to 12 accepted)
-     - miss entries per slice, set at first synthesis to meet the cell budget
+     - 12 (4 to 12 accepted)
+     - miss entries per slice, chosen from the first synthesis counts
+       (section Budgets)
    * - ``QUEUE_DEPTH``
-     - 16
-     - hit-under-miss queue entries per slice
+     - 24
+     - hit-under-miss queue entries per slice, twice ``OUTSTANDING_MISSES``
    * - ``TAG_SLOTS``
      - 16
      - tiles held per slice
@@ -44,7 +45,7 @@ specification. Sizes and widths follow the package ``dsv_pkg``.
      - top return buffer per slice, and the slice's return credits
    * - ``REFILL_CREDITS``
      - 8
-     - refill request credits, the L1's request queue depth
+     - refill request credits, the depth of the L1's request queue
 
 Units
 =====
@@ -92,11 +93,12 @@ Units
      - 16 slots in flops, each with a 24-bit key, valid, pending and
        replacement state. All 16 are compared in one cycle.
    * - miss table
-     - ``OUTSTANDING_MISSES`` entries, each naming the slot that its fill
-       writes.
+     - ``OUTSTANDING_MISSES`` (12) entries, each naming the slot that its
+       fill writes.
    * - hit-under-miss queue
-     - ``QUEUE_DEPTH`` requests waiting on a pending slot. Each holds its
-       miss entry and slot.
+     - ``QUEUE_DEPTH`` (24) requests waiting on a pending slot, each with its
+       miss entry and slot, and a replay register that holds the request
+       being replayed.
    * - read scheduler
      - Stage 3. Issues one read cycle per distinct row and takes return
        credits.
@@ -470,10 +472,12 @@ sent with ``replace_depth`` alone, which leaves the upper byte zero.
 Raw 32-bit beats are written as they land, beat b into row 8s + b of all four
 banks. A raw 64-bit beat 2b + h is written to the two depth banks with
 y[0] = h at row 8s + b. The stencil half of beat 2b waits in one pairing
-register and is written with that of beat 2b + 1 as one stencil word. This
-relies on the L1 keeping each request's beats together. Compressed beats land
-unchanged in the pending slot's own rows, beat k in row 8s + k, bank j taking
-beat bits ``[64*j +: 64]``. After the last beat the decoder, which takes one
+register and is written with that of beat 2b + 1 as one stencil word. One
+register is enough only because the L1 returns each request's beats in
+address order and never interleaves them with another request's beats. The
+slice asserts that the pairing register is empty at each even beat of a raw
+D32F_S8X24 fill. Compressed beats land unchanged in the pending slot's own
+rows, beat k in row 8s + k, bank j taking beat bits ``[64*j +: 64]``. After the last beat the decoder, which takes one
 tile at a time, reads those 3 or 5 rows into its decode buffer and writes the
 8 decoded blocks (and 8 stencil words on the separate plane). A clear fill is
 8 block writes with no reads. No fill room is reserved by the top, so the
@@ -503,8 +507,10 @@ and is never a tie. The sum never carries out, because d << lz is below
 Misses
 ======
 
-The buffer head is looked up in stage 2. In stage 3 the slot's state is read
-again and the request is handled as follows.
+Stage 2 compares the buffer head with the key of every valid or pending slot
+and records the matching slot number in the lookup register. In stage 3 that
+slot's valid and pending bits are read again, and the request is handled as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -513,32 +519,53 @@ again and the request is handled as follows.
    * - state of the matching slot
      - action in stage 3
    * - valid, not pending
-     - hit, read
+     - hit, read.
    * - pending
-     - join. The request enters the queue marked with the slot's miss entry.
-       If the entry completes in this cycle, the request holds one cycle and
-       is read as a hit. If the queue is full, it stalls.
+     - join. The request enters the queue with the slot's miss entry and
+       slot number. If that entry completes in this cycle, the request is not
+       queued. It holds one cycle and is then read as a hit. If the queue is
+       full, it stalls.
    * - no match
-     - miss. A free miss entry and a victim slot are taken, the key is
-       written, pending is set and valid cleared. The request enters the
-       queue and a miss message (entry, view, tile) goes to the top. With no
-       free entry or a full queue, it stalls.
+     - miss. The request needs a free miss entry, a free queue entry and a
+       victim slot, all in the same cycle, and stalls until it has all three.
+       The victim's key is written, pending is set and valid cleared, the
+       request enters the queue with the new entry and slot, and a miss
+       message (entry, view, tile) goes to the top.
 
-The victim is a slot that is neither pending nor named by any queue entry.
-The request in stage 2 during an allocation is looked up again in the next
-cycle, so it can never hit the victim's old key. The replacement state is a
-not-recently-used bit per slot or a round-robin pointer, the designers' choice,
-and the reference model accepts any slot that the rule allows.
+The victim is a slot that is neither pending nor named by a queued or
+replaying request. The replacement state is a not-recently-used bit per slot
+or a round-robin pointer, the designers' choice, and the reference model
+accepts any slot that the rule allows.
+
+In a cycle with an allocation the lookup register is not loaded, and the
+buffer head is compared again in the next cycle against the new key. Two
+requests to one missing tile on consecutive cycles therefore give one miss
+and one join, and no request can hit the victim's old key.
 
 A fill completes when its last raw beat is written, or when the decoder has
-written a compressed or clear tile. The slot becomes valid and not pending,
-the entry is freed, and every queued request marked with it becomes ready.
-Ready requests replay into stage 3 ahead of the lookup register, without a
-new lookup, and leave in any order. Returns of one slice may pass each other,
-and returns of different slices always may.
+written the last block of a compressed or clear tile, and never earlier. At
+most one fill completes in a cycle, because the decoder does not write in a
+cycle in which a beat lands. At completion the slot becomes valid and not
+pending, the entry is freed, and every queue entry marked with that entry
+that was present at the start of the cycle becomes ready. A request that
+joins in the completion cycle would miss this marking, which is why it holds
+and reads as a hit instead. Because the entry is freed before its requests
+replay, each queue entry holds the slot number as well as the entry.
 
-Invalidate is sent to the slices only when the block has drained. It clears
+Ready requests move one at a time into the replay register and replay into
+stage 3 without a new lookup. A replay goes ahead of the lookup register
+whenever the banks are free, also while the lookup register stalls for a
+miss entry, a queue entry or a victim. The slice would otherwise deadlock,
+because the queue entries that such a stall waits for are freed only by
+replays. Replays leave in any order. Returns of one slice may pass each
+other, and returns of different slices always may.
+
+Invalidate is sent to the slices only after the drain, when no miss entry is
+busy and no id is outstanding at the L1, so no miss is cut short. It clears
 every valid bit and the replacement state.
+
+These rules were settled by the Murphi models (Model checking of the miss and
+refill protocol, section Rules settled by the models).
 
 Refill
 ======
@@ -548,7 +575,8 @@ depth ``OUTSTANDING_MISSES``, one miss at a time. A slice never has more misses
 outstanding than that, so the FIFO never overflows. For each miss it looks up
 the metadata entry, and on a metadata miss it fetches the group and tries
 again. It then sends either a clear fill command alone, or the fill command
-and an L1 request, the command no later than the request.
+and an L1 request. The command is sent no later than the request, so it
+always reaches the slice before the first beat of its entry.
 
 The metadata group address is G = (``meta_base`` + (tile >> 1)) >> 2, 30 bits,
 eight entries per group. The index is G[7:0] and the tag G[29:8]. A miss
@@ -558,16 +586,25 @@ round-robin bit.
 
 The refill request carries the beat address (byte address [31:5]), the beat
 count (1 to 16) and an id. A tile fill uses id ``{2'b00, slice[1:0],
-entry[3:0]}``. The block holds a credit counter that resets to
-``REFILL_CREDITS``. Each request uses one credit and each ``rfq_credit``
-pulse returns one. The L1 returns every beat of a request in address order
-with its id, at most one beat per cycle, and never interleaves the beats of two
-requests. The top keeps an outstanding table per id with the expected and
-received beat counts, forwards each beat to its slice with its index, and
-frees the id with the last beat. A beat whose id is not outstanding is dropped
-and counted. Beats reach the slices through one registered stage per slice
-pair (slices 0 and 1, slices 2 and 3). The block puts no bound on the L1's
-latency.
+entry[3:0]}`` with entry 0 to 11, so 48 tile ids and the metadata id can be
+outstanding together.
+
+The block holds a credit counter that resets to ``REFILL_CREDITS``. The
+arbiter takes a credit only in the cycle in which it sends a request, for a
+metadata fetch or a tile fetch, and never holds one for a miss that waits for
+its metadata. A credit reserved ahead of the metadata lookup can deadlock the
+link when the fetch that the lookup needs finds no credit left. Each
+``rfq_credit`` pulse returns one credit. The L1 returns a credit when the
+request leaves its request queue, well before the request's beats return, so
+more than ``REFILL_CREDITS`` fills can be in flight.
+
+The L1 returns every beat of a request in address order with its id, at most
+one beat per cycle, and never interleaves the beats of two requests. The top
+keeps an outstanding table per id with the expected and received beat counts,
+forwards each beat to its slice with its index, and frees the id with the last
+beat. A beat whose id is not outstanding is dropped and counted. Beats reach
+the slices through one registered stage per slice pair (slices 0 and 1,
+slices 2 and 3). The block puts no bound on the L1's latency.
 
 Descriptors and drain
 =====================
@@ -588,9 +625,47 @@ Resets
 ======
 
 ``core_rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously and
-released through ``dsv_reset_sync``, one synchronizer per reset and clock.
-Functional registers reset synchronously from the synchronized reset, and
-every clock gate's enable includes it, so gated registers are reset too.
+released through ``dsv_reset_sync``. There are four synchronizers: the core
+reset into ``core_clk`` and into ``apb_clk``, and the APB reset into
+``apb_clk`` and into ``core_clk``. Each has two outputs.
+
+.. list-table:: Reset synchronizer outputs
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - output
+     - timing
+     - used by
+   * - ``rst_async_n`` (direct)
+     - asserts at once through the asynchronous clear of two flops, releases
+       on the second clock edge after the pin rises
+     - the asynchronous clear of the bridge's acknowledge, and the D logic of
+       the handshake output flops: ``req_ready``, ``ret_valid`` and its skid,
+       ``rfq_valid``, the refill beat capture, and the APB side's request,
+       ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
+   * - ``rst_sync_n`` (synchronous)
+     - the direct output through two more plain flops, so it asserts and
+       releases only on clock edges, two edges after the direct output
+     - every synchronous reset, write enable and clock gate enable, the
+       slices' ``core_rst_n``, the drain control, and the APB side's view of
+       the core reset
+
+The synchronous output exists because a reset assertion has no timing
+relation to the clock. An asynchronous edge inside a clock gate's setup window
+can let a short clock pulse load some bits of a register and not others, and
+setup analysis does not cover it. A descriptor survives a core reset, so a
+partly loaded descriptor would stay in use. Through the two plain flops every
+assertion reaches the synchronous logic as a timed path. In scan mode both
+outputs follow the reset pin.
+
+Handshake output flops drop on the first clock edge after a reset that they
+depend on asserts, because they take the direct output into their D logic.
+``req_ready`` drops with either reset, ``ret_valid``, ``rfq_valid`` and the
+beat capture with the core reset, and the APB outputs with the APB reset.
+These flops hold no state that outlives the reset. For two cycles after that edge the rest of the
+core still runs on the synchronous output, and anything it offers at the
+ports then (a return or a refill request) is not sent. The synchronous reset
+then clears the state behind it, credit counters included.
 
 .. list-table::
    :header-rows: 1
@@ -617,24 +692,34 @@ behaviour during and after each reset is given in the interface
 specification, section Resets. While the APB reset is asserted, and until its
 clear is done, the core acts on no APB transfer. After a core reset the core
 acts only on a bridge request that it has first seen low, and the bridge's
-acknowledge is cleared asynchronously. The L1's port to this block and the
-sampler's outstanding tags are reset with ``core_rst_n``.
+acknowledge is cleared asynchronously.
+
+Core reset also resets the L1's port to this block, that is its request
+queue, the requests it has accepted and any credit pulse in flight, and the
+sampler's outstanding tags. The refill credit counter then returns to
+``REFILL_CREDITS`` in step with an empty L1 queue, and a beat on an id that is
+not outstanding cannot occur in normal operation.
 
 Clock gating and scan
 =====================
 
 Clock gates (``dsv_clock_gate``) cover register groups with a common enable:
-tag slots, queue entries, miss table entries, the decode buffer, request
-buffer entries, return buffer entries and descriptors. The test enable is
-``scan_en``. Every enable includes the domain's synchronized reset, and the
-tag gates also include invalidate.
+tag slots, queue entries and the replay register, miss table entries, the
+fill command table, the decode buffer and decoder output, request buffer
+entries, return buffer entries and descriptors. The test enable is
+``scan_en``. Where the registers behind a gate have a reset, the gate's
+enable includes the domain's synchronous reset so that the reset reaches
+them, and the tag gates also include invalidate. Gates in front of data-only
+registers need not include it, and those of the return buffer entries leave
+it out. The descriptor gates take only a commit and the clear after an APB
+reset, because descriptors keep their contents through a core reset.
 
 Only the reset synchronizers and the bridge's acknowledge use an asynchronous
 clear, bypassed by ``scan_mode``. Chains stay within one clock domain and
 never end on a synchronizer's first stage. In shift mode ``scan_en`` and
 ``scan_mode`` are 1 and both clocks run at 10 ns.
 
-.. list-table:: Scan chains (lengths estimated from the flop budget)
+.. list-table:: Scan chains (lengths estimated from the register counts of the synthesis at ``OUTSTANDING_MISSES`` = 12)
    :header-rows: 1
 
    * - chains
@@ -643,146 +728,150 @@ never end on a synchronizer's first stage. In shift mode ``scan_en`` and
      - length
    * - slice chains 0 to 3
      - ``core_clk``
-     - a quarter of the slice's flops each
-     - about 1,050
+     - a quarter of the slice's 4,927 flops each
+     - about 1,230
    * - top 4s + c (16 chains)
      - ``core_clk``
-     - a sixteenth of the top's core flops, then chain c of ``u_slice<s>``
-     - about 1,530
+     - a sixteenth of the top's 8,170 core flops, then chain c of
+       ``u_slice<s>``
+     - about 1,740
    * - top 16
      - ``apb_clk``
-     - the APB side of the bridge and its synchronizers
-     - about 50
+     - the APB side of the bridge and its two synchronizers
+     - 88
 
-One shift of the longest chain takes about 1,530 cycles, 15.3 us at 10 ns.
+One shift of the longest chain takes about 1,740 cycles, 17.4 us at 10 ns.
 
 Floorplan and clocking
 ======================
 
-RTL freeze is not declared. The outlines below are derived from a cell area
-estimate and will be derived again from the synthesized and placed cell area
-at freeze.
+RTL freeze is not declared. The outlines below are estimates for
+``OUTSTANDING_MISSES`` = 12, derived from the synthesized cell area at that
+value. They are derived again from the synthesized netlist by the floorplan
+step of the flow, and fixed from the synthesized and placed cell area at
+freeze.
 
 Slice outline
 -------------
 
-Utilization is standard-cell area, with scan flops, plus SRAM area, over core
-area, and is 54% at freeze. The standard-cell area is estimated from the
-budgets of the Budgets section and the kit's LEF sizes.
+Utilization is standard-cell area, with every flop counted as its scan twin,
+plus SRAM area, over core area, and is 54%. The slice is 150 um wide, which
+holds the five SRAMs with their pin channels and leaves the top a band tall
+enough for the metadata SRAMs, and its height follows from the area.
 
-.. list-table::
+.. list-table:: Slice area (estimate)
    :header-rows: 1
 
    * - item
-     - count
-     - area each (um2)
+     - derivation
      - area (um2)
-   * - scan flops (SDFHx1 0.365 and larger)
-     - 4,200
-     - 0.38
-     - 1,600
-   * - other cells
-     - 19,800
-     - 0.12
-     - 2,380
-   * - clock gates and taps
-     - 
-     - 
-     - 60
-   * - standard cells (estimate)
-     - 24,000
-     - 
-     - 4,040
-   * - SRAMs 16.72 x 21.6 um
-     - 5
-     - 361.2
+   * - standard cells as synthesized (15,615 cells with the SRAMs)
+     - 4,314.0 less the SRAMs
+     - 2,508
+   * - scan twins
+     - 4,927 flops x (0.3645 - 0.2916), SDFHx1 for DFFHQNx1
+     - 359
+   * - SRAMs, 16.72 x 21.6 um
+     - 5 x 361.2
      - 1,806
    * - total
      - 
-     - 
-     - 5,846
+     - 4,673
 
-The core area is 5,846 / 0.54 = 10,830 um2, chosen as 154.0 x 70.2 um (260
-rows of 0.27 um, 10,811 um2, 54.1%), wide side north. With a 1 um margin the
-slice outline is 156 x 72.2 um. An error of 0.03 um2 in the average cell area moves the core by
-about 1,100 um2, about 10%.
+The core area is 4,673 / 0.54 = 8,654 um2. With 1.08 um margins the core is
+147.8 um wide, so it takes 217 rows of 0.27 um, 58.59 um, at 54.0%. The slice
+outline is 149.96 x 60.75 um. At ``OUTSTANDING_MISSES`` = 8 the same
+derivation gave 149.96 x 57.78 um (Runs r09 to r11: both levels placed on the
+derived floorplan, section Floorplan).
 
-The five SRAMs stand in a row along the south edge, unrotated, with their pins
-on the west edges facing the logic. A gap of about 10 um west of each holds its
-pin access and the hold buffers at its inputs, so the row takes 5 x (16.72 +
-10) = 134 um of the 154. Tags and queue sit in the middle, the decoder under
-the fill pins, and the crossbar and conversion under the return pins. Every
-pin is on the north edge, on M3 and M5. The slice routes on M1 to M6.
+The five SRAMs stand in a row along the south edge, unrotated, with their
+pins on the west edges facing the logic. A channel of 12.8 um west of each
+holds its pin access and the hold buffers at its inputs. Tags and queue sit in
+the middle, the decoder under the fill pins, and the crossbar and conversion
+under the return pins. Every pin is on the north edge, on M3 and M5. The
+slice routes on M1 to M6.
 
 .. list-table:: Slice pins (north edge)
    :header-rows: 1
 
    * - group
      - pins
+     - span
    * - ``sreq_*``, ``sreq_credit``
      - 94
+     - west 42% of the width
    * - ``sret_*``, ``sret_credit``
      - 140
-   * - ``smiss_*``
-     - 31
-   * - ``scmd_*``
-     - 51
-   * - ``sbeat_*``
-     - 264
-   * - ``sinvalidate``, ``sidle``, ``sevents``
-     - 6
+     - west 42% of the width
    * - clock, reset, scan
      - 11
+     - 42% to 50%
+   * - ``sinvalidate``, ``sidle``, ``sevents``
+     - 6
+     - 42% to 50%
+   * - ``smiss_*``
+     - 32
+     - east half
+   * - ``scmd_*``
+     - 52
+     - east half
+   * - ``sbeat_*``
+     - 265
+     - east half
    * - total
-     - 597
+     - 600
+     - 
 
-597 pins over 154 um is one pin per 0.26 um, or 0.52 um per layer when they
-alternate between M3 and M5, 14 M3 or 10 M5 tracks.
+The densest span, 349 pins over the east 75 um, has a pin every 0.21 um, or
+0.43 um per layer when they alternate between M3 and M5, 12 M3 or 9 M5
+tracks. Three pins of the miss, command and beat groups grow with
+``OUTSTANDING_MISSES`` from 8 to 12, one entry bit each.
 
 Top outline
 -----------
 
 The slices stand in a 2x2 array under a band along the north edge.
-``u_slice0`` and ``u_slice1`` form the west column and ``u_slice2`` and
-``u_slice3`` the east column, the even slice on the north row, so each beat
-pair register feeds one column. All four are placed unrotated. The channels
-between the columns and between the rows are 10 um, within the 12 um allowed,
-and the die has a 2 um margin.
+``u_slice0`` and ``u_slice1`` form the north row and ``u_slice2`` and
+``u_slice3`` the south row, so slices 0 and 1 are next to the band. All four
+are placed unrotated. The channels between the columns and between the rows
+are about 10 um, within the 12 um allowed, and the die has a 1.08 um margin.
 
-.. list-table::
+.. list-table:: Top outline (estimate)
    :header-rows: 1
 
    * - item
      - derivation
      - size
    * - width
-     - 2 x 156 + 10 + 2 x 2
-     - 326 um
+     - 2 x 149.96 + 10 + 2 x 1.08, on the site grid
+     - 312.12 um
    * - height at 1.6:1
-     - 326 / 1.6
-     - 203.75 um
+     - 312.12 / 1.6, on the row grid
+     - 195.21 um
    * - slice array height
-     - 2 + 72.2 + 10 + 72.2
-     - 156.4 um
+     - 60.75 + 10.26 + 60.75, on the row grid
+     - 131.76 um
    * - band
-     - 203.75 - 156.4
-     - 47.35 um
+     - 193.05 um of core height less the slice array and a 10.26 um channel
+     - 51.03 um
    * - metadata SRAMs
-     - 2 x 16.72 + 8 um gap + 2 um margin at the east end
-     - 43.4 um of the band's length
+     - 2 x 16.72 + 8 um gap at the east end
+     - 41.4 um of the band's length
 
 The band holds the top logic and every north pin. The two 16.72 x 42 um
 metadata SRAMs stand unrotated at its east end, beside the refill arbiter and
 the L1 pins, because over an SRAM only M6 runs east to west and the band's
 middle carries the buses. The 8 um gap between them gives the eastern SRAM's
 west pins their access. The band's area outside the SRAMs is about
-13,400 um2, against about 3,600 um2 of top cells (estimate), so the band is
-sized by its buses and pins rather than its cells.
+14,400 um2, against about 4,600 um2 of top cells with scan twins (estimate
+from the synthesis at 12), so the band is sized by its buses and pins rather
+than its cells. The band stays taller than the metadata SRAMs as long as a
+slice is below about 64 um tall.
 
 The far slices are reached over the near slices on M7, which runs north to
-south and is unused inside the slices. A slice's 597 signals take a quarter
-of the 2,437 M7 tracks over a 156 um slice. The top routes on M1 to M7 and
-uses M8 and M9 for power.
+south and is unused inside the slices. A slice's 600 signals take about a
+quarter of the 2,343 M7 tracks over a 150 um slice. The top routes on M1 to
+M7 and uses M8 and M9 for power.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -794,18 +883,19 @@ uses M8 and M9 for power.
    * - north, west half
      - sampler: ``req_*``, ``ret_*``
      - 270
-     - 0.60 um over 163 um
+     - 0.58 um over 156 um
    * - north, east half
      - L1: ``rfq_*``, ``rfr_*``
      - 331
-     - 0.49 um over 163 um
-   * - west
+     - 0.47 um over 156 um
+   * - west, beside the band
      - APB (81), clocks and resets (4), scan (36)
      - 121
-     - 1.68 um over 204 um
+     - 0.43 um over 52 um
 
 North pins alternate between M5 and M7, so pins on one layer are at least
-0.98 um apart, 20 M5 or 15 M7 tracks. West pins use M4 and M6.
+0.94 um apart, 19 M5 or 14 M7 tracks. West pins alternate between M4 and M6,
+at least 0.86 um apart on one layer.
 
 Port budgets
 ------------
@@ -841,8 +931,8 @@ under its pins.
 
 Across the slice boundary a top register in the band launches and the slice's
 first register captures in one cycle, over at most about 100 um of M7 and the
-channel (82.2 um from the band to a far slice's north edge, plus the run inside
-the band). The slice is constrained with an input delay of 600 ps and an output
+channel (about 81 um from the band to a far slice's north edge, plus the run
+inside the band). The slice is constrained with an input delay of 600 ps and an output
 delay of 500 ps on every data port, which leaves it 370 ps from pin to its
 first register and 470 ps from its last register to the pin. The larger share
 goes to the top on the request side because stage 1 also reads the descriptor
@@ -886,28 +976,51 @@ Budgets
 =======
 
 Cells are counted as placed. Hold buffers at the 22 SRAMs' inputs, scan-shift
-hold buffers, port buffers and repeaters add about 15% after synthesis, so
-the synthesized counts are lower. ``OUTSTANDING_MISSES`` is set at first
-synthesis so that the placed slice comes nearest 24,000 cells and the whole
-block 109,000.
+hold buffers, port buffers and repeaters are added after synthesis, so the
+synthesized counts are lower. The budgets of the plan are about 24,000 placed
+cells a slice (about 21,000 synthesized), 13,000 at the top (11,000) and
+109,000 for the block (95,000).
+
+``OUTSTANDING_MISSES`` was chosen from the first synthesis of both levels at 8
+and at 12, the ends of the accepted range (run record Run r03: cell counts
+against the sizing parameter). The parameter can not bring both levels to
+their budgets. Each step of four entries adds about 1,300 cells to a slice and
+3,400 to the top, where the miss FIFOs and the outstanding table grow with
+it. A slice is short of its budget at either value and the top is over its
+budget at either value. At 12 the slice and the block come nearest their
+budgets, so 12 is used.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - placed
-     - synthesized
+     - budget, placed
+     - synthesized at 8
+     - synthesized at 12
+     - placed at 12 (estimate)
    * - slice
-     - about 24,000
-     - about 21,000
+     - 24,000
+     - 14,338
+     - 15,615
+     - about 17,000
    * - top, own cells
-     - about 13,000
-     - about 11,000
+     - 13,000
+     - 21,753
+     - 25,148
+     - about 36,000
    * - block (4 slices and top)
-     - about 109,000
-     - about 95,000
+     - 109,000
+     - 79,105
+     - 87,608
+     - about 104,000
 
-.. list-table:: Slice flops (``OUTSTANDING_MISSES`` = 8)
+The placed estimates scale the counts at 12 by the growth seen in placement
+at 8, about 10% in the slice and 45% at the top, where the trunk repeaters
+and port buffers fall (Runs r09 to r11: both levels placed on the derived
+floorplan, section Results). The top is over its budget by about 23,000 cells
+and the slices are under theirs by about 7,000 each.
+
+.. list-table:: Slice flops at ``OUTSTANDING_MISSES`` = 12 (estimate)
    :header-rows: 1
 
    * - unit
@@ -918,12 +1031,12 @@ block 109,000.
      - 150
    * - tag array (16 x 27)
      - 430
-   * - miss table and miss port
-     - 90
-   * - hit-under-miss queue (16 x 50)
-     - 800
-   * - fill command table (8 x 47) and fill input registers
-     - 690
+   * - miss table (12 x 5) and miss port
+     - 100
+   * - hit-under-miss queue (24 x 51) and replay register
+     - 1,270
+   * - fill command table (12 x 47) and fill input registers
+     - 880
    * - decode buffer (5 x 256)
      - 1,280
    * - pairing register and decoder state
@@ -933,9 +1046,12 @@ block 109,000.
    * - credits, events, idle
      - 20
    * - total
-     - about 4,200
+     - about 4,860
 
-.. list-table:: Top flops
+Synthesis at 12 counts 4,927 registers in the slice (run record Run r03: cell
+counts against the sizing parameter).
+
+.. list-table:: Top flops at ``OUTSTANDING_MISSES`` = 12 (estimate)
    :header-rows: 1
 
    * - unit
@@ -947,17 +1063,17 @@ block 109,000.
    * - descriptors (8 x 98) and staging
      - 880
    * - APB bridge and reset synchronizers
-     - 110
+     - 180
    * - event counters (8 x 32)
      - 260
    * - metadata valid bits (2 x 256) and lookup
      - 600
-   * - miss FIFOs (4 x 8 x 30)
-     - 960
+   * - miss FIFOs (4 x 12 x 31) and their pointers
+     - 1,540
    * - arbiter, fill command, refill request and credits
      - 190
-   * - outstanding table
-     - 330
+   * - outstanding table (48 ids x 9)
+     - 435
    * - beat input and pair registers
      - 800
    * - return buffers (4 x 5 x 138)
@@ -967,13 +1083,12 @@ block 109,000.
    * - drain and control
      - 30
    * - total
-     - about 7,700
+     - about 8,490
 
-The top's flops are well above the 4,500 of the first plan, mostly because
-the return buffers are sized for the credit round trip. That leaves about
-5,000 other cells inside the top's 13,000, which the return and miss muxes
-largely take. The top is therefore at risk of exceeding its budget, and first
-synthesis decides.
+Synthesis at 12 counts 8,254 registers at the top. The first plan gave the
+top 4,500 flops. The return buffers, sized for the credit round trip, and the
+miss FIFOs, which grow with ``OUTSTANDING_MISSES``, take most of the
+difference.
 
 SLVT cells are at most 28% of the cells at each level. Flops, latches, clock
 gates and clock buffers are LVT, so the banned SLVT sequential cells of the

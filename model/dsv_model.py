@@ -23,7 +23,7 @@ FILL_RAW32 = 3
 FILL_RAW64 = 4
 
 # sizing
-OUTSTANDING_MISSES = 8
+OUTSTANDING_MISSES = 12
 QUEUE_DEPTH = 2 * OUTSTANDING_MISSES
 REFILL_CREDITS = 8
 TAG_SLOTS = 16
@@ -283,7 +283,9 @@ def meta_nibble(byte, tile):
 
 
 def tile_fill_id(slice_number, entry):
-    return ((slice_number & 3) << 4) | (entry & 0xF)
+    if not 0 <= entry < OUTSTANDING_MISSES:
+        raise ValueError(f"miss entry {entry} out of range")
+    return ((slice_number & 3) << 4) | entry
 
 
 def pack_refill_request(beat_address, count, refill_id):
@@ -663,7 +665,7 @@ def footprint_rate(kind, footprints=None):
 
 # order rules
 
-def lookup_outcome(valid, pending, entry_free, queue_full, completes_now=False):
+def lookup_outcome(valid, pending, entry_free, queue_full, completes_now=False, victim_free=True):
     """What stage 3 does with a looked-up request."""
     if pending:
         if completes_now:
@@ -671,7 +673,8 @@ def lookup_outcome(valid, pending, entry_free, queue_full, completes_now=False):
         return "stall" if queue_full else "join"
     if valid:
         return "hit"
-    if not entry_free or queue_full:
+    # a miss takes a miss entry, a queue entry and a victim in one cycle
+    if not entry_free or queue_full or not victim_free:
         return "stall"
     return "miss"
 
@@ -707,6 +710,13 @@ def apb_outcome(write, paddr, core_in_reset):
         return 1, False
     allowed = decoded[2] if write else decoded[3]
     return (0, True) if allowed else (1, False)
+
+
+def apb_overlap_outcome(acknowledged_first, core_acted):
+    """(pslverr, takes_effect) of an APB transfer that overlaps the assertion of core_rst_n."""
+    if acknowledged_first:
+        return 0, True
+    return 1, core_acted
 
 
 class RefillCredits:

@@ -450,6 +450,8 @@ def test_lookup_outcomes():
     assert m.lookup_outcome(False, False, True, False) == "miss"
     assert m.lookup_outcome(False, False, False, False) == "stall"
     assert m.lookup_outcome(False, False, True, True) == "stall"
+    assert m.lookup_outcome(False, False, True, False, victim_free=False) == "stall"
+    assert m.lookup_outcome(True, False, False, True, victim_free=False) == "hit"
 
 
 def test_victim_rule():
@@ -524,6 +526,25 @@ def test_apb_map():
     assert m.apb_outcome(True, 0x114, False) == (0, True)
     assert m.apb_outcome(False, 0x114, False) == (1, False)
     assert m.apb_outcome(True, 0x104, True) == (1, False)
+
+
+def test_apb_overlapping_core_reset():
+    assert m.apb_overlap_outcome(True, True) == (0, True)
+    assert m.apb_overlap_outcome(False, True) == (1, True)
+    assert m.apb_overlap_outcome(False, False) == (1, False)
+    # an acknowledge is only sent for a transfer the core acted on, so pslverr 0 means it took effect
+    for acknowledged, acted in ((False, False), (False, True), (True, True)):
+        pslverr, effect = m.apb_overlap_outcome(acknowledged, acted)
+        assert pslverr == 1 or effect
+
+
+def test_tile_fill_ids():
+    ids = {m.tile_fill_id(s, e) for s in range(m.SLICES) for e in range(m.OUTSTANDING_MISSES)}
+    assert len(ids) == m.SLICES * m.OUTSTANDING_MISSES
+    assert max(ids) < 0x40 and m.META_ID not in ids
+    assert m.QUEUE_DEPTH == 2 * m.OUTSTANDING_MISSES
+    with pytest.raises(ValueError):
+        m.tile_fill_id(0, m.OUTSTANDING_MISSES)
 
 
 def test_resets_alone():

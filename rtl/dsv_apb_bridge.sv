@@ -2,7 +2,6 @@ module dsv_apb_bridge (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
   input  logic        apb_clear_n,
-  input  logic        core_active_apb,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -15,8 +14,7 @@ module dsv_apb_bridge (
   output logic        apb_pslverr,
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        core_clear_n,
-  input  logic        scan_mode,
+  input  logic        bridge_rst_n,
   input  logic        bridge_open,
   output logic        access_valid,
   output logic        access_write,
@@ -46,7 +44,7 @@ module dsv_apb_bridge (
   );
 
   assign apb_access = apb_psel & apb_penable & ~apb_pready;
-  assign apb_start = apb_access & ~request & ~ack_sync & core_active_apb;
+  assign apb_start = apb_access & ~request & ~ack_sync;
 
   // the apb side holds nothing across its own reset, so it also takes the early reset
   always_ff @(posedge apb_clk) begin
@@ -57,12 +55,7 @@ module dsv_apb_bridge (
       apb_prdata <= '0;
     end else begin
       apb_pready <= 1'b0;
-      if (!core_active_apb && (request || apb_access)) begin
-        request <= 1'b0;
-        apb_pready <= 1'b1;
-        apb_pslverr <= 1'b1;
-        apb_prdata <= '0;
-      end else if (apb_start) begin
+      if (apb_start) begin
         request <= 1'b1;
       end else if (request && ack_sync) begin
         request <= 1'b0;
@@ -83,6 +76,8 @@ module dsv_apb_bridge (
   end
 
   // core side
+  // the handshake state follows the apb reset alone, so a core reset never loses or repeats an
+  // answer; while the core is in reset every request is answered with an error and no effect
   typedef enum logic [1:0] {
     STATE_IDLE,
     STATE_ACCESS,
@@ -91,9 +86,8 @@ module dsv_apb_bridge (
 
   state_t state;
   logic   request_sync;
-  logic   seen_low;
   logic   core_start;
-  logic   ack_clear_n;
+  logic   refuse;
 
   dsv_sync u_request_sync (
     .clk     (core_clk),
@@ -101,32 +95,34 @@ module dsv_apb_bridge (
     .data_out(request_sync)
   );
 
-  // after a core reset only a request first seen low is served
-  assign core_start = (state == STATE_IDLE) & request_sync & seen_low & bridge_open;
-  assign access_valid = (state == STATE_ACCESS) & ~access_hold;
+  assign core_start = (state == STATE_IDLE) & request_sync & bridge_open & core_rst_n;
+  assign access_valid = (state == STATE_ACCESS) & ~access_hold & core_rst_n;
+  assign refuse = ((state == STATE_IDLE) & request_sync | (state == STATE_ACCESS)) & ~core_rst_n;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!bridge_rst_n) begin
       state <= STATE_IDLE;
-      seen_low <= 1'b0;
+      ack <= 1'b0;
     end else begin
-      if (!request_sync) begin
-        seen_low <= 1'b1;
-      end
       case (state)
         STATE_IDLE: begin
-          if (core_start) begin
+          if (refuse) begin
+            state <= STATE_ACK;
+            ack <= 1'b1;
+          end else if (core_start) begin
             state <= STATE_ACCESS;
           end
         end
         STATE_ACCESS: begin
-          if (access_valid) begin
+          if (refuse || access_valid) begin
             state <= STATE_ACK;
+            ack <= 1'b1;
           end
         end
         default: begin
           if (!request_sync) begin
             state <= STATE_IDLE;
+            ack <= 1'b0;
           end
         end
       endcase
@@ -142,24 +138,12 @@ module dsv_apb_bridge (
   end
 
   always_ff @(posedge core_clk) begin
-    if (access_valid) begin
+    if (refuse) begin
+      read_word <= '0;
+      read_error <= 1'b1;
+    end else if (access_valid) begin
       read_word <= access_read_data;
       read_error <= access_error;
-    end
-  end
-
-  // the acknowledge drops at once when the core enters reset
-  assign ack_clear_n = core_clear_n | scan_mode;
-
-  always_ff @(posedge core_clk or negedge ack_clear_n) begin
-    if (!ack_clear_n) begin
-      ack <= 1'b0;
-    end else if (!core_rst_n) begin
-      ack <= 1'b0;
-    end else if (access_valid) begin
-      ack <= 1'b1;
-    end else if (state == STATE_ACK && !request_sync) begin
-      ack <= 1'b0;
     end
   end
 

@@ -37,7 +37,6 @@ module dsv_top
   // reset synchronizers
   logic core_reset_n;
   logic core_clear_n;
-  logic core_active_apb;
   logic apb_reset_n;
   logic apb_clear_n;
   logic apb_reset_core_n;
@@ -49,17 +48,6 @@ module dsv_top
     .rst_async_n(core_clear_n),
     .rst_sync_n (core_reset_n)
   );
-
-  // the apb side waits for the clean version, because its outputs stay in use during a core reset
-  // verilator lint_off PINCONNECTEMPTY
-  dsv_reset_sync u_core_reset_apb (
-    .clk        (apb_clk),
-    .rst_n      (core_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_async_n(),
-    .rst_sync_n (core_active_apb)
-  );
-  // verilator lint_on PINCONNECTEMPTY
 
   dsv_reset_sync u_apb_reset_apb (
     .clk        (apb_clk),
@@ -80,8 +68,8 @@ module dsv_top
   );
   // verilator lint_on PINCONNECTEMPTY
 
-  // port handshake flops hold nothing that outlives a reset, so they also take the
-  // early, asynchronously asserted reset and close on the first edge of either reset.
+  // port handshake flops hold nothing that outlives a core reset, so they take its early,
+  // asynchronously asserted version and close on its first edge
   logic                  open;
 
   // request input and distributor
@@ -418,7 +406,6 @@ module dsv_top
     .apb_clk          (apb_clk),
     .apb_rst_n        (apb_reset_n),
     .apb_clear_n      (apb_clear_n),
-    .core_active_apb  (core_active_apb),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
@@ -429,8 +416,7 @@ module dsv_top
     .apb_pslverr      (apb_pslverr),
     .core_clk         (core_clk),
     .core_rst_n       (core_reset_n),
-    .core_clear_n     (core_clear_n),
-    .scan_mode        (scan_mode),
+    .bridge_rst_n     (apb_reset_core_n),
     .bridge_open      (bridge_open),
     .access_valid     (access_valid),
     .access_write     (access_write),

@@ -91,9 +91,12 @@ Results of those runs are kept with the runs.
      - The core leaves a short reset, sees the held request still high and
        performs a write that the APB side reported as an error.
      - moderate
-     - After its reset the core acts only on a request it has first seen
-       low. A transfer that overlaps the assertion completes with
-       ``apb_pslverr`` = 0 only if it took effect exactly once (interface
+     - The bridge's handshake is reset by the APB reset alone, and the core
+       answers every request once, with an error and no effect while its
+       domain is in reset. The first fix (act only on a request first seen
+       low) still let a reset shorter than the APB side's view of it give an
+       error for a write that took effect, which the testbench found; the
+       APB side no longer keeps a view of the core reset (interface
        specification, APB transfers and core reset).
      - test=core_reset
    * - R11

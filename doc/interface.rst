@@ -367,14 +367,13 @@ because the request and acknowledge each cross two synchronizers.
 APB transfers and core reset
 ----------------------------
 
-The APB side sees the core in reset from about two ``apb_clk`` edges after
-``core_rst_n`` falls until about four edges after it rises. A transfer that
-starts while the APB side sees the core in reset completes at once with
-``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect.
-
-A transfer in progress when ``core_rst_n`` falls ends in one of three ways.
-In every case ``apb_pslverr`` = 0 means that the transfer has taken effect
-exactly once.
+The core answers every APB transfer exactly once. The handshake between the
+two sides is reset by ``apb_rst_n`` alone, so a core reset neither loses nor
+repeats an answer. While the core domain is in reset, from the second
+``core_clk`` edge after ``core_rst_n`` falls until the fourth edge after it
+rises, the core answers each request with ``apb_pslverr`` = 1,
+``apb_prdata`` = 0 and no effect. Such a transfer takes the normal handshake
+time, four wait states at the nominal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -383,26 +382,18 @@ exactly once.
    * - case
      - ``apb_pslverr``
      - effect
-   * - the core's acknowledge reached the APB side before the APB side saw
-       the core reset
-     - 0
-     - taken exactly once, and a read returns its data
-   * - the core acted on the transfer, and its acknowledge did not reach the
-       APB side first
-     - 1
-     - A write to a staging register, COMMIT or CONTROL may have taken
-       effect. The core can still act in the last few ``apb_clk`` cycles
-       before ``core_rst_n`` falls and in the two ``core_clk`` cycles after
-       it. The reset then clears CONTROL and the counters, and drops a commit
-       whose drain has not acted.
-   * - the core had not acted on the transfer
+   * - the core acted on the transfer before its domain entered reset,
+       including the two ``core_clk`` cycles after ``core_rst_n`` falls
+     - as for any transfer, 0 for a valid access
+     - taken exactly once. The reset then clears CONTROL and the counters,
+       and drops a commit whose drain has not acted.
+   * - the core sees the request while its domain is in reset, or was
+       waiting on a drain when the reset came
      - 1
      - none
 
-A transfer ending with ``apb_pslverr`` = 1 completes once the APB side sees
-the core reset, within about four ``apb_clk`` cycles of ``core_rst_n``
-falling. Software that needs to know whether such a write took effect reads
-the register back after the reset.
+So ``apb_pslverr`` = 0 always means that the transfer took effect once, and
+``apb_pslverr`` = 1 always means that it had none.
 
 Where requests meet
 ===================
@@ -465,10 +456,10 @@ Where requests meet
    * - ``rfq_credit`` in the cycle of ``rfq_valid``
      - Both count, and the credit can be used in the next cycle.
    * - APB access while the core is in reset
-     - Completes at once with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no
-       effect. A transfer that overlaps the assertion of ``core_rst_n``
-       completes with ``apb_pslverr`` = 0 only if it took effect exactly
-       once (section APB transfers and core reset).
+     - The core answers with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no
+       effect, after the normal handshake. A transfer that overlaps the
+       assertion of ``core_rst_n`` completes with ``apb_pslverr`` = 0 exactly
+       when it took effect once (section APB transfers and core reset).
    * - APB access while an APB reset's clear is pending
      - Waits until the clear is done, then completes normally.
 
@@ -506,8 +497,8 @@ the first ``core_clk`` edge after the assertion.
        the reset has ended in the core domain
      - normal
    * - APB
-     - completes at once with an error, as in section APB transfers and core
-       reset
+     - answered by the core with an error and no effect, as in section APB
+       transfers and core reset
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0
 
 What each reset clears is listed in the Bangka-DSV specification, section

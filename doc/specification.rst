@@ -639,16 +639,17 @@ reset into ``core_clk`` and into ``apb_clk``, and the APB reset into
    * - ``rst_async_n`` (direct)
      - asserts at once through the asynchronous clear of two flops, releases
        on the second clock edge after the pin rises
-     - the asynchronous clear of the bridge's acknowledge, and the D logic of
-       the handshake output flops: ``req_ready``, ``ret_valid`` and its skid,
-       ``rfq_valid``, the refill beat capture, and the APB side's request,
-       ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
+     - the D logic of the handshake output flops: ``req_ready`` (core reset
+       only), ``ret_valid`` and its skid, ``rfq_valid``, the refill beat
+       capture, and the APB side's request, ``apb_pready``, ``apb_pslverr``
+       and ``apb_prdata``
    * - ``rst_sync_n`` (synchronous)
      - the direct output through two more plain flops, so it asserts and
        releases only on clock edges, two edges after the direct output
      - every synchronous reset, write enable and clock gate enable, the
-       slices' ``core_rst_n``, the drain control, and the APB side's view of
-       the core reset
+       slices' ``core_rst_n``, the drain control, the bridge's core-side
+       handshake (APB reset in ``core_clk``) and ``req_ready`` during an APB
+       reset alone
 
 The synchronous output exists because a reset assertion has no timing
 relation to the clock. An asynchronous edge inside a clock gate's setup window
@@ -660,8 +661,10 @@ outputs follow the reset pin.
 
 Handshake output flops drop on the first clock edge after a reset that they
 depend on asserts, because they take the direct output into their D logic.
-``req_ready`` drops with either reset, ``ret_valid``, ``rfq_valid`` and the
-beat capture with the core reset, and the APB outputs with the APB reset.
+``req_ready``, ``ret_valid``, ``rfq_valid`` and the beat capture drop with
+the core reset, and the APB outputs with the APB reset. The sampler keeps
+running through an APB reset alone, so ``req_ready`` then drops on the APB
+reset's synchronous output in ``core_clk``, on the third edge.
 These flops hold no state that outlives the reset. For two cycles after that edge the rest of the
 core still runs on the synchronous output, and anything it offers at the
 ports then (a return or a refill request) is not sent. The synchronous reset
@@ -679,10 +682,12 @@ then clears the state behind it, credit counters included.
        counters (to 4 request and 5 return credits per slice and 8 refill
        credits), the outstanding table, metadata valid
        bits, miss FIFOs, the skid, CONTROL, drain state (a pending commit is
-       dropped), counters, the core side of the bridge
-     - descriptors, staging, SRAM contents (unreachable until refilled)
+       dropped), counters
+     - descriptors, staging, the bridge's handshake, SRAM contents
+       (unreachable until refilled)
    * - APB alone
-     - the APB side of the bridge at once. In the core domain the event is
+     - the APB side of the bridge at once, and its core side on the
+       synchronized reset. In the core domain the event is
        latched, the port is drained, and then descriptors and staging are
        cleared.
      - tags, metadata, counters, CONTROL (an invalidate in progress finishes)
@@ -690,9 +695,10 @@ then clears the state behind it, credit counters included.
 No port accepts a transfer while the logic behind it is in reset. The ports'
 behaviour during and after each reset is given in the interface
 specification, section Resets. While the APB reset is asserted, and until its
-clear is done, the core acts on no APB transfer. After a core reset the core
-acts only on a bridge request that it has first seen low, and the bridge's
-acknowledge is cleared asynchronously.
+clear is done, the core acts on no APB transfer. The bridge's handshake is
+reset by the APB reset alone, so a core reset neither loses nor repeats an
+answer. While the core domain is in reset, the core answers every request
+with an error and no effect.
 
 Core reset also resets the L1's port to this block, that is its request
 queue, the requests it has accepted and any credit pulse in flight, and the

@@ -33,14 +33,15 @@ The bench contains the following parts.
        the tile layouts and the closed form of the D24 conversion, the beat
        count that a miss must fetch, and the read cycles of a quad.
    * - L1 model
-     - Takes refill requests against a credit count of ``REFILL_CREDITS``,
-       returns credits after a set delay, and returns each request's beats
-       after a random latency, in address order, never interleaved with
-       another request's beats, in order of arrival or in random order. It
-       checks every request word, the id map, id reuse, and that the address
-       and beat count belong to a tile of some committed descriptor. It can
-       send beats whose id is never outstanding. It resets with
-       ``core_rst_n``.
+     - Takes refill requests against a credit count of ``REFILL_CREDITS``.
+       A request leaves the model's queue after a set delay, which returns
+       its credit, so more than ``REFILL_CREDITS`` requests can be in
+       flight. Its beats follow after a random latency, never before the
+       credit, in address order, never interleaved with another request's
+       beats, in order of arrival or in random order. The model checks every
+       request word, the id map, id reuse, and that the address and beat
+       count belong to a tile of some committed descriptor. It can send
+       beats whose id is never outstanding. It resets with ``core_rst_n``.
    * - sampler
      - Sends requests with reserved bits zero from a tag pool, holds
        ``req_valid`` until the handshake, and drives ``ret_ready`` high,
@@ -53,13 +54,15 @@ The bench contains the following parts.
        the whole old or the whole new descriptor, never a mix.
    * - APB master
      - Stages and commits descriptors and waits for the drain, reads back
-       descriptors, invalidates, and reads the event counters. At the end of
-       each run and phase, counters 0, 1, 6 and 7 must equal the bench's own
-       counts, and counters 2, 3 and 4 must add up to counter 0.
+       descriptors, invalidates, and reads the event counters. It counts the
+       wait states of each transfer. At the end of each run and phase,
+       counters 0, 1, 6 and 7 must equal the bench's own counts, and
+       counters 2, 3 and 4 must add up to counter 0.
    * - port checks
      - ``req_ready``, ``ret_valid`` and ``rfq_valid`` are 0 from the first
-       edge of a core reset, ``req_ready`` is 0 from the first edge of an
-       APB reset, and the APB outputs are 0 during an APB reset.
+       edge of a core reset, ``req_ready`` is 0 from the third edge of an
+       APB reset and no request is taken after it, and the APB outputs are
+       0 during an APB reset.
 
 A watchdog ends a run after 400,000 cycles, after 20,000 cycles without a
 return while requests are outstanding, or when an APB transfer is not
@@ -95,23 +98,27 @@ held.
        ``hit_latency_max_cycles``, ``hit_window_start_ns``,
        ``hit_window_end_ns``
    * - ``+test=misses``
-     - Two rounds over four surfaces, one per format, with eight tiles each,
-       covering every mode and stencil flag through both planes. They include
+     - Two rounds over four surfaces, one per format, with sixteen tiles
+       each, covering every mode and stencil flag through both planes. The
+       64 tiles of a round take all 16 slots of every slice. They include
        a compressed base that wraps, clear values 0, 1 and 0xFFFFFF, a
        surface that wraps past 2^32, a base with low bits set and an
        unaligned metadata base. Miss and metadata miss counts are exact, no
-       beat address is fetched twice, and a second pass only hits. Three
-       metadata words share one set of the two ways. An invalidate and new
-       memory contents separate the rounds. Last, hits over all slices run
-       while raw refills land in slice 0.
+       beat address is fetched twice, and a second pass over every tile
+       only hits. Three metadata words share one set of the two ways. An
+       invalidate and new memory contents separate the rounds. Last, hits
+       over all slices run while raw refills land in slice 0.
      - R3, R15, S3
      - ``hit_quads_per_kcycle_under_refill`` (reported, not judged)
    * - ``+test=outstanding``
-     - 8 raw misses per slice, then 8 compressed misses per slice, are all at
-       the L1 before the slice's first beat (L1 latency 400 and 300 cycles).
-       Compressed, raw D32F_S8X24 and clear-flag-0 tiles then refill back to
-       back with beats in consecutive cycles.
-     - R3, S3
+     - ``OUTSTANDING_MISSES`` (12) raw misses per slice, then 12 compressed
+       misses per slice, are all at the L1 before the slice's first beat (L1
+       latency 500 cycles, credits back after 1 to 3 cycles). All 48 raw
+       fills are in flight at once on 8 credits. Compressed, raw D32F_S8X24
+       and clear-flag-0 tiles then refill back to back with beats in
+       consecutive cycles, several raw D32F_S8X24 fills of one slice among
+       them.
+     - R3, S3, S5
      - 
    * - ``+test=backpressure``
      - Hits and misses on slices 0 and 1 with ``ret_ready`` random, toggling
@@ -133,24 +140,32 @@ held.
        After an idle invalidate and new memory contents, every tile misses and
        the metadata is fetched again. A descriptor rewrite with requests to
        the view in flight, where no request accepted after one that saw the
-       new descriptor sees the old one. A clear value change on four views of
-       one surface, then invalidate.
+       new descriptor sees the old one. Then 36 commits, each with one miss
+       offered 10 to 45 cycles after the COMMIT write starts. Only the drain
+       lowers ``req_ready`` there, so a request taken before it fell must be
+       served wholly with the old descriptor and one taken later with the
+       new one. A second COMMIT and a staging write during a drain wait for
+       it, and the commit copies the staging words as they were. A clear
+       value change on four views of one surface, then invalidate.
      - R8, R11, R12
      - 
    * - ``+test=credits``
-     - With credits returned after 80 to 120 cycles, the block uses all 8
-       and never a ninth. Beats with ids that are never issued arrive among
-       refills, and beats with free ids of the id map arrive while idle. All
-       are dropped and counted in counter 6.
+     - With the metadata cached and credits returned after 80 to 120 cycles,
+       48 raw misses use all 8 credits and never a ninth. Beats with ids that
+       are never issued arrive among refills, and beats with free ids of the
+       id map arrive while idle. All are dropped and counted in counter 6.
      - R5
      - 
    * - ``+test=core_reset``
      - Core reset alone with refills in flight and new memory and metadata
-       during the reset. APB transfers in the reset give an error and no
-       effect (a commit included). A request in the first cycle after
-       release. Descriptors and staging survive, every tile is fetched again,
-       and all 8 credits are usable. Ten short core resets across an APB
-       write and read, where the response must match the effect.
+       during the reset. APB transfers in the reset (a commit included) get
+       an error and no effect, with at most 5 wait states. A request in the
+       first cycle after release. Descriptors and staging survive, every
+       tile is fetched again, and all 8 credits are usable. Then core resets
+       of 5 and 45 ns fall at 30 points from 0.6 to 73.1 ns after the setup
+       edge of an APB write and of an APB read. pslverr 0 needs the effect
+       (for a read, its data) and pslverr 1 needs none, and both outcomes
+       must occur.
      - R5, R6, R9, R10, R11
      - 
    * - ``+test=apb_reset``
@@ -159,7 +174,9 @@ held.
        A write and a request in the first cycle after release both act, with
        the request using the cleared descriptor. Descriptors and staging read
        zero, counters are kept. Register map edges follow (unlisted
-       addresses, read-only writes, reads of COMMIT, unused bits).
+       addresses, read-only writes, reads of COMMIT, unused bits). Last, an
+       APB reset of the idle block, whose clear acts while the reset is still
+       asserted.
      - S2
      - 
    * - ``+test=same_tile``
@@ -168,6 +185,11 @@ held.
        on one tile back to back in both orders, in six modes including a
        depth-only clear (flag 0) and raw with flag 1. Three requests join a
        pending tile while hits to another tile of the slice take 7 cycles.
+       Last, a tile of slice 0 completes with twelve four-read replays
+       waiting while the next fill's beats hold the banks, and a miss taken
+       then finds every other valid slot recently used. Only the rule that a
+       slot named by a queued request is never the victim keeps the replays
+       on their own tile.
      - R7, S1
      - 
    * - ``+test=random +seed=1``, ``+seed=2``

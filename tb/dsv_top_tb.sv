@@ -8,7 +8,7 @@ module dsv_top_tb;
   localparam int TAGS = 1 << TAG_BITS;
   localparam int GROUPS = 16;
   localparam int RESET_GRACE = 1;
-  localparam int APB_RESET_GRACE = 1;
+  localparam int APB_RESET_GRACE = 3;
 
   // dut ports
   logic core_clk;
@@ -84,6 +84,7 @@ module dsv_top_tb;
   bit trace;
   realtime apb_start_time;
   realtime apb_end_time;
+  int apb_waits;
   realtime reset_fall_time;
 
   // requests by tag
@@ -100,6 +101,7 @@ module dsv_top_tb;
     bit [127:0] old_value;
     bit [127:0] new_value;
     bit two_candidates;
+    int side;
     int reads;
   } request_t;
 
@@ -126,6 +128,8 @@ module dsv_top_tb;
   longint group_last [GROUPS];
   longint group_reads [GROUPS];
   int group_first_reads [GROUPS];
+  bit commit_watch;
+  bit commit_closed;
   int window_old_only;
   int window_new_only;
   longint window_old_last_accept;
@@ -145,6 +149,7 @@ module dsv_top_tb;
 
   // reset observation
   int core_reset_edges;
+  int overlap_outcome [3];
   int apb_reset_edges;
 
   // l1 model
@@ -168,10 +173,13 @@ module dsv_top_tb;
   int l1_credit_min;
   int l1_credit_max;
   int l1_gap_percent;
+  longint l1_ready_floor;
   bit l1_random_order;
   bit [7:0] l1_bogus_ids [$];
   int l1_bogus_sent;
   int l1_requests;
+  int l1_in_flight;
+  int l1_in_flight_max;
   int l1_meta_requests;
   int l1_slice_outstanding [4];
   int l1_slice_max [4];
@@ -306,6 +314,8 @@ module dsv_top_tb;
       request[t].ready_low_mark = ready_low_cycles;
       request[t].old_value = model::quad_value(d, request[t].tile, request[t].offset, request[t].mask);
       request[t].two_candidates = view_changing[request[t].view];
+      request[t].side = 0;
+      if (request[t].two_candidates && commit_watch) request[t].side = commit_closed ? 2 : 1;
       if (request[t].two_candidates) begin
         request[t].new_value = model::quad_value(view_next[request[t].view], request[t].tile, request[t].offset, request[t].mask);
       end
@@ -337,6 +347,12 @@ module dsv_top_tb;
                        quad_text(ret_data), quad_text(request[t].old_value),
                        request[t].two_candidates ? {" or ", quad_text(request[t].new_value)} : "",
                        desc_text(view_desc[request[t].view])));
+      end
+      if (request[t].side == 1 && !old_match) begin
+        fail($sformatf("tag %0d accepted before the commit drain closed req_ready was served with the new descriptor", t));
+      end
+      if (request[t].side == 2 && !new_match) begin
+        fail($sformatf("tag %0d accepted after the commit drain reopened req_ready was served with the old descriptor", t));
       end
       if (request[t].two_candidates && request[t].old_value != request[t].new_value) begin
         if (old_match) begin
@@ -395,6 +411,7 @@ module dsv_top_tb;
       end
       l1_credits = REFILL_CREDITS;
       l1_min_credits = REFILL_CREDITS;
+      l1_in_flight = 0;
       meta_fetched.delete();
     endfunction
 
@@ -406,6 +423,7 @@ module dsv_top_tb;
         l1_slice_first_beat[s] = -1;
       end
       l1_min_credits = l1_credits;
+      l1_in_flight_max = l1_in_flight;
       l1_address_requests.delete();
     endfunction
 
@@ -465,10 +483,16 @@ module dsv_top_tb;
         end
       end
       l1_busy[fill.id] = 1'b1;
+
+      // the credit comes back when the request leaves the l1 queue, and no beat comes before that
+      due = cycle + longint'(model::random_range(l1_credit_min, l1_credit_max));
       fill.ready_cycle = cycle + longint'(model::random_range(l1_latency_min, l1_latency_max));
+      if (fill.ready_cycle <= due) fill.ready_cycle = due + 1;
+      if (fill.ready_cycle < l1_ready_floor) fill.ready_cycle = l1_ready_floor;
       l1_waiting.push_back(fill);
       l1_requests++;
-      due = cycle + longint'(model::random_range(l1_credit_min, l1_credit_max));
+      l1_in_flight++;
+      if (l1_in_flight > l1_in_flight_max) l1_in_flight_max = l1_in_flight;
       position = l1_credit_due.size();
       while (position > 0 && l1_credit_due[position - 1] > due) position--;
       l1_credit_due.insert(position, due);
@@ -532,6 +556,7 @@ module dsv_top_tb;
         l1_beat++;
         if (l1_beat == l1_current.count) begin
           l1_streaming = 1'b0;
+          l1_in_flight--;
           l1_busy[l1_current.id] = 1'b0;
           if (l1_current.id != META_ID) l1_slice_outstanding[s]--;
         end
@@ -621,6 +646,7 @@ module dsv_top_tb;
       read_data = apb_prdata;
       error = apb_pslverr;
       apb_end_time = $realtime;
+      apb_waits = waited - 1;
       if (error && read_data != 32'h0) fail($sformatf("apb error response to %03h carries data %08h", address, read_data));
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
@@ -1022,6 +1048,8 @@ module dsv_top_tb;
       bit [31:0] later [COUNTERS];
       int expected_meta;
       int tiles;
+      bit groups [bit [29:0]];
+      int sets [bit [7:0]];
       for (int f = 0; f < 4; f++) begin
         bit [31:0] base;
         bit [31:0] meta;
@@ -1036,8 +1064,8 @@ module dsv_top_tb;
         surface[f].plane = 1'b1;
         program_view(2 * f + 1, surface[f], 1'b1);
         surface[f].plane = 1'b0;
-        pool_size[f] = 8;
-        for (int k = 0; k < 8; k++) begin
+        pool_size[f] = 16;
+        for (int k = 0; k < 16; k++) begin
           int combo;
           pool[f][k] = 24'(64 * (f + 1) + k);
           if (round == 1 && f == 2) pool[f][k] = 24'(12 + k);
@@ -1049,11 +1077,27 @@ module dsv_top_tb;
       // a compressed base that wraps
       set_mode(surface[0], pool[0][5], 1, 1'b0);
       model::write_memory_word(model::tile_address(surface[0], pool[0][5]), 32'hffff_fff0);
-      expected_meta = (round == 0) ? 4 : 6;
-      tiles = 32;
+
+      // sixteen tiles per slice fill every slot, and the metadata words fit the two ways
+      for (int f = 0; f < 4; f++) begin
+        for (int k = 0; k < 16; k++) begin
+          bit [31:0] address;
+          address = model::meta_address(surface[f], pool[f][k]);
+          if (!groups.exists(address[31:2])) begin
+            groups[address[31:2]] = 1'b1;
+            if (sets.exists(address[9:2])) sets[address[9:2]]++;
+            else sets[address[9:2]] = 1;
+          end
+        end
+      end
+      foreach (sets[index]) begin
+        if (sets[index] > 2) fail($sformatf("round %0d: the bench put %0d metadata words on set %0d", round, sets[index], index));
+      end
+      expected_meta = groups.num();
+      tiles = 64;
 
       read_counters(earlier);
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < 16; k++) begin
         for (int f = 0; f < 4; f++) begin
           void'(queue_request(2 * f, pool[f][k], any_quad(), any_mask()));
           void'(queue_request(2 * f + 1, pool[f][k], any_quad(), any_mask()));
@@ -1062,7 +1106,7 @@ module dsv_top_tb;
       for (int n = 0; n < 64; n++) begin
         int f;
         f = model::random_range(0, 3);
-        void'(queue_request(2 * f + model::random_range(0, 1), pool[f][model::random_range(0, 7)], any_quad(), any_mask()));
+        void'(queue_request(2 * f + model::random_range(0, 1), pool[f][model::random_range(0, 15)], any_quad(), any_mask()));
       end
       wait_idle();
       read_counters(later);
@@ -1072,12 +1116,17 @@ module dsv_top_tb;
         if (l1_address_requests[a] > 1) fail($sformatf("beat address %07h fetched %0d times", a, l1_address_requests[a]));
       end
 
-      // resident now: hits only
+      // resident now: every tile hits
       read_counters(earlier);
-      for (int n = 0; n < 96; n++) begin
+      for (int k = 0; k < 16; k++) begin
+        for (int f = 0; f < 4; f++) begin
+          void'(queue_request(2 * f + model::random_range(0, 1), pool[f][k], any_quad(), any_mask()));
+        end
+      end
+      for (int n = 0; n < 32; n++) begin
         int f;
         f = n % 4;
-        void'(queue_request(2 * f + model::random_range(0, 1), pool[f][model::random_range(0, 7)], any_quad(), any_mask()));
+        void'(queue_request(2 * f + model::random_range(0, 1), pool[f][model::random_range(0, 15)], any_quad(), any_mask()));
       end
       wait_idle();
       read_counters(later);
@@ -1154,24 +1203,26 @@ module dsv_top_tb;
       descriptor_t separate;
       bit [31:0] earlier [COUNTERS];
       bit [31:0] later [COUNTERS];
+      int tiles;
+      tiles = 4 * OUTSTANDING_MISSES;
       configure_l1(20, 40, 1, 3, 0, 1'b0);
       warm = make_desc(0, 1'b0, 32'h2000_0000, 32'hd000_0000, model::random32(), 8'(model::random32()));
       raw = make_desc(0, 1'b0, 32'h3000_0000, 32'hd000_0000, model::random32(), 8'(model::random32()));
       program_view(0, warm);
       program_view(1, raw);
-      for (int t = 0; t < 32; t++) begin
+      for (int t = 0; t < tiles; t++) begin
         set_mode(raw, 24'(t), 3, 1'(model::random_range(0, 1)));
       end
-      for (int t = 0; t < 32; t += 8) begin
+      for (int t = 0; t < tiles; t += 8) begin
         void'(queue_request(0, 24'(t), any_quad(), 4'hf));
       end
       wait_idle();
 
-      // eight raw misses per slice, all at the l1 before any data
-      configure_l1(400, 400, 1, 3, 0, 1'b0);
+      // every miss entry of every slice at the l1 before any data, on 8 credits
+      configure_l1(500, 500, 1, 3, 0, 1'b0);
       l1_clear_statistics();
       read_counters(earlier);
-      for (int t = 0; t < 32; t++) begin
+      for (int t = 0; t < tiles; t++) begin
         void'(queue_request(1, 24'(t), any_quad(), any_mask()));
       end
       wait_idle(5000);
@@ -1182,6 +1233,8 @@ module dsv_top_tb;
         $display("slice %0d: %0d requests, %0d at once, last request cycle %0d, first beat cycle %0d", s,
                  l1_slice_requests[s], l1_slice_max[s], l1_slice_last_request[s], l1_slice_first_beat[s]);
       end
+      $display("outstanding: %0d raw fills at the l1 at once on %0d credits", l1_in_flight_max, REFILL_CREDITS);
+      if (l1_in_flight_max != tiles) fail($sformatf("%0d raw fills at the l1 at once, expected %0d", l1_in_flight_max, tiles));
       if (later[5] != earlier[5]) fail("metadata misses during the outstanding phase");
 
       // compressed misses are bounded only by the miss table
@@ -1189,17 +1242,17 @@ module dsv_top_tb;
       compressed_sibling = make_desc(0, 1'b0, 32'h4800_0000, 32'hd010_0000, model::random32(), 8'(model::random32()));
       program_view(2, compressed);
       program_view(3, compressed_sibling);
-      for (int t = 0; t < 64; t++) begin
+      for (int t = 0; t < 32 + tiles; t++) begin
         set_mode(compressed, 24'(t), 1 + t % 2, 1'(model::random_range(0, 1)));
       end
       configure_l1(20, 40, 1, 3, 0, 1'b0);
-      for (int t = 32; t < 64; t += 8) begin
+      for (int t = 32; t < 32 + tiles; t += 8) begin
         void'(queue_request(3, 24'(t), any_quad(), 4'hf));
       end
       wait_idle();
-      configure_l1(300, 300, 1, 3, 0, 1'b0);
+      configure_l1(500, 500, 1, 3, 0, 1'b0);
       l1_clear_statistics();
-      for (int t = 32; t < 64; t++) begin
+      for (int t = 32; t < 32 + tiles; t++) begin
         void'(queue_request(2, 24'(t), any_quad(), any_mask()));
       end
       wait_idle(5000);
@@ -1399,6 +1452,82 @@ module dsv_top_tb;
       check_counters("conflicts");
     endtask
 
+    // One miss per commit, offered a stepped number of cycles after the commit write starts. Only
+    // the drain closes req_ready here, so a request taken before it closed must be served with the
+    // old descriptor throughout, its fill included, and one taken after it reopened with the new one.
+    static task commit_sweep(int trials);
+      descriptor_t pair [2];
+      bit [23:0] tile;
+      int to;
+      pair[0] = make_desc(0, 1'b0, 32'h7a00_0000, 32'he200_0000, model::random32(), 8'(model::random32()));
+      pair[1] = make_desc(0, 1'b0, 32'h7c00_0000, 32'he300_0000, model::random32(), 8'(model::random32()));
+      for (int k = 0; k < trials; k++) begin
+        set_mode(pair[0], 24'(16384 + k), model::random_range(0, 3), 1'(model::random_range(0, 1)));
+        set_mode(pair[1], 24'(16384 + k), model::random_range(0, 3), 1'(model::random_range(0, 1)));
+      end
+      set_mode(pair[0], 24'(16384 + trials), 3, 1'b0);
+      set_mode(pair[1], 24'(16384 + trials), 3, 1'b0);
+      program_view(0, pair[0]);
+      for (int k = 0; k < trials; k++) begin
+        to = 1 - k % 2;
+        remember(pair[to]);
+        view_next[0] = pair[to];
+        apb_write(12'h100, config_word(pair[to]));
+        apb_write(12'h104, pair[to].depth_base);
+        apb_write(12'h108, pair[to].meta_base);
+        apb_write(12'h10c, pair[to].depth_clear);
+        apb_write(12'h110, {24'd0, pair[to].stencil_clear});
+        tile = 24'(16384 + k);
+        view_changing[0] = 1'b1;
+        commit_closed = 1'b0;
+        commit_watch = 1'b1;
+        fork
+          apb_write(12'h114, 32'h0);
+          begin
+            @(posedge apb_clk);
+            wait_cycles(10 + k);
+            void'(queue_request(0, tile, any_quad(), 4'hf));
+          end
+        join
+        wait_status_clear(1);
+        wait_idle();
+        commit_watch = 1'b0;
+        view_desc[0] = pair[to];
+        view_changing[0] = 1'b0;
+      end
+
+      // a second commit and a staging write wait for the drain in progress
+      configure_l1(600, 600, 1, 3, 0, 1'b0);
+      to = 1 - trials % 2;
+      remember(pair[to]);
+      apb_write(12'h100, config_word(pair[to]));
+      apb_write(12'h104, pair[to].depth_base);
+      apb_write(12'h108, pair[to].meta_base);
+      apb_write(12'h10c, pair[to].depth_clear);
+      apb_write(12'h110, {24'd0, pair[to].stencil_clear});
+      void'(queue_request(0, 24'(16384 + trials), any_quad(), 4'hf));
+      wait_refill_request();
+      apb_write(12'h114, 32'h0);
+      apb_write(12'h114, 32'h1);
+      if (apb_waits < 10) fail($sformatf("a commit during the drain of another completed after %0d wait states", apb_waits));
+      apb_write(12'h10c, ~pair[to].depth_clear);
+      wait_status_clear(1);
+      view_desc[0] = pair[to];
+      view_desc[1] = pair[to];
+      check_descriptor(0, pair[to]);
+      check_descriptor(1, pair[to]);
+      apb_expect(12'h10c, ~pair[to].depth_clear);
+      wait_idle();
+      configure_l1(10, 80, 1, 4, 10, 1'b1);
+    endtask
+
+    // until the block has sent a refill request
+    static task wait_refill_request();
+      int sent;
+      sent = l1_requests;
+      while (l1_requests == sent) @(posedge core_clk);
+    endtask
+
     static task test_invalidate();
       bit [31:0] earlier [COUNTERS];
       bit [31:0] later [COUNTERS];
@@ -1486,6 +1615,7 @@ module dsv_top_tb;
         fail($sformatf("a request accepted at cycle %0d saw the old descriptor after one accepted at %0d saw the new one",
                        window_old_last_accept, window_new_first_accept));
       end
+      commit_sweep(36);
 
       // clear values changed on two views of one surface, then invalidate
       shared = make_desc(0, 1'b0, 32'h7800_0000, 32'he100_0000, 32'h0012_3456, 8'h5a);
@@ -1520,15 +1650,26 @@ module dsv_top_tb;
 
     static task test_credits();
       int misses;
-      configure_l1(10, 30, 80, 120, 0, 1'b1);
+      int order [16];
+      configure_l1(10, 30, 1, 3, 0, 1'b1);
       setup_standard_views();
       for (int v = 0; v < VIEWS; v++) view_map[v] = v / 2;
-      for (int f = 0; f < 4; f++) fill_pool(f, 16, 4096, 1'b1);
+
+      // twelve raw tiles per surface on two metadata words, which the last four tiles load
+      order = '{0, 1, 2, 3, 4, 5, 8, 9, 10, 11, 12, 13, 6, 7, 14, 15};
       for (int f = 0; f < 4; f++) begin
-        for (int k = 0; k < 12; k++) begin
-          set_mode(surface[f], pool[f][k], 3, 1'(model::random_range(0, 1)));
+        pool_size[f] = 16;
+        for (int k = 0; k < 16; k++) begin
+          pool[f][k] = 24'(4096 * (f + 1) + order[k]);
+          used_tile[pool[f][k]] = 1'b1;
+          set_mode(surface[f], pool[f][k], (k < 12) ? 3 : model::random_range(0, 3), 1'(model::random_range(0, 1)));
+        end
+        for (int k = 12; k < 16; k++) begin
+          void'(queue_request(2 * f, pool[f][k], any_quad(), 4'hf));
         end
       end
+      wait_idle();
+      configure_l1(10, 30, 80, 120, 0, 1'b1);
 
       // slow credits: the block uses every credit and never one more
       l1_clear_statistics();
@@ -1563,32 +1704,36 @@ module dsv_top_tb;
       check_counters("credits");
     endtask
 
-    // a core reset pulse that starts between two edges
-    static task pulse_core_reset(real low_ns);
-      #(0.37 * period_ns);
+    // a short core reset that falls a set time after an apb edge
+    static task pulse_core_reset(real delay_ns, real low_ns);
+      @(posedge apb_clk);
+      #(delay_ns);
       core_rst_n = 1'b0;
       reset_fall_time = $realtime;
       #(low_ns);
       core_rst_n = 1'b1;
     endtask
 
-    // A transfer overlapping the assertion reports an error. Its last apb cycle is left out,
-    // because the registered response is already on the bus then. A transfer completed before
-    // the reset acts normally, and one after it has an effect exactly when it reports none.
-    static function void check_overlap(string kind, realtime start_time, realtime end_time, bit error, bit effect, bit no_effect);
-      if (reset_fall_time >= start_time && reset_fall_time < end_time - 10.0) begin
-        if (!error) begin
-          fail($sformatf("%s overlapping the core reset assertion reported no error (transfer %0.1f to %0.1f ns, reset fell at %0.1f ns, %s)",
-                         kind, start_time, end_time, reset_fall_time, effect ? "with its effect" : "without its effect"));
-        end
-      end else if (reset_fall_time >= end_time - 10.0 && reset_fall_time <= end_time) begin
-        if (!error && !effect) fail($sformatf("%s completed as the core reset fell reported no error and had no effect", kind));
-      end else if (reset_fall_time > end_time) begin
-        if (error) fail($sformatf("%s completed before the core reset reported an error", kind));
-        if (!effect) fail($sformatf("%s completed before the core reset had no effect", kind));
+    // The core answers every transfer once, through the normal handshake: pslverr 0 means that
+    // the transfer took effect, and pslverr 1 that it had none.
+    static function void check_overlap(string kind, realtime start_time, realtime end_time, int waits,
+                                       bit error, bit effect, bit no_effect);
+      string timing;
+      timing = $sformatf("transfer %0.1f to %0.1f ns, reset fell at %0.1f ns", start_time, end_time, reset_fall_time);
+      if (!effect && !no_effect) begin
+        fail($sformatf("%s across a core reset left a value that is neither the old nor the new one (%s)", kind, timing));
+      end
+      if (waits > 5) fail($sformatf("%s across a core reset took %0d wait states (%s)", kind, waits, timing));
+      if (reset_fall_time > end_time) begin
+        if (error) fail($sformatf("%s completed before the core reset reported an error (%s)", kind, timing));
+        if (!effect) fail($sformatf("%s completed before the core reset had no effect (%s)", kind, timing));
+        overlap_outcome[0]++;
+      end else if (!error) begin
+        if (!effect) fail($sformatf("%s across the core reset reported no error and had no effect (%s)", kind, timing));
+        overlap_outcome[1]++;
       end else begin
-        if (!error && !effect) fail($sformatf("%s after the core reset reported no error and had no effect", kind));
-        if (error && !no_effect) fail($sformatf("%s after the core reset reported an error and had an effect", kind));
+        if (!no_effect) fail($sformatf("%s across the core reset reported an error and had an effect (%s)", kind, timing));
+        overlap_outcome[2]++;
       end
     endfunction
 
@@ -1627,10 +1772,13 @@ module dsv_top_tb;
       end
       wait_cycles(60);
 
-      // apb transfers while the core is in reset complete with an error and no effect
+      // apb transfers while the core is in reset get an error and no effect after the normal handshake
       apb_write(12'h104, 32'hdead_0000, 1'b1);
+      if (apb_waits > 5) fail($sformatf("staging write in the core reset took %0d wait states", apb_waits));
       apb_read(12'h004, data, 1'b1);
+      if (apb_waits > 5) fail($sformatf("descriptor read in the core reset took %0d wait states", apb_waits));
       apb_write(12'h114, 32'h2, 1'b1);
+      if (apb_waits > 5) fail($sformatf("commit in the core reset took %0d wait states", apb_waits));
       wait_cycles(10);
       @(negedge core_clk);
       #(0.2 * period_ns);
@@ -1667,35 +1815,38 @@ module dsv_top_tb;
       if (l1_min_credits != 0) fail($sformatf("after the core reset the block kept %0d credits unused", l1_min_credits));
       check_counters("after core reset");
 
-      // short core resets across apb transfers
+      // short core resets swept across an apb write and an apb read
       configure_l1(10, 40, 1, 4, 0, 1'b1);
-      for (int k = 0; k < 10; k++) begin
+      for (int i = 0; i < 3; i++) overlap_outcome[i] = 0;
+      for (int k = 0; k < 60; k++) begin
+        real delay_ns;
+        real low_ns;
+        delay_ns = 0.6 + 2.5 * (k / 2);
+        low_ns = (k % 2 == 0) ? 5.0 * period_ns : 45.0;
         apb_read(12'h108, previous);
         value = model::random32();
         fork
           apb_access(1'b1, 12'h108, value, data, error);
-          begin
-            wait_cycles(2 + 8 * k);
-            pulse_core_reset(5.0 * period_ns);
-          end
+          pulse_core_reset(delay_ns, low_ns);
         join
         start_time = apb_start_time;
         end_time = apb_end_time;
-        wait_cycles(20);
+        waited = apb_waits;
+        repeat (6) @(posedge apb_clk);
         apb_read(12'h108, data);
-        check_overlap("write", start_time, end_time, error, data == value, data == previous);
-        $display("short core reset %0d: write pslverr %0d, %s", k, error, data == value ? "took effect" : "no effect");
+        check_overlap("write", start_time, end_time, waited, error, data == value, data == previous);
+        if (trace) $display("trace %0d: reset of %0.1f ns from %0.1f ns into a write: pslverr %0d, %s", cycle, low_ns, delay_ns, error, data == value ? "took effect" : "no effect");
         fork
           apb_access(1'b0, 12'h028, 32'h0, data, error);
-          begin
-            wait_cycles(2 + 8 * k);
-            pulse_core_reset(5.0 * period_ns);
-          end
+          pulse_core_reset(delay_ns, low_ns);
         join
-        check_overlap("read", apb_start_time, apb_end_time, error, data == view_desc[1].meta_base, 1'b1);
-        wait_cycles(40);
+        check_overlap("read", apb_start_time, apb_end_time, apb_waits, error, data == view_desc[1].meta_base, data == 32'h0);
+        repeat (6) @(posedge apb_clk);
         apb_expect(12'h02c, view_desc[1].depth_clear);
       end
+      $display("core reset across apb transfers: %0d completed before the reset, %0d acted with pslverr 0, %0d refused with pslverr 1",
+               overlap_outcome[0], overlap_outcome[1], overlap_outcome[2]);
+      if (overlap_outcome[1] == 0 || overlap_outcome[2] == 0) fail("the sweep never met both outcomes of a transfer that overlaps the core reset");
       for (int n = 0; n < 40; n++) queue_random();
       wait_idle();
       check_counters("after short core resets");
@@ -1781,6 +1932,22 @@ module dsv_top_tb;
       for (int n = 0; n < 100; n++) queue_random();
       wait_idle();
       check_counters("apb reset");
+
+      // apb reset of an idle block, whose clear acts while the reset is still asserted
+      @(posedge apb_clk);
+      #2.9;
+      apb_rst_n = 1'b0;
+      wait_cycles(APB_RESET_GRACE + 1);
+      for (int v = 0; v < VIEWS; v++) view_desc[v] = zero;
+      repeat (20) @(posedge apb_clk);
+      apb_rst_n = 1'b1;
+      void'(queue_request(5, pool[2][0], any_quad(), 4'hf));
+      wait_idle();
+      for (int v = 0; v < VIEWS; v++) begin
+        check_descriptor(v, zero);
+      end
+      apb_expect(12'h108, 32'h0);
+      check_counters("idle apb reset");
     endtask
 
     static task test_same_tile();
@@ -1788,6 +1955,9 @@ module dsv_top_tb;
       bit [31:0] later [COUNTERS];
       bit [23:0] tile;
       bit [23:0] resident;
+      bit [23:0] stress [27];
+      bit [7:0] victim_id;
+      longint victim_ready;
       int combos [6][2];
       int tiles;
       int fetched;
@@ -1859,6 +2029,47 @@ module dsv_top_tb;
       if (later[4] - earlier[4] != 3) fail($sformatf("three requests to a pending tile made %0d joins", later[4] - earlier[4]));
       if (later[3] - earlier[3] != 1) fail($sformatf("a pending tile and hits under it made %0d misses", later[3] - earlier[3]));
       check_counters("same tile");
+
+      // A tile completes with twelve four-read replays waiting, and the beats of the next fill keep
+      // the banks from them. A miss taken then finds every other valid slot recently used, so only
+      // the rule that a slot named by a queued request is never the victim keeps it off that tile.
+      invalidate();
+      configure_l1(10, 20, 1, 3, 0, 1'b1);
+      for (int k = 0; k < 27; k++) begin
+        stress[k] = 24'(40000 + 4 * k);
+        used_tile[stress[k]] = 1'b1;
+        set_mode(surface[3], stress[k], 3, 1'b0);
+        set_mode(surface[3], stress[k] + 24'd1, 3, 1'b0);
+        void'(queue_request(6, stress[k] + 24'd1, any_quad(), 4'hf));
+      end
+      wait_idle();
+      for (int k = 0; k < 10; k++) begin
+        void'(queue_request(6, stress[k], any_quad(), 4'hf));
+      end
+      wait_idle();
+      configure_l1(300, 300, 1, 3, 0, 1'b1);
+      for (int n = 0; n < 12; n++) begin
+        void'(queue_request(7, stress[10], footprint(3, 1), 4'hf));
+      end
+      wait_refill_request();
+      victim_id = l1_waiting[l1_waiting.size() - 1].id;
+      victim_ready = l1_waiting[l1_waiting.size() - 1].ready_cycle;
+      configure_l1(10, 20, 1, 3, 0, 1'b1);
+      for (int k = 11; k < 16; k++) begin
+        void'(queue_request(6, stress[k], any_quad(), 4'hf));
+      end
+      wait_cycles(150);
+      l1_ready_floor = victim_ready + 2;
+      for (int k = 16; k < 26; k++) begin
+        void'(queue_request(6, stress[k], any_quad(), 4'hf));
+      end
+      while (l1_busy[victim_id]) @(posedge core_clk);
+      l1_ready_floor = 0;
+      wait_cycles(4);
+      configure_l1(10, 20, 1, 3, 0, 1'b1);
+      void'(queue_request(6, stress[26], any_quad(), 4'hf));
+      wait_idle();
+      check_counters("evictions under replays");
     endtask
 
 
@@ -1943,6 +2154,7 @@ module dsv_top_tb;
     if (core_rst_n) begin
       bench::check_held_return();
       if (ret_valid && ret_ready) bench::take_return();
+      if (commit_watch && !req_ready) commit_closed = 1'b1;
       if (req_valid && req_ready) bench::accept_request(req_data);
       bench::l1_step();
       if (outstanding > 0 && cycle - last_progress_cycle > 20000) begin
@@ -2007,11 +2219,14 @@ module dsv_top_tb;
     last_progress_cycle = 0;
     core_reset_edges = 0;
     apb_reset_edges = 0;
+    commit_watch = 1'b0;
+    commit_closed = 1'b0;
     window_old_only = 0;
     window_new_only = 0;
     window_old_last_accept = 0;
     window_new_first_accept = 64'h7fff_ffff_ffff_ffff;
     l1_bogus_sent = 0;
+    l1_ready_floor = 0;
     l1_requests = 0;
     l1_meta_requests = 0;
     bench::configure_l1(10, 60, 1, 4, 0, 1'b0);

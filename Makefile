@@ -12,8 +12,8 @@ include tools/tools.mk
 ci: ci-function ci-layout ci-early
 
 ci-function:
-	signoff run signoff/dsv_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice -j $(NUM_CORES)
-	signoff run signoff/dsv_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j $(NUM_CORES)
+	signoff run signoff/dsv_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice -j $(NUM_CORES)
+	signoff run signoff/dsv_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(NUM_CORES)
 
 ci-layout: place-slice eqcheck-slice floorplan-check-slice
 

@@ -83,7 +83,8 @@
   "model": "model/dsv_model.py",
   "macros": [
     "fakeram7_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "dsv_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -211,15 +211,11 @@ The bench is built with Verilator and run once per line of tb/runs.txt, with
        -Mdir build/bench/obj
    build/bench/obj/Vdsv_top_tb +test=workload +period_ns=1.0
 
-All twelve runs take about 6 seconds together, after a build of about 30 seconds. On the RTL as it stands,
-eleven pass and ``+test=core_reset`` fails one check, listed in tb/pending. An
-APB transfer whose acknowledge is already crossing back to the APB side when
-``core_rst_n`` falls completes with ``apb_pslverr`` = 0 and keeps its effect.
-The interface specification requires ``apb_pslverr`` = 1 for every transfer
-that overlaps the assertion. The response still matches the effect, so
-either the bridge or that statement must change. The last APB cycle of a
-transfer is not counted as overlap, because its response is already on the
-bus.
+All twelve runs take about 6 seconds together, after a build of about 30
+seconds, and all pass on the RTL of this commit. The sign-off command's
+function checks were run on both levels with
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``,
+and every check passed. The figures below are from those runs.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +233,7 @@ bus.
      - 612
      - 612
    * - ``hit_quads_per_kcycle_under_refill``
-     - 518
+     - 507
      - reported only
 
 Two checks were seen to fail on altered copies of the RTL (a wrong exponent
@@ -246,3 +242,46 @@ caught by ``+test=workload`` and by ``+test=credits`` and ``+test=core_reset``.
 A reset asserted close to the clock edge of a descriptor commit cannot be
 shown in RTL simulation, which always shows the whole old or the whole new
 value.
+
+Coverage and mutants
+====================
+
+All runs together reach the sign-off command's 90% of lines and of branches
+at both levels, with no exclusion. The mutant check passed at both levels. At
+the top every drawn mutant was caught, after 26 that change only a RAM's idle
+pins, unused reads or scan mode were set aside by the check's own rule and
+redrawn. At the slice six survived, within the bars. They were examined one by
+one, and no test can catch five of them, because the changed logic cannot
+reach an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor
+     - reason
+   * - the stencil bank written in every fill cycle (``dsv_bank_array``)
+     - The extra writes go to the rows of the pending slot, which no read
+       reaches before the fill completes, and a separate-plane fill writes
+       every stencil word of the slot again before it completes.
+   * - slot 10 left out of the slots named by queued requests
+       (``dsv_miss_queue``)
+     - A queued request's slot is pending until its fill completes, and no
+       victim is taken while a replay is ready. The Murphi pipeline model
+       shows the same with either protection removed.
+   * - the reset left out of a decode buffer row's clock gate
+       (``dsv_tile_decoder``)
+     - The row holds data only, always written before it is read.
+   * - one bit of the decoder's round-robin pointer stuck
+       (``dsv_tile_decoder``)
+     - Only the order in which waiting tiles are decoded changes. The
+       specification leaves that order free, so no test may depend on it.
+   * - the miss table's empty flag left out of ``sidle`` (``dsv_slice``)
+     - Every allocated miss entry has a request in the queue until its fill
+       completes, so an empty queue already implies an empty table.
+   * - the pairing register loaded on every even beat (``dsv_fill_path``)
+     - It is read only by the odd beat of a raw D32F_S8X24 fill, which
+       always follows that fill's own even beat.
+
+Not run yet: simulation of the synthesized and final netlists (gatesim), the
+scan shift simulation and the four-state reset simulation.

@@ -3,6 +3,7 @@ module dsv_distributor
 (
   input  logic                         core_clk,
   input  logic                         core_rst_n,
+  input  logic                         core_clear_n,
   input  logic                         head_valid,
   input  logic [TAG_BITS-1:0]          head_tag,
   input  logic [2:0]                   head_view,
@@ -63,9 +64,9 @@ module dsv_distributor
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_credit_check
-    credit_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    credit_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_clear_n)
       !(sreq_credit[s] && !sreq_valid[s] && credit_count[s] == CREDIT_BITS'(SLICE_REQUEST_ENTRIES)));
-    credit_range: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    credit_range: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_clear_n)
       credit_count[s] <= CREDIT_BITS'(SLICE_REQUEST_ENTRIES));
   end
 

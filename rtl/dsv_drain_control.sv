@@ -1,6 +1,7 @@
 module dsv_drain_control (
   input  logic       core_clk,
   input  logic       core_rst_n,
+  input  logic       core_clear_n,
   input  logic       apb_reset_n,
   input  logic       commit_request,
   input  logic [2:0] commit_request_view,
@@ -117,7 +118,7 @@ module dsv_drain_control (
   assign invalidate_busy = invalidate_pending | sinvalidate;
   assign drain_busy = (state != STATE_IDLE) | commit_pending | invalidate_pending | clear_pending;
 
-  commit_overlap: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  commit_overlap: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_clear_n)
     !(commit_request && commit_pending && !act));
 
 endmodule

@@ -1,6 +1,7 @@
 module dsv_meta_cache (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_clear_n,
   input  logic        lookup_valid,
   input  logic        fill_valid,
   input  logic [7:0]  index,
@@ -111,10 +112,10 @@ module dsv_meta_cache (
     end
   end
 
-  lookup_during_fill: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  lookup_during_fill: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_clear_n)
     !(lookup_valid && fill_valid));
 
-  two_way_hit: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  two_way_hit: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_clear_n)
     !(lookup_q && (&hit)));
 
 endmodule

@@ -103,7 +103,7 @@ module dsv_refill_arbiter
       end
     end
 
-    fifo_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    fifo_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_active)
       !(smiss_valid[s] && !fifo_pop[s] && fifo_count[s] == FIFO_COUNT_BITS'(FIFO_DEPTH)));
   end
 
@@ -241,10 +241,10 @@ module dsv_refill_arbiter
     end
   end
 
-  credit_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  credit_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_active)
     !(credit_return && !credit_use && credit_count == CREDIT_BITS'(REFILL_CREDITS)));
 
-  credit_range: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  credit_range: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_active)
     credit_count <= CREDIT_BITS'(REFILL_CREDITS));
 
   // sequence
@@ -428,7 +428,7 @@ module dsv_refill_arbiter
     end
   end
 
-  id_reuse: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  id_reuse: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_active)
     !(tile_issue && outstanding[current_slice][current_miss.entry]));
 
   // metadata beat

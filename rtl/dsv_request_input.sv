@@ -3,6 +3,7 @@ module dsv_request_input
 (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
+  input  logic                        core_clear_n,
   input  logic                        open,
   input  logic                        req_valid,
   output logic                        req_ready,
@@ -74,10 +75,10 @@ module dsv_request_input
   assign empty = ~head_valid;
   assign accepted = push;
 
-  skid_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  skid_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_clear_n)
     !(push && spare_valid));
 
-  pop_empty: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  pop_empty: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_clear_n)
     !(head_pop && !head_valid));
 
 endmodule

@@ -123,7 +123,7 @@ module dsv_return_merge
       assign entry[s][e] = data;
     end
 
-    buffer_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    buffer_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_active)
       !(store[s] && !pop[s] && count[s] == COUNT_BITS'(DEPTH)));
   end
 

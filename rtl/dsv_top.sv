@@ -96,39 +96,41 @@ module dsv_top
   logic [SLICES-1:0]      sreq_credit;
 
   dsv_request_input u_request_input (
-    .core_clk   (core_clk),
-    .core_rst_n (core_reset_n),
-    .open       (open),
-    .req_valid  (req_valid),
-    .req_ready  (req_ready),
-    .req_data   (req_data),
-    .head_valid (head_valid),
-    .head_tag   (head_tag),
-    .head_view  (head_view),
-    .head_tile  (head_tile),
-    .head_offset(head_offset),
-    .head_mask  (head_mask),
-    .head_pop   (head_pop),
-    .empty      (skid_empty),
-    .accepted   (quad_accepted)
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n),
+    .core_clear_n (core_clear_n),
+    .open         (open),
+    .req_valid    (req_valid),
+    .req_ready    (req_ready),
+    .req_data     (req_data),
+    .head_valid   (head_valid),
+    .head_tag     (head_tag),
+    .head_view    (head_view),
+    .head_tile    (head_tile),
+    .head_offset  (head_offset),
+    .head_mask    (head_mask),
+    .head_pop     (head_pop),
+    .empty        (skid_empty),
+    .accepted     (quad_accepted)
   );
 
   dsv_distributor u_distributor (
-    .core_clk             (core_clk),
-    .core_rst_n           (core_reset_n),
-    .head_valid           (head_valid),
-    .head_tag             (head_tag),
-    .head_view            (head_view),
-    .head_tile            (head_tile),
-    .head_offset          (head_offset),
-    .head_mask            (head_mask),
-    .head_pop             (head_pop),
-    .descriptor_format    (descriptor_format),
-    .descriptor_stencil   (descriptor_stencil),
-    .descriptor_depth_base(descriptor_depth_base),
-    .sreq_credit          (sreq_credit),
-    .sreq_valid           (sreq_valid),
-    .sreq_data            (sreq_data)
+    .core_clk              (core_clk),
+    .core_rst_n            (core_reset_n),
+    .core_clear_n          (core_clear_n),
+    .head_valid            (head_valid),
+    .head_tag              (head_tag),
+    .head_view             (head_view),
+    .head_tile             (head_tile),
+    .head_offset           (head_offset),
+    .head_mask             (head_mask),
+    .head_pop              (head_pop),
+    .descriptor_format     (descriptor_format),
+    .descriptor_stencil    (descriptor_stencil),
+    .descriptor_depth_base (descriptor_depth_base),
+    .sreq_credit           (sreq_credit),
+    .sreq_valid            (sreq_valid),
+    .sreq_data             (sreq_data)
   );
 
   // slices
@@ -275,17 +277,18 @@ module dsv_top
   logic        arbiter_idle;
 
   dsv_meta_cache u_meta_cache (
-    .core_clk    (core_clk),
-    .core_rst_n  (core_reset_n),
-    .lookup_valid(meta_lookup),
-    .fill_valid  (meta_fill),
-    .index       (meta_index),
-    .tag         (meta_tag),
-    .fill_word   (meta_fill_word),
-    .invalidate  (invalidate_act),
-    .result_valid(meta_result_valid),
-    .result_hit  (meta_result_hit),
-    .result_word (meta_result_word)
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n),
+    .core_clear_n (core_clear_n),
+    .lookup_valid (meta_lookup),
+    .fill_valid   (meta_fill),
+    .index        (meta_index),
+    .tag          (meta_tag),
+    .fill_word    (meta_fill_word),
+    .invalidate   (invalidate_act),
+    .result_valid (meta_result_valid),
+    .result_hit   (meta_result_hit),
+    .result_word  (meta_result_word)
   );
 
   dsv_refill_arbiter u_refill_arbiter (
@@ -340,24 +343,25 @@ module dsv_top
   assign idle = skid_empty & slices_idle & arbiter_idle & merge_empty;
 
   dsv_drain_control u_drain_control (
-    .core_clk           (core_clk),
-    .core_rst_n         (core_reset_n),
-    .apb_reset_n        (apb_reset_core_n),
-    .commit_request     (commit_request),
-    .commit_request_view(commit_request_view),
-    .invalidate_request (invalidate_request),
-    .skid_empty         (skid_empty),
-    .slices_idle        (slices_idle),
-    .arbiter_idle       (arbiter_idle),
-    .close              (close),
-    .bridge_open        (bridge_open),
-    .commit_act         (commit_act),
-    .commit_view        (commit_view),
-    .clear_act          (clear_act),
-    .invalidate_act     (invalidate_act),
-    .sinvalidate        (sinvalidate),
-    .invalidate_busy    (invalidate_busy),
-    .drain_busy         (drain_busy)
+    .core_clk            (core_clk),
+    .core_rst_n          (core_reset_n),
+    .core_clear_n        (core_clear_n),
+    .apb_reset_n         (apb_reset_core_n),
+    .commit_request      (commit_request),
+    .commit_request_view (commit_request_view),
+    .invalidate_request  (invalidate_request),
+    .skid_empty          (skid_empty),
+    .slices_idle         (slices_idle),
+    .arbiter_idle        (arbiter_idle),
+    .close               (close),
+    .bridge_open         (bridge_open),
+    .commit_act          (commit_act),
+    .commit_view         (commit_view),
+    .clear_act           (clear_act),
+    .invalidate_act      (invalidate_act),
+    .sinvalidate         (sinvalidate),
+    .invalidate_busy     (invalidate_busy),
+    .drain_busy          (drain_busy)
   );
 
   // registers and apb bridge

@@ -11,10 +11,12 @@ module dsv_top_tb;
   localparam int APB_RESET_GRACE = 3;
 
   // dut ports
-  logic core_clk;
-  logic apb_clk;
-  logic core_rst_n;
-  logic apb_rst_n;
+  // clocks and resets start low by declaration, so that no clock edge at time zero comes
+  // ahead of the reset when the simulator starts every other variable at one
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
   logic scan_en;
   logic scan_mode;
   logic [TOP_SCAN_CHAINS-1:0] scan_in;

@@ -192,8 +192,9 @@ module dsv_top_tb;
   bit meta_fetched [bit [26:0]];
 
   // clocks
+  // the period is read here too, because this block can run before the main one
   initial begin
-    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 

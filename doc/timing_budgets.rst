@@ -138,3 +138,21 @@ hold check between the clocks. The reset inputs ``core_rst_n`` and
 ``apb_rst_n`` assert the synchronizers asynchronously and, in scan mode, pass
 through them to the registers, so they are bounded the same way from the pins.
 Each has an input delay of 0 on the clock of its own domain.
+
+Margins in the layout
+---------------------
+
+The layout repairs hold at the slow and fast corners, the fast one binding,
+with a margin of 15 ps after the clock tree and at global routing, and of
+10 ps after detailed routing on extracted wires. Extraction took about 12 ps
+off the hold slack that the estimates at global routing gave, and the slice
+loses a few more picoseconds when it is timed flat inside the top, so the
+routed slice keeps at least 10 ps. The banks add a hold requirement of 50 ps
+at every input in their Liberty view, which the same repair meets. Setup is
+repaired to a slack of 0 at SS.
+
+The clock tree of each level is built with at most 25 ps of skew, so that the
+registers on port paths stay within the 30 ps of the mean arrival that the
+port budgets assume. The banks and the metadata SRAMs are clocked from leaves
+of the register tree, and the top's tree balances the slices by the clock
+tree delay of their views.

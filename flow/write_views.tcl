@@ -3,9 +3,19 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_ODB)
 set ::slice_views 1
-read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# a routed slice is timed through its tree on extracted wires, a placed one on estimates
+if {[info exists ::env(VIEW_ROUTED)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  read_sdc $::env(VIEW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # one corner a session, so that every view keeps its own clock-to-output
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) $::env(VIEW_LIB)

@@ -46,13 +46,28 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DSV_ROOT)/flow/dont_use.tcl
 
-# clock tree: LVT buffers
+# clock tree: LVT buffers and a bound on skew, since the tree builder otherwise spends skew on
+# timing and the registers at the ports must stay within 30 ps of the mean arrival
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 25
+
+# the banks' clock pins join the register tree once it is built, and timing is repaired after the
+# constraints are read again against the tree
+export DSV_MACRO_CLOCK_PINS = fakeram7_128x64/clk
+export DSV_FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(DSV_ROOT)/flow/release_macro_clocks.tcl
+export POST_CTS_TCL = $(DSV_ROOT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# hold is repaired at both corners, the fast one binding; the margin covers the few picoseconds
+# that the slice loses when timed flat inside the top
+export HOLD_SLACK_MARGIN = 15
+# after routing, hold is repaired again on extracted wires up to this margin
+export DSV_ROUTED_HOLD_MARGIN = 10
 
 # the flow's own metrics reports are left out, since each kept stage is reported after it
 export SKIP_REPORT_METRICS = 1
 
-# routing
+# routing on M2 to M6; the block's supply pins are its M6 straps
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

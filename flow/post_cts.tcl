@@ -1,0 +1,66 @@
+set block [ord::get_db_block]
+
+# leaf nets of the register tree, behind its buffers and driving registers or clock gates
+proc clock_leaves {block root_name} {
+  set leaves {}
+  set pending [list [$block findNet $root_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# macro clock pins onto the nearest leaf
+foreach entry $::released_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach net [clock_leaves $block $root_name] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "$inst_name/$pin_name on [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its driver"
+}
+
+# the constraints again, so that the port budgets count from the registers' mean arrival, then
+# timing repair at both corners
+set ::clock_tree_built 1
+read_sdc $::env(DSV_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -93,6 +93,7 @@ $(BUILD)/%/func.sdc: $(PROJECT_ROOT)/constraints/%.func.sdc $(PROJECT_ROOT)/cons
 orfs = $(MAKE) --no-print-directory -C $(BUILD)/$(1)/flow -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk DSV_BUILD=$(BUILD)/$(1) SLICE_VIEWS=$(SLICE_VIEWS) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DSV_DONT_USE)" \
+  POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/post_route.tcl \
   -o results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil
 results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 
@@ -146,6 +147,58 @@ place-slice-full: place-slice
 	$(call orfs,dsv_slice) place_repair_timing
 	$(call export_stage,dsv_slice,3_6_place_repair_timing,placed,$(SLICE_MACRO_LIBS))
 
+# clock tree, routing and GDS of the slice
+
+# timing of a stage at the slow and fast corners, with the clock propagated through the tree
+define report_stage
+	REPORT_ODB=$(call results,$(1))/$(2).odb REPORT_SDC=$(BUILD)/$(1)/func.sdc PLATFORM_DIR=$(ASAP7_DIR) \
+	  REPORT_SLOW_LIBS="$(call dsv_corner_libs,SS) $(4)" REPORT_FAST_LIBS="$(call dsv_corner_libs,FF) $(5)" \
+	  REPORT_PARASITICS=$(6) $(LAYPNR) -exit $(PROJECT_ROOT)/flow/report_stage.tcl > $(BUILD)/$(1)/$(3).timing.rpt 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/$(3).timing.rpt; exit 1)
+	grep -E "^(wns|tns|hold|hold_slow) " $(BUILD)/$(1)/$(3).timing.rpt
+endef
+
+define export_routed
+	EXPORT_ODB=$(call results,$(1))/$(2).odb EXPORT_DEF=$(BUILD)/$(1)/$(3).def EXPORT_VERILOG=$(BUILD)/$(1)/$(3).v \
+	  $(LAYPNR) -exit $(PROJECT_ROOT)/flow/export.tcl > $(BUILD)/$(1)/export_$(3).log 2>&1
+endef
+
+# the final DEF, GDS and netlist, each replaced only when it changed, so that the views and the
+# top restart only after a new layout
+define final_files
+	mkdir -p $(BUILD)/$(1)/final
+	$(PYTHON) $(PROJECT_ROOT)/flow/escape_def_names.py $(call results,$(1))/6_final.def $(BUILD)/$(1)/final/escaped.def
+	cmp -s $(BUILD)/$(1)/final/escaped.def $(BUILD)/$(1)/final/$(1).def \
+	  && rm $(BUILD)/$(1)/final/escaped.def || mv $(BUILD)/$(1)/final/escaped.def $(BUILD)/$(1)/final/$(1).def
+	cmp -s $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds \
+	  || cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds
+	cmp -s $(call results,$(1))/6_final.v $(BUILD)/$(1)/final/$(1).v \
+	  || cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final/$(1).v
+endef
+
+SLICE_LOGS = $(BUILD)/dsv_slice/flow/logs/asap7/dsv_slice/base
+SLICE_FINAL = $(BUILD)/dsv_slice/final
+
+.PHONY: cts-slice grt-slice route-slice
+cts-slice: place-slice
+	$(call orfs,dsv_slice) cts
+	grep -E "released macro|clk on |^worst slack" $(SLICE_LOGS)/4_1_cts.log
+	$(call export_routed,dsv_slice,4_1_cts,cts)
+	$(call report_stage,dsv_slice,4_1_cts,cts,$(SLICE_MACRO_LIBS),$(SLICE_MACRO_LIBS),placement)
+
+# overflow and timing are judged here, before the detailed router starts
+grt-slice: cts-slice
+	$(call orfs,dsv_slice) grt
+	grep -E "GRT-0096|GRT-0101|Final congestion|^Total|overflow" $(SLICE_LOGS)/5_1_grt.log | tail -12
+	$(call report_stage,dsv_slice,5_1_grt,global_route,$(SLICE_MACRO_LIBS),$(SLICE_MACRO_LIBS),placement)
+
+route-slice: grt-slice
+	$(call orfs,dsv_slice) route
+	grep -E "Number of violations|DRT-0199" $(SLICE_LOGS)/5_2_route.log | tail -3
+	$(call orfs,dsv_slice) finish
+	$(call final_files,dsv_slice)
+	$(call report_stage,dsv_slice,6_final,final,$(SLICE_MACRO_LIBS),$(SLICE_MACRO_LIBS),extracted)
+
 # slice views for the top, written from the placed slice
 
 dsv_corner_libs = $(foreach vt,$(DSV_VT), \
@@ -157,20 +210,33 @@ dsv_corner_libs = $(foreach vt,$(DSV_VT), \
 
 define slice_view
 	DESIGN_NAME=dsv_slice VIEW_CORNER=$(1) VIEW_LIBS="$(call dsv_corner_libs,$(2)) $(SLICE_MACRO_LIBS)" \
-	  VIEW_ODB=$(call results,dsv_slice)/3_6_place_repair_timing.odb VIEW_SDC=$(BUILD)/dsv_slice/flow.sdc \
+	  VIEW_ODB=$(call results,dsv_slice)/$(if $(4),$(4),3_6_place_repair_timing).odb VIEW_SDC=$(BUILD)/dsv_slice/flow.sdc \
 	  VIEW_LIB=$(SLICE_VIEWS)/dsv_slice_$(1).lib $(3) PLATFORM_DIR=$(ASAP7_DIR) \
 	  $(LAYPNR) -exit $(PROJECT_ROOT)/flow/write_views.tcl > $(SLICE_VIEWS)/$(1).log 2>&1 \
 	  || (tail -20 $(SLICE_VIEWS)/$(1).log; exit 1)
 endef
 
-.PHONY: abstract-slice
+.PHONY: abstract-slice views-slice
 abstract-slice: $(SLICE_VIEWS)/dsv_slice.lef
 
+# the views follow the latest layout of the slice: the routed one from extracted wires once it
+# exists, else the placed one
+ifneq ($(wildcard $(SLICE_FINAL)/dsv_slice.def),)
+$(SLICE_VIEWS)/dsv_slice.lef: $(SLICE_FINAL)/dsv_slice.def $(PROJECT_ROOT)/flow/write_views.tcl
+	mkdir -p $(SLICE_VIEWS)
+	$(call slice_view,slow,SS,VIEW_LEF=$(SLICE_VIEWS)/dsv_slice.lef VIEW_ROUTED=1,6_final)
+	$(call slice_view,fast,FF,VIEW_ROUTED=1,6_final)
+	$(call slice_view,typical,TT,VIEW_ROUTED=1,6_final)
+else
 $(SLICE_VIEWS)/dsv_slice.lef: $(call results,dsv_slice)/3_6_place_repair_timing.odb $(PROJECT_ROOT)/flow/write_views.tcl
 	mkdir -p $(SLICE_VIEWS)
 	$(call slice_view,slow,SS,VIEW_LEF=$(SLICE_VIEWS)/dsv_slice.lef)
 	$(call slice_view,fast,FF,)
 	$(call slice_view,typical,TT,)
+endif
+
+views-slice: route-slice
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk $(SLICE_VIEWS)/dsv_slice.lef
 
 # the top, with the slice as a hardened block
 
@@ -186,6 +252,32 @@ place-top: $(TOP_FLOW_INPUTS)
 	$(call export_stage,dsv_top,3_3_place_gp,global_place,$(TOP_MACRO_LIBS))
 	$(call orfs,dsv_top) place_repair_timing
 	$(call export_stage,dsv_top,3_6_place_repair_timing,placed,$(TOP_MACRO_LIBS))
+
+# clock tree, routing and GDS of the top, the slices' layout merged in
+
+TOP_LOGS = $(BUILD)/dsv_top/flow/logs/asap7/dsv_top/base
+TOP_FINAL = $(BUILD)/dsv_top/final
+TOP_FAST_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(SLICE_VIEWS)/dsv_slice_fast.lib
+
+.PHONY: cts-top grt-top route-top
+cts-top: place-top
+	$(call orfs,dsv_top) cts
+	grep -E "released macro|clk on |^worst slack|CTS-0901" $(TOP_LOGS)/4_1_cts.log
+	$(call export_routed,dsv_top,4_1_cts,cts)
+	$(call report_stage,dsv_top,4_1_cts,cts,$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS),placement)
+
+grt-top: cts-top
+	$(call orfs,dsv_top) grt
+	grep -E "GRT-0096|GRT-9010|GRT-9011|^Total" $(TOP_LOGS)/5_1_grt.log | tail -6
+	$(call report_stage,dsv_top,5_1_grt,global_route,$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS),placement)
+
+# the slice is routed and its views written first, since its GDS is merged into the top's
+route-top: views-slice grt-top
+	$(call orfs,dsv_top) route
+	grep -E "Number of violations" $(TOP_LOGS)/5_2_route.log | tail -1
+	$(call orfs,dsv_top) finish
+	$(call final_files,dsv_top)
+	$(call report_stage,dsv_top,6_final,final,$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS),extracted)
 
 # equivalence of the slice placed through global placement against the RTL; eqcheck refuses paths
 # through links and inputs in its own folder, so it runs in the real folder with the inputs one below
@@ -249,3 +341,33 @@ picture-top: $(BUILD)/dsv_top/placed.def
 	PICTURE_LEFS="$(picture_lefs) $(SLICE_VIEWS)/dsv_slice.lef" PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/dsv_top/placed.png \
 	  PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/picture.tcl \
 	  > $(BUILD)/dsv_top/picture.log 2>&1
+
+# four-state reset simulation of the top from an unknown start, and its fault run, which holds
+# core_rst_n unknown and passes only when the simulation fails
+POPPY ?= poppy
+RESET_X = $(BUILD)/reset_x
+RESET_X_FILES = $(SYNTH_RTL) $(sort $(wildcard $(PROJECT_ROOT)/tb/models/*.sv)) $(PROJECT_ROOT)/tb/dsv_reset_x_tb.sv
+reset_x_sim = $(POPPY) sim -f $(RESET_X)/files.f --timescale 1ns/1ps --threads 4 --top dsv_reset_x_tb --seed 1
+
+$(RESET_X)/files.f: $(RESET_X_FILES)
+	mkdir -p $(@D)
+	printf '%s\n' $^ > $@
+
+.PHONY: reset-x reset-x-fault
+reset-x: $(RESET_X)/files.f
+	$(reset_x_sim) > $(RESET_X)/reset_x.log 2>&1; status=$$?; \
+	  grep -E "^(UNKNOWN|unknown|ERROR|FATAL|RESET X)" $(RESET_X)/reset_x.log | head -40; \
+	  test $$status -eq 0 && grep -q "^RESET X PASS" $(RESET_X)/reset_x.log
+
+reset-x-fault: $(RESET_X)/files.f
+	$(reset_x_sim) +core_reset_x > $(RESET_X)/reset_x_fault.log 2>&1; status=$$?; \
+	  grep -E "^(unknown|RESET X)" $(RESET_X)/reset_x_fault.log; \
+	  if test $$status -ne 0 && grep -q "^RESET X FAIL" $(RESET_X)/reset_x_fault.log; then \
+	    echo "reset-x-fault: the simulation with core_rst_n unknown failed (exit $$status), as it must"; \
+	  else \
+	    echo "reset-x-fault: the simulation with core_rst_n unknown did not fail (exit $$status)"; exit 1; \
+	  fi
+
+# tool-neutral names for the main Makefile
+.PHONY: equivalence-slice
+equivalence-slice: eqcheck-slice

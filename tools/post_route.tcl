@@ -1,0 +1,4 @@
+# hold and setup again on extracted wires, since the margin given at global route shrinks once the
+# wires are extracted; the router mends what the repair moved
+repair_routed_timing -hold_margin $::env(DSV_ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]

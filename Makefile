@@ -15,7 +15,7 @@ ci-function:
 	signoff run signoff/dsv_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice -j $(NUM_CORES)
 	signoff run signoff/dsv_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(NUM_CORES)
 
-ci-layout: place-slice eqcheck-slice floorplan-check-slice
+ci-layout: place-slice equivalence-slice floorplan-check-slice
 
 # the slice is judged on its placed DEF, the top on its synthesized netlist
 ci-early: place-slice synth-top

@@ -283,5 +283,12 @@ reach an output.
      - It is read only by the odd beat of a raw D32F_S8X24 fill, which
        always follows that fill's own even beat.
 
-Not run yet: simulation of the synthesized and final netlists (gatesim), the
-scan shift simulation and the four-state reset simulation.
+Not run yet: simulation of the synthesized and final netlists (gatesim) and
+the scan shift simulation. The four-state reset simulation (``make reset-x``,
+bench ``dsv_reset_x_tb``) has been run. From an unknown start with known
+inputs, no control output of ``dsv_top`` was unknown from 30 ns into the
+reset to 794 ``core_clk`` cycles after its release, four idle APB transfers
+included, and the same bench fails with ``core_rst_n`` held unknown
+(``make reset-x-fault``). It holds the RTL's assertions off for the first
+5 ns, because their ``disable iff`` reads the synchronized core reset, which is
+unknown until the second ``core_clk`` edge.

@@ -30,3 +30,18 @@ r14,dsv_slice,placement with timing repair,62.3,0,19.4,-,-,4950,17349,r14_placem
 r15,dsv_top,synthesis OUTSTANDING_MISSES=12,1,-,-,-,-,5379.9,24344,r14_placement_outstanding_12.rst
 r15,dsv_top,global placement,37.4,0,18.4,-,-,44296,33816,r14_placement_outstanding_12.rst
 r15,dsv_top,placement with timing repair,71.8,0,18.5,-,-,44475,33881,r14_placement_outstanding_12.rst
+r16,dsv_slice,clock tree to routed GDS,19.7,0,3.4,3,0,5169,19166,r16_slice_clock_tree_and_routing.rst
+r17,dsv_slice,routed with repair on extracted wires,19.7,0,15.0,3,0,5160,19172,r16_slice_clock_tree_and_routing.rst
+r18,dsv_slice,clock tree (M5 straps at 2.7 um),11.9,0,15.0,-,-,5126,18787,r16_slice_clock_tree_and_routing.rst
+r18,dsv_slice,global route,18.9,0,15.0,1,-,5162,18912,r16_slice_clock_tree_and_routing.rst
+r18,dsv_slice,routed GDS,25.1,0,15.1,1,0,5162,18912,r16_slice_clock_tree_and_routing.rst
+r21,dsv_top,four-state reset simulation,-,-,-,-,-,-,-,r21_reset_x.rst
+r19,dsv_slice,whole sign-off (partial parasitics),36.7,-,3.9,-,0,5162,18912,r19_slice_signoff.rst
+r20,dsv_slice,whole sign-off,34.8,-,11.8,-,0,5162,18912,r19_slice_signoff.rst
+r23,dsv_top,global route (failed GRT-0232),-,-,-,16826,-,-,-,r23_top_clock_tree_and_routing.rst
+r24,dsv_top,placement with timing repair,91.2,0,18.4,-,-,44375,34485,r23_top_clock_tree_and_routing.rst
+r24,dsv_top,clock tree,2.2,0,15.0,-,-,44482,35337,r23_top_clock_tree_and_routing.rst
+r24,dsv_top,global route without repair,2.2,0,15.0,2910,-,44482,35337,r23_top_clock_tree_and_routing.rst
+r24,dsv_top,routed GDS,37.7,0,12.7,2910,0,44488,35546,r23_top_clock_tree_and_routing.rst
+r25,dsv_top,sign-off slack and electrical,39.7,-,12.0,-,-,44488,35546,r23_top_clock_tree_and_routing.rst
+r26,dsv_top,whole sign-off,39.7,-,12.0,-,-,44488,35546,r23_top_clock_tree_and_routing.rst

@@ -147,9 +147,15 @@ module dsv_top
   logic [SLICES-1:0]          sidle;
   slice_events_t [SLICES-1:0] sevents;
 
+  // every slice register is cleared by the core reset and none outlives it, so the slices may
+  // take the assertion at once; the release stays synchronous
+  logic                       slice_reset_n;
+
+  assign slice_reset_n = core_reset_n & core_clear_n;
+
   dsv_slice u_slice0 (
     .core_clk    (core_clk),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (slice_reset_n),
     .scan_en     (scan_en),
     .scan_in     (scan_in[0 +: SLICE_SCAN_CHAINS]),
     .scan_out    (scan_out[0 +: SLICE_SCAN_CHAINS]),
@@ -172,7 +178,7 @@ module dsv_top
 
   dsv_slice u_slice1 (
     .core_clk    (core_clk),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (slice_reset_n),
     .scan_en     (scan_en),
     .scan_in     (scan_in[SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out    (scan_out[SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
@@ -195,7 +201,7 @@ module dsv_top
 
   dsv_slice u_slice2 (
     .core_clk    (core_clk),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (slice_reset_n),
     .scan_en     (scan_en),
     .scan_in     (scan_in[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out    (scan_out[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
@@ -218,7 +224,7 @@ module dsv_top
 
   dsv_slice u_slice3 (
     .core_clk    (core_clk),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (slice_reset_n),
     .scan_en     (scan_en),
     .scan_in     (scan_in[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out    (scan_out[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),

@@ -69,3 +69,43 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and scan_mode low"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[13]", "req_data[14]", "req_data[15]", "req_data[68]", "req_data[69]", "req_data[70]", "req_data[71]", "req_data[72]", "req_data[73]", "req_data[74]", "req_data[75]", "req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]", "req_data[80]", "req_data[81]", "req_data[82]", "req_data[83]", "req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]", "req_data[88]", "req_data[89]", "req_data[90]", "req_data[91]", "req_data[92]", "req_data[93]", "req_data[94]", "req_data[95]", "req_data[96]", "req_data[97]", "req_data[98]", "req_data[99]", "req_data[100]", "req_data[101]", "req_data[102]", "req_data[103]", "req_data[104]", "req_data[105]", "req_data[106]", "req_data[107]", "req_data[108]", "req_data[109]", "req_data[110]", "req_data[111]", "req_data[112]", "req_data[113]", "req_data[114]", "req_data[115]", "req_data[116]", "req_data[117]", "req_data[118]", "req_data[119]", "req_data[120]", "req_data[121]", "req_data[122]", "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]", "apb_paddr[0]", "apb_paddr[1]", "scan_in[16]"]
+reason = "reserved request bits are ignored, APB addresses are word addresses, and the apb_clk scan chain is not stitched yet"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.ack", "u_apb_bridge.request"]
+reason = "the bridge's request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_core.first_stage", "u_core_reset_core.second_stage"]
+reason = "the core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_apb.first_stage", "u_apb_reset_apb.second_stage", "u_apb_reset_core.first_stage", "u_apb_reset_core.second_stage"]
+reason = "the APB reset pin, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.read_word", "u_apb_bridge.read_error"]
+to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
+reason = "the core's answer is held while the acknowledge is high, and the APB side loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.held_write_data"]
+to = ["u_apb_bridge.access_write", "u_apb_bridge.access_address", "u_apb_bridge.access_write_data"]
+reason = "the APB side holds the transfer while its request is high, and the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_slice*.scan_out"]
+to = ["scan_out"]
+reason = "the slices' scan outputs run straight to the top's scan outputs and cross no clock domain"

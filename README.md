@@ -12,59 +12,62 @@ placed four times, and the top `dsv_top`.
 
 ![placed top](doc/images/dsv_top_placed.png)
 
+The picture shows the top as placed (run r15): the band with the two
+metadata SRAMs at its east end over the 2x2 array of slices.
+
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the
 integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL of both levels, its specification, reference model, Murphi models and
-testbench are in place, and both levels are synthesized and placed at full
-size. Nothing is routed yet, so nothing is signed off: the clock trees,
-routing, GDS, scan stitching, the whole sign-off run of each level and the
-kit-update ECO are still open. Open items stand in `tb/pending` and
-`signoff/pending`.
+Not signed off. Both levels are built from RTL to a routed GDS with no router
+marker and no DRC or LVS error. The slice's whole sign-off run passes every
+check but the scan structure and the run record, and the top's fails on the
+items listed in `signoff/pending`, most of them the unstitched scan chains. Scan chains are not
+stitched yet, RTL freeze is not declared, and the kit-update ECO and the
+hand-off views are not started. Open items stand in `signoff/pending`.
 
 | area | state |
 |---|---|
-| specification, interface, design review | written; the second review's six cases are settled in the design review table |
-| reference model | all fill rules and the D24 to FP32 rule, tested on every 2^24 input |
+| specification, interface, design review | written; both reviews' findings are settled in the design review table |
+| reference model | every fill rule and the D24 to FP32 rule, tested on all 2^24 inputs |
 | Murphi models | both pass; thirteen fault variants fail as they should |
-| RTL | complete; `OUTSTANDING_MISSES` is 12; RTL freeze is not declared |
-| testbench | twelve runs, all passing; mutants and coverage as in the table below |
-| synthesis and placement | both levels placed with positive slack at SS (runs r14, r15) |
-| clock tree, routing, GDS, views | open |
-| whole sign-off, flat timing, scan, IR drop | open |
+| RTL | complete, `OUTSTANDING_MISSES` = 12; not frozen |
+| testbench | twelve runs, all passing; coverage and mutants pass at both levels |
+| layout | both levels routed to GDS (runs r18, r24) |
+| whole sign-off | slice: 25 checks pass, structure (scan) and record fail (r20); its netlist simulation passes since a bench fix; top: 21 checks pass, among them slack, clocks, electrical, DRC, LVS, equivalence and goals, while gatesim, power, IR drop, structure, crossings, constrained, levels and record fail (r26) |
+| scan stitching, scan shift simulation, flat timing | open |
 | kit-update ECO and hand-off views | open |
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv` and from the sign-off
-command's function checks, on the commit that this README was last written
-with. Placed timing is at SS with scan flops, clock gates, 5% OCV and the
-uncertainty in, with ideal clocks and no routing.
+Figures come from the runs in `runs/runs.csv` (each has a record beside it)
+and from the sign-off command's own checks, on commit CURRENT_COMMIT. Timing
+of the routed levels is the sign-off command's, with extracted parasitics,
+5% OCV and the uncertainty; the top counts the slices by their views.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk | 1.0 GHz at SS | slice +62.3 ps, top +71.8 ps worst slack after placement | r14, r15 |
-| setup and hold uncertainty | 30 ps, 8 ps | in the constraints of both levels | early sign-off in CI |
-| north port budgets | req 450, ret 500, rfr 400, rfq 450 ps | constrained; placed slack positive | r15 |
-| APB port budgets | 4 ns | constrained; placed slack positive | r15 |
+| core_clk | 1.0 GHz at SS | slice setup +34.8 ps, hold +11.8 ps at FF; top setup +39.7 ps, hold +12.0 ps | r20, r25 |
+| setup and hold uncertainty | 30 ps, 8 ps | in the constraints of both levels; the sign-off sdc check passes | r20 |
+| north port budgets | req 450, ret 500, rfr 400, rfq 450 ps | constrained from the mean clock arrival; slack positive | r25 |
+| APB port budgets | 4 ns | constrained; slack positive | r25 |
 | hit rate | 1,000 quads per 1,000 cycles | 1,000, also within one tile | bench, test=workload |
 | hit latency | at most 9 cycles | 7 | bench, test=workload |
-| SLVT share | at most 28% of cells | slice 0.8%, top 1.9% | r14, r15 |
-| slice utilization | 54% | 53.8% synthesized with scan flops, 56% placed | r14 |
+| SLVT share | at most 28% of cells | slice 0.8%, top 4.4% | r18, r24 |
+| slice utilization | 54% at RTL freeze | 53.8% synthesized with scan flops, 58% routed | r14, r18 |
 | slice outline | from 54% | 149.96 x 62.10 um | r14 |
 | top outline | 1.6:1, long side north | 312.12 x 195.21 um (1.599:1) | r15 |
 | channels | at most 12 um | 10.0 um between columns, 10.3 um between rows | r15 |
-| cells as placed | about 24,000 a slice, 109,000 in all | 17,349 a slice, 33,881 top's own, about 103,300 in all | r14, r15 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | set in the flow; not routed yet | |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | not run | |
+| cells as placed | about 24,000 a slice, 109,000 in all | 18,912 a slice and 35,546 of the top's own, 111,194 in all | r18, r24 |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | as set; the sign-off routing check passes on the slice | r20 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.40% (sign-off); top 2.16% (flow's estimate) | r20, r24 |
 | kit-update ECO | every target, under 6% changed cells | not started | |
 
-The placed slice has 4,928 registers and the top 8,309 of its own, so the
-slice comes out under its planned size and the top over it; the sizing
-parameter is at the top of its accepted range (run r03).
+A slice holds 4,928 registers and the top 8,304 of its own, so the slice
+comes out under its planned size and the top over it. The sizing parameter is
+at the top of its accepted range (run r03).
 
 ## Limits of the design
 

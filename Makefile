@@ -22,8 +22,8 @@ ci-early: place-slice synth-top
 	signoff run signoff/dsv_slice.toml --early build/dsv_slice/global_place.def --out build/signoff/ci_slice_early -j $(NUM_CORES)
 	signoff run signoff/dsv_top.toml --early build/dsv_top/synth/dsv_top.v --out build/signoff/ci_top_early -j $(NUM_CORES)
 
-# whole sign-off of every level; needs the routed layouts, which are not built yet
-signoff: place-slice-full abstract-slice place-top
+# whole sign-off of every level from the routed layouts
+signoff: route-slice views-slice route-top
 	signoff run signoff/dsv_slice.toml -j $(NUM_CORES)
 	signoff run signoff/dsv_top.toml -j $(NUM_CORES)
 

@@ -37,8 +37,8 @@ slack and the registers on port paths must stay near the mean arrival.
    * - hold buffers, clock tree step and global route
      - 1,115 and 126
 
-Most hold buffers sit on two kinds of path: the slice's inputs, whose minimum
-delay is 0 at the mean arrival, and the scan inputs that still loop back to
+The paths that took hold buffers include the slice's inputs, whose minimum
+delay is 0 at the mean arrival, and the scan inputs, which still loop back to
 their own flop until the chains are stitched.
 
 Routing
@@ -48,8 +48,8 @@ Global routing on M2 to M6 left 5 gcell edges over the adjusted capacity by
 one track each (free tracks left on all), and 1 after the repair at that
 stage, with 28% of the resources in use, M6 the fullest at 41%, and
 200,282 um of wire. Setup and hold were judged there before the detailed
-router started. The detailed router
-cleared 1,914 markers in five passes and stopped at 0.
+router started. The detailed router cleared 1,914 markers in five passes and
+stopped at 0.
 
 Three layouts were made. The first (r16) met hold by only 3.4 ps at FF once
 the wires were extracted, against 15 ps at global routing, and its supply

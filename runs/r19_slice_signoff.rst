@@ -1,9 +1,11 @@
-Runs r19 and r20: whole sign-off of the routed slice
-===================================================
+Runs r19, r20 and r27: whole sign-off of the routed slice
+=========================================================
 
-Both runs are ``signoff run signoff/dsv_slice.toml --out
+All three runs are ``signoff run signoff/dsv_slice.toml --out
 build/signoff/full_slice -j 8`` on the routed slice of r18, in both modes
-(``func``, ``shift``) and at SS, TT and FF. Each took about 16 minutes.
+(``func``, ``shift``) and at SS, TT and FF. Each took 16 to 18 minutes. The
+layout did not change after r20. Run r27 was made once the RTL owners had
+mended the assertions that failed the gate-level runs of r20.
 
 Cause and fix
 -------------
@@ -49,7 +51,9 @@ Verdict of r20
 
 ``SIGNOFF FAIL``: 25 checks passed, ``gatesim``, ``structure`` and ``record``
 failed. Timing, layout, DRC, LVS, equivalence, bench, coverage and mutants
-passed.
+passed. In r19 the bench, coverage and mutants had stayed open on a failing
+test of the APB bridge (``core_reset``), which the RTL owners mended between
+the two runs.
 
 .. list-table::
    :header-rows: 1
@@ -100,5 +104,19 @@ owners.
     PASS  ir           2 of 2 items passed, 1026 s
     FAIL  gatesim      0 of 24 items passed, 850 s
 
-Nothing was waived. The run was not recorded (``--record``), and the top was
-not signed off against this slice.
+Verdict of r27
+--------------
+
+``SIGNOFF OPEN``: 26 checks passed, and ``structure`` and ``record`` stay open
+on the two entries of the project's list of open items (the unstitched scan
+ports, and the row of ``runs/signoff.csv`` that waits for a passing run).
+``gatesim`` passed all 24 runs, and every figure of timing, power, drop and
+DRC equals that of r20. The mutants' score was 90%.
+
+::
+
+    SIGNOFF OPEN dsv_slice (not signed off): 26 passed; open: structure, record
+    PASS  gatesim      24 of 24 items passed, 907 s
+    PASS  drc          3 of 3 items passed, 983 s
+
+Nothing was waived. No run was recorded (``--record``).

@@ -121,7 +121,12 @@ the top was to be run, and sign-off refuses to start with two lists of open
 items. Both top runs were therefore made from a copy of the checkout without
 the empty ``tb/pending`` and without its git history (``lock`` then reads
 N/A), with ``build/`` linked to the real one. Run r25 was
-``--only slack,electrical``; run r26 was the whole run.
+``--only slack,electrical`` (4 minutes); run r26 was the whole run
+(50 minutes, nearly all of it the DRC deck on 128 windows).
+
+r26 ended ``SIGNOFF FAIL``: 21 checks passed, and ``gatesim``, ``structure``,
+``crossings``, ``power``, ``ir``, ``constrained``, ``levels`` and ``record``
+did not.
 
 .. list-table::
    :header-rows: 1
@@ -133,10 +138,23 @@ N/A), with ``build/`` linked to the real one. Run r25 was
      - pass (39 and 13 items)
      - setup +39.7 ps (SS), hold +12.0 ps (FF), +23.2 ps (TT), timed by the
        slices' views
-   * - placement, grid, macros, routing, parasitics, corners, clocks, sdc,
-       exceptions, equiv, rtl, lvs, bench, coverage
+   * - clocks
+     - pass
+     - latency 357 ps, skew 16 ps, port skew 11 ps, clock slew 52 ps
+   * - drc, routing
+     - pass
+     - 0 deck violations, 80,070 markers in 14 rules that stock blocks break
+       too (128 of 640 windows); 0 router markers
+   * - placement, grid, macros, parasitics, corners, sdc, exceptions, equiv,
+       rtl, lvs, bench, coverage, mutants, goals
      - pass
      - 
+   * - levels
+     - fail
+     - the slice's run says FAIL (r20), and the top's RTL changed after it
+   * - record
+     - error
+     - ``runs/signoff.csv`` has no row for the top
    * - structure
      - fail
      - ``scan_out[16]`` constant and 66 unread inputs, among them the
@@ -165,12 +183,18 @@ N/A), with ``build/`` linked to the real one. Run r25 was
 Open
 ----
 
-The workload's failure on the top's final netlist is not explained. The
-synthesized and final netlists are equivalent (``equiv`` passed), and at the
-slice's level the same workload ran on the slice's final netlist. The top's
-registers sit up to 12 clock buffers deep, to balance the slices' own tree,
-while the slices are simulated as RTL with no tree, so a race of zero-delay
-simulation along the clock tree is one candidate. It was not checked.
+The cause of the workload's failure on the top's final netlist was not found.
+The synthesized and final netlists are equivalent (``equiv`` passed), and at
+the slice's level the slice's final netlist, with its own clock tree, ran the
+same workload inside the top's RTL. The top's registers sit up to 12 clock
+buffers deep to balance the slices, which are simulated as RTL with no tree.
+Whether that depth matters to the zero-delay simulation was not checked. The
+synthesized top netlist stops earlier, on the assertions at time 0, so the two
+netlists can be compared in the workload only once those are mended.
+
+Seven of the top's RTL files changed after the top was synthesized for r24
+and before r26, whose ``rtl`` check still found the netlist equal to the new
+RTL. The next ``make route-top`` synthesizes and lays out the top again.
 
 The channels stay the top's tightest spot: the first routes still ask for more
 than the adjusted capacity at the junction of the two channels (123% near

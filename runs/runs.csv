@@ -44,4 +44,5 @@ r24,dsv_top,clock tree,2.2,0,15.0,-,-,44482,35337,r23_top_clock_tree_and_routing
 r24,dsv_top,global route without repair,2.2,0,15.0,2910,-,44482,35337,r23_top_clock_tree_and_routing.rst
 r24,dsv_top,routed GDS,37.7,0,12.7,2910,0,44488,35546,r23_top_clock_tree_and_routing.rst
 r25,dsv_top,sign-off slack and electrical,39.7,-,12.0,-,-,44488,35546,r23_top_clock_tree_and_routing.rst
-r26,dsv_top,whole sign-off,39.7,-,12.0,-,-,44488,35546,r23_top_clock_tree_and_routing.rst
+r26,dsv_top,whole sign-off,39.7,-,12.0,-,0,44488,35546,r23_top_clock_tree_and_routing.rst
+r27,dsv_slice,whole sign-off (RTL assertions mended),34.8,-,11.8,-,0,5162,18912,r19_slice_signoff.rst

@@ -22,9 +22,10 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Not signed off. Both levels are built from RTL to a routed GDS with no router
-marker and no DRC or LVS error. The slice's whole sign-off run passes every
-check but the scan structure and the run record, and the top's fails on the
-items listed in `signoff/pending`, most of them the unstitched scan chains. Scan chains are not
+marker and no DRC or LVS error. The slice's whole sign-off run ends OPEN, with
+every check passed but the scan structure and the run record. The top's fails
+on the items listed in `signoff/pending`: the unstitched scan chains, crossing
+entries not yet run, and a netlist simulation that fails on the workload. Scan chains are not
 stitched yet, RTL freeze is not declared, and the kit-update ECO and the
 hand-off views are not started. Open items stand in `signoff/pending`.
 
@@ -36,7 +37,7 @@ hand-off views are not started. Open items stand in `signoff/pending`.
 | RTL | complete, `OUTSTANDING_MISSES` = 12; not frozen |
 | testbench | twelve runs, all passing; coverage and mutants pass at both levels |
 | layout | both levels routed to GDS (runs r18, r24) |
-| whole sign-off | slice: 25 checks pass, structure (scan) and record fail (r20); its netlist simulation passes since a bench fix; top: 21 checks pass, among them slack, clocks, electrical, DRC, LVS, equivalence and goals, while gatesim, power, IR drop, structure, crossings, constrained, levels and record fail (r26) |
+| whole sign-off | slice: SIGNOFF OPEN, 26 checks pass, structure (scan) and record open (r27); top: 21 checks pass, among them slack, clocks, electrical, DRC, LVS, equivalence and goals, while gatesim, power, IR drop, structure, crossings, constrained, levels and record fail (r26) |
 | scan stitching, scan shift simulation, flat timing | open |
 | kit-update ECO and hand-off views | open |
 

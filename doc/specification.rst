@@ -642,12 +642,14 @@ reset into ``core_clk`` and into ``apb_clk``, and the APB reset into
      - the D logic of the handshake output flops: ``req_ready`` (core reset
        only), ``ret_valid`` and its skid, ``rfq_valid``, the refill beat
        capture, and the APB side's request, ``apb_pready``, ``apb_pslverr``
-       and ``apb_prdata``
+       and ``apb_prdata``; the slices' ``core_rst_n`` (ANDed with the
+       synchronous output); the top's assertions, which stay off while it is
+       low
    * - ``rst_sync_n`` (synchronous)
      - the direct output through two more plain flops, so it asserts and
        releases only on clock edges, two edges after the direct output
-     - every synchronous reset, write enable and clock gate enable, the
-       slices' ``core_rst_n``, the drain control, the bridge's core-side
+     - every synchronous reset, write enable and clock gate enable of the
+       top, the drain control, the bridge's core-side
        handshake (APB reset in ``core_clk``) and ``req_ready`` during an APB
        reset alone
 
@@ -658,6 +660,13 @@ setup analysis does not cover it. A descriptor survives a core reset, so a
 partly loaded descriptor would stay in use. Through the two plain flops every
 assertion reaches the synchronous logic as a timed path. In scan mode both
 outputs follow the reset pin.
+
+The slices take the core reset's assertion at once and its release on the
+synchronous output. Every slice register is cleared by the core reset and
+none outlives it, so a partly loaded register is cleared again on the next
+edges. With the synchronous output alone, the slices would run for two edges
+after power-up on whatever state they started in, before the reset reached
+them.
 
 Handshake output flops drop on the first clock edge after a reset that they
 depend on asserts, because they take the direct output into their D logic.

@@ -205,9 +205,10 @@ Results of those runs are kept with the runs.
      - serious
      - Each reset synchronizer passes its output through two more plain
        flops. That synchronous output drives every synchronous reset, write
-       enable and clock gate enable. The direct output drives only the
-       bridge's asynchronous clear and the handshake output flops, which
-       hold nothing past the reset (specification, Resets).
+       enable and clock gate enable of the top. The direct output drives only
+       the handshake output flops and, ANDed with the synchronous output, the
+       slices' reset, since no slice register outlives a reset
+       (specification, Resets).
      - Not shown by RTL simulation, which always loads the whole old or new
        value. The users of each direct output were checked by reading the
        top's RTL against the list in the specification, section Resets.

@@ -44,7 +44,11 @@ hand-off views are not started. Open items stand in `signoff/pending`.
 ## Targets and results
 
 Figures come from the runs in `runs/runs.csv` (each has a record beside it)
-and from the sign-off command's own checks, on commit CURRENT_COMMIT. Timing
+and from the sign-off command's own checks, made with the RTL, scripts and
+testbench of commit 88df24d. The later commits change how the top drives the
+slices' reset (338daba), the sign-off configuration and the documents; the
+testbench, coverage and mutant checks pass on them, but the layouts have not
+been built again. Timing
 of the routed levels is the sign-off command's, with extracted parasitics,
 5% OCV and the uncertainty; the top counts the slices by their views.
 

@@ -48,7 +48,9 @@ and from the sign-off command's own checks, made with the RTL, scripts and
 testbench of commit 88df24d. The later commits change how the top drives the
 slices' reset (338daba), the sign-off configuration and the documents; the
 testbench, coverage and mutant checks pass on them, but the layouts have not
-been built again. Timing
+been built again. The top's layout (r24) was synthesized before commit
+c303165, which changed assertions only, and its whole sign-off run (r26)
+proved that netlist equal to the RTL of 88df24d. Timing
 of the routed levels is the sign-off command's, with extracted parasitics,
 5% OCV and the uncertainty; the top counts the slices by their views.
 

@@ -97,12 +97,21 @@ orfs = $(MAKE) --no-print-directory -C $(BUILD)/$(1)/flow -f $(FLOW_HOME)/Makefi
   -o results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil
 results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 
+# the flow's own rules go by dates, so a change in the layout scripts or settings restarts it from the
+# floorplan by a touch of its netlist; the scripts' content is compared, not their dates
+flow_scripts = $(addprefix $(PROJECT_ROOT)/flow/,common.mk dont_use.tcl pins.tcl scan_swap.tcl scan_stitch.tcl \
+  scan_release.sdc release_macro_clocks.tcl post_cts.tcl) $(sort $(wildcard $(PROJECT_ROOT)/flow/$(1)/* \
+  $(BUILD)/$(1)/floorplan/*.tcl $(BUILD)/$(1)/floorplan/*.mk)) $(PROJECT_ROOT)/tools/post_route.tcl
+
 define flow_inputs
 	mkdir -p $(call results,$(1))
 	cmp -s $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v \
 	  || cp -p $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
 	cmp -s $(BUILD)/$(1)/flow.sdc $(call results,$(1))/1_2_yosys.sdc \
 	  || cp -p $(BUILD)/$(1)/flow.sdc $(call results,$(1))/1_2_yosys.sdc
+	cat $(call flow_scripts,$(1)) | sha256sum > $(BUILD)/$(1)/flow_scripts.sha
+	cmp -s $(BUILD)/$(1)/flow_scripts.sha $(call results,$(1))/flow_scripts.sha \
+	  || (touch $(call results,$(1))/1_2_yosys.v; cp $(BUILD)/$(1)/flow_scripts.sha $(call results,$(1))/flow_scripts.sha)
 endef
 
 # each stage's database is kept; a DEF and netlist of it go beside for the checks

@@ -1,5 +1,6 @@
 # every plain flop becomes the LVT scan flop of the same drive. SE joins scan_en, and SI takes the flop's
-# own output (or its D) until the chains are stitched, so that no input floats.
+# D until the chains are stitched, which it keeps on a synchronizer that no chain passes, so that the
+# synchronizer's first stage sees no other signal.
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 set swapped 0
@@ -21,11 +22,7 @@ foreach flop [get_cells -hierarchical -filter "ref_name =~ DFFHQNx*"] {
     }
   }
   [$inst findITerm SE] connect $scan_enable
-  if {[dict get $nets QN] ne "NULL"} {
-    [$inst findITerm SI] connect [dict get $nets QN]
-  } else {
-    [$inst findITerm SI] connect [dict get $nets D]
-  }
+  [$inst findITerm SI] connect [dict get $nets D]
   incr swapped
 }
 

@@ -46,6 +46,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DSV_ROOT)/flow/dont_use.tcl
 
+# scan chains stitched by location after global placement, domain first:count
+export POST_GLOBAL_PLACE_TCL = $(DSV_ROOT)/flow/scan_stitch.tcl
+export DSV_SCAN_DOMAINS = core_clk 0:4
+
 # clock tree: LVT buffers and a bound on skew, since the tree builder otherwise spends skew on
 # timing and the registers at the ports must stay within 30 ps of the mean arrival
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

@@ -49,6 +49,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DSV_ROOT)/flow/dont_use.tcl
 
+# scan chains stitched by location after global placement, domain first:count; chain 4s+c runs
+# through slice s chain c, and the synchronizers' flops stay off the chains
+export POST_GLOBAL_PLACE_TCL = $(DSV_ROOT)/flow/scan_stitch.tcl
+export DSV_SCAN_DOMAINS = core_clk 0:16 apb_clk 16:1
+export DSV_SCAN_EXCLUDE = *_sync.* u_*_reset_*.*
+export DSV_SCAN_BLOCKS = u_slice0 u_slice1 u_slice2 u_slice3
+export DSV_SCAN_BLOCK_CHAINS = 4
+
 # clock tree: LVT buffers and a bound on skew; the slices' clock pins stay sinks of the tree, which
 # balances them by the clock tree delay of their views
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

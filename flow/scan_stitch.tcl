@@ -1,0 +1,169 @@
+# scan flops are stitched by location once they are placed. Each clock domain's flops are ordered along
+# rows that alternate in direction and cut into equal chains. A chain that runs through a hardened
+# block ends on the block's scan input, and the block's scan output already reaches the port.
+set block [ord::get_db_block]
+set chains_of_domain $::env(DSV_SCAN_DOMAINS)
+set excluded [env_var_or_empty DSV_SCAN_EXCLUDE]
+set blocks [env_var_or_empty DSV_SCAN_BLOCKS]
+set block_chains [env_var_or_empty DSV_SCAN_BLOCK_CHAINS]
+
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        return [$port getName]
+      }
+    }
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} break
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc port_net {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port eq "NULL"} {
+    utl::error FLW 901 "scan port $name not found"
+  }
+  return [$port getNet]
+}
+
+# scan flops by domain, the synchronizers left out
+set flops [dict create]
+set left_out 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  set skip 0
+  foreach pattern $excluded {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    incr left_out
+    continue
+  }
+  set domain [clock_source [$inst findITerm CLK]]
+  if {![dict exists $chains_of_domain $domain]} {
+    utl::error FLW 902 "scan flop $name is clocked from '$domain', which has no chains"
+  }
+  dict lappend flops $domain $inst
+}
+puts "scan flops left off the chains: $left_out"
+
+# order along alternating rows, as many rows as make them about as long as they are apart
+proc snake_order {insts} {
+  set points {}
+  set x_min 1e12
+  set x_max -1e12
+  set y_min 1e12
+  set y_max -1e12
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend points [list $inst $x $y]
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  set width [expr {max(1.0, $x_max - $x_min)}]
+  set height [expr {max(1.0, $y_max - $y_min)}]
+  set rows [expr {max(1, int(round(sqrt([llength $insts] * $height / $width))))}]
+  set pitch [expr {$height / $rows + 1e-3}]
+  set ordered {}
+  foreach point $points {
+    lassign $point inst x y
+    set row [expr {int(($y - $y_min) / $pitch)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend ordered [list $row $key $inst]
+  }
+  set result {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $ordered]] {
+    lappend result [lindex $entry 2]
+  }
+  return $result
+}
+
+# a flop's output net, made if the flop drove nothing
+proc output_net {inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $pin connect $net
+  }
+  return $net
+}
+
+set out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+dict for {domain first_chains} $chains_of_domain {
+  lassign [split $first_chains :] first count
+  set ordered [snake_order [dict get $flops $domain]]
+  set total [llength $ordered]
+
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [expr {$first + $index}]
+    set start [expr {$total * $index / $count}]
+    set end [expr {$total * ($index + 1) / $count - 1}]
+    set members [lrange $ordered $start $end]
+
+    # head: the scan input's net, or the net that fed the block's scan input
+    set through_block [expr {$block_chains ne "" && $chain < [llength $blocks] * $block_chains}]
+    if {$through_block} {
+      set hard [$block findInst [lindex $blocks [expr {$chain / $block_chains}]]]
+      set block_input [$hard findITerm "scan_in\[[expr {$chain % $block_chains}]\]"]
+      set head [$block_input getNet]
+      $block_input disconnect
+    } else {
+      set head [port_net "scan_in\[$chain\]"]
+    }
+
+    # links
+    set previous $head
+    foreach inst $members {
+      set input [$inst findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set previous [output_net $inst]
+    }
+
+    # tail: into the block, or through a buffer to the scan output in place of its tie cell
+    if {$through_block} {
+      $block_input connect $previous
+    } else {
+      set tail [port_net "scan_out\[$chain\]"]
+      foreach pin [$tail getITerms] {
+        if {![string match TIE* [[[$pin getInst] getMaster] getName]] || [llength [$tail getITerms]] > 1} {
+          utl::error FLW 903 "scan_out\[$chain\] is driven by more than its tie cell"
+        }
+        odb::dbInst_destroy [$pin getInst]
+      }
+      set last [lindex $members end]
+      set buffer [odb::dbInst_create $block $out_buffer "scan_out_buffer_$chain"]
+      $buffer setLocation {*}[$last getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $tail
+    }
+
+    puts "scan chain $chain: $domain, [llength $members] flops[expr {$through_block ? ", then [lindex $blocks [expr {$chain / $block_chains}]]" : ""}]"
+  }
+}
+
+# the output buffers join the supply nets
+global_connect

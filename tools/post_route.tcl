@@ -1,3 +1,6 @@
+# the repair after routing swapped flops to barred flavours, since the routing step does not bar them
+set_dont_use $::env(DONT_USE_CELLS)
+
 # hold and setup again on extracted wires, since the margin given at global route shrinks once the
 # wires are extracted; the router mends what the repair moved
 repair_routed_timing -hold_margin $::env(DSV_ROUTED_HOLD_MARGIN) \

@@ -90,7 +90,10 @@ $(BUILD)/%/func.sdc: $(PROJECT_ROOT)/constraints/%.func.sdc $(PROJECT_ROOT)/cons
 # the netlist and constraints enter the flow as its synthesis results, copied only when they changed,
 # and the flow's own synthesis step is passed over (-o), so its rules restart from the first stage
 # whose inputs are newer.
-orfs = $(MAKE) --no-print-directory -C $(BUILD)/$(1)/flow -f $(FLOW_HOME)/Makefile \
+# a level's own settings of the router's optimizer, given as environment
+level_env = $(if $(wildcard $(PROJECT_ROOT)/tools/$(1).env),$(shell grep -v '^\#' $(PROJECT_ROOT)/tools/$(1).env))
+
+orfs = $(call level_env,$(1)) $(MAKE) --no-print-directory -C $(BUILD)/$(1)/flow -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk DSV_BUILD=$(BUILD)/$(1) SLICE_VIEWS=$(SLICE_VIEWS) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DSV_DONT_USE)" \
   POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/post_route.tcl \
@@ -101,7 +104,7 @@ results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 # floorplan by a touch of its netlist; the scripts' content is compared, not their dates
 flow_scripts = $(addprefix $(PROJECT_ROOT)/flow/,common.mk dont_use.tcl pins.tcl scan_swap.tcl scan_stitch.tcl \
   scan_release.sdc release_macro_clocks.tcl post_cts.tcl) $(sort $(wildcard $(PROJECT_ROOT)/flow/$(1)/* \
-  $(BUILD)/$(1)/floorplan/*.tcl $(BUILD)/$(1)/floorplan/*.mk)) $(PROJECT_ROOT)/tools/post_route.tcl
+  $(BUILD)/$(1)/floorplan/*.tcl $(BUILD)/$(1)/floorplan/*.mk $(PROJECT_ROOT)/tools/$(1).env)) $(PROJECT_ROOT)/tools/post_route.tcl
 
 define flow_inputs
 	mkdir -p $(call results,$(1))
@@ -376,6 +379,84 @@ reset-x-fault: $(RESET_X)/files.f
 	  else \
 	    echo "reset-x-fault: the simulation with core_rst_n unknown did not fail (exit $$status)"; exit 1; \
 	  fi
+
+# scan shift simulation of the routed levels: every chain shifts a pseudo-random sequence, which must
+# come out after the traced number of flops with the traced inversion parity
+SCAN_SIM = $(BUILD)/scan_sim
+SCAN_SLICE_NETLIST ?= $(SLICE_FINAL)/dsv_slice.v
+SCAN_TOP_NETLIST ?= $(TOP_FINAL)/dsv_top.v
+SCAN_CELL_MODELS = $(ASAP7_DIR)/verilog/stdcell
+SCAN_OWN_MODELS = $(sort $(wildcard $(PROJECT_ROOT)/tb/models/*.sv))
+SCAN_LIBRARY = $(sort $(wildcard $(SCAN_CELL_MODELS)/asap7sc7p5t_*_RVT_*.v)) \
+  $(SCAN_SIM)/models/asap7_L.v $(SCAN_SIM)/models/asap7_SL.v $(SCAN_OWN_MODELS)
+scan_shift_sim = timeout 900 $(POPPY) sim -f $(1)/files.f -nospecify --timescale 1ns/1ps --threads 4 \
+  --top $(2) --seed 1 +chain_table=$(3)
+
+# the kit ships RVT models only, so the LVT and SLVT cells get renamed copies, apart from the
+# cells that tb/models holds
+$(SCAN_SIM)/models/asap7_%.v: $(PROJECT_ROOT)/tb/kit_cell_models.py $(SCAN_OWN_MODELS)
+	mkdir -p $(@D)
+	$(PYTHON) $< --kit $(SCAN_CELL_MODELS) --flavour $* --skip $(SCAN_OWN_MODELS) -o $@
+
+# $(1) folder, $(2) netlists, $(3) bench
+define scan_shift_files
+	mkdir -p $(1)
+	printf -- '-v %s\n' $(SCAN_LIBRARY) > $(1)/files.f
+	printf '%s\n' $(2) $(PROJECT_ROOT)/tb/dsv_scan_shifter.sv $(PROJECT_ROOT)/tb/$(3).sv >> $(1)/files.f
+endef
+
+$(SCAN_SIM)/slice/chains.table: $(SCAN_SLICE_NETLIST) $(PROJECT_ROOT)/flow/scan_chains.py
+	mkdir -p $(@D)
+	$(PYTHON) $(PROJECT_ROOT)/flow/scan_chains.py $< --top dsv_slice --expect-chains 4 --rtl $(SYNTH_RTL) \
+	  --table $@.new > $(@D)/chains.txt || (cat $(@D)/chains.txt; exit 1)
+	mv $@.new $@
+
+$(SCAN_SIM)/top/chains.table: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(PROJECT_ROOT)/flow/scan_chains.py
+	mkdir -p $(@D)
+	$(PYTHON) $(PROJECT_ROOT)/flow/scan_chains.py $< --top dsv_top --slice-netlist $(SCAN_SLICE_NETLIST) \
+	  --expect-chains 17 --rtl $(SYNTH_RTL) --table $@.new > $(@D)/chains.txt || (cat $(@D)/chains.txt; exit 1)
+	mv $@.new $@
+
+SCAN_SIM_INPUTS = $(SCAN_SIM)/models/asap7_L.v $(SCAN_SIM)/models/asap7_SL.v $(PROJECT_ROOT)/tb/dsv_scan_shifter.sv
+
+.PHONY: scan-sim-slice scan-sim-top scan-sim-fault
+scan-sim-slice: $(SCAN_SIM)/slice/chains.table $(SCAN_SIM_INPUTS) $(PROJECT_ROOT)/tb/dsv_slice_scan_tb.sv
+	$(call scan_shift_files,$(SCAN_SIM)/slice,$(SCAN_SLICE_NETLIST),dsv_slice_scan_tb)
+	$(call scan_shift_sim,$(SCAN_SIM)/slice,dsv_slice_scan_tb,$<) > $(SCAN_SIM)/slice/shift.log 2>&1; \
+	  status=$$?; grep -E "^chain |SCAN SHIFT|^ERROR" $(SCAN_SIM)/slice/shift.log; \
+	  test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(SCAN_SIM)/slice/shift.log
+
+scan-sim-top: $(SCAN_SIM)/top/chains.table $(SCAN_SIM_INPUTS) $(PROJECT_ROOT)/tb/dsv_top_scan_tb.sv
+	$(call scan_shift_files,$(SCAN_SIM)/top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),dsv_top_scan_tb)
+	$(call scan_shift_sim,$(SCAN_SIM)/top,dsv_top_scan_tb,$<) > $(SCAN_SIM)/top/shift.log 2>&1; \
+	  status=$$?; grep -E "^chain |SCAN SHIFT|^ERROR" $(SCAN_SIM)/top/shift.log; \
+	  test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(SCAN_SIM)/top/shift.log
+
+# the slice with flop 100 of chain 2 cut out, shifted with the intact netlist's table; passes only
+# when the simulation fails on chain 2
+$(SCAN_SIM)/fault/dsv_slice.v: $(SCAN_SLICE_NETLIST) $(PROJECT_ROOT)/tests/cases/break_scan_link.py \
+    $(PROJECT_ROOT)/flow/scan_chains.py
+	mkdir -p $(@D)
+	$(PYTHON) $(PROJECT_ROOT)/tests/cases/break_scan_link.py $< --top dsv_slice --chain 2 --position 100 -o $@
+
+scan-sim-fault: $(SCAN_SIM)/fault/dsv_slice.v $(SCAN_SIM)/slice/chains.table $(SCAN_SIM_INPUTS) \
+    $(PROJECT_ROOT)/tb/dsv_slice_scan_tb.sv
+	$(call scan_shift_files,$(SCAN_SIM)/fault,$<,dsv_slice_scan_tb)
+	$(call scan_shift_sim,$(SCAN_SIM)/fault,dsv_slice_scan_tb,$(SCAN_SIM)/slice/chains.table) \
+	  > $(SCAN_SIM)/fault/shift.log 2>&1; status=$$?; \
+	  grep -E "^chain 2|SCAN SHIFT" $(SCAN_SIM)/fault/shift.log; \
+	  if test $$status -ne 0 && grep -q "SCAN SHIFT FAIL" $(SCAN_SIM)/fault/shift.log \
+	    && grep -q "^chain 2: .*FAIL" $(SCAN_SIM)/fault/shift.log; then \
+	    echo "scan-sim-fault: the shift through the cut chain failed (exit $$status), as it must"; \
+	  else \
+	    echo "scan-sim-fault: the shift through the cut chain did not fail on chain 2 (exit $$status)"; exit 1; \
+	  fi
+
+# tool-neutral names for the main Makefile
+.PHONY: scan-shift-slice scan-shift-top scan-shift-fault
+scan-shift-slice: scan-sim-slice
+scan-shift-top: scan-sim-top
+scan-shift-fault: scan-sim-fault
 
 # tool-neutral names for the main Makefile
 .PHONY: equivalence-slice

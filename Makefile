@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 NUM_CORES ?= 8
 
-.PHONY: all ci ci-function ci-layout ci-early signoff images model model-faults model-test clean
+.PHONY: all ci ci-function ci-layout ci-early signoff targets targets-fault scan-checks images model model-faults model-test clean
 
 all: ci
 
@@ -15,7 +15,7 @@ ci-function:
 	signoff run signoff/dsv_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice -j $(NUM_CORES)
 	signoff run signoff/dsv_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(NUM_CORES)
 
-ci-layout: place-slice equivalence-slice floorplan-check-slice
+ci-layout: place-slice equivalence-slice floorplan-check-slice scan-chains-slice scan-chains-cases scan-chains-fault targets-fault
 
 # the slice is judged on its placed DEF, the top on its synthesized netlist
 ci-early: place-slice synth-top
@@ -26,6 +26,66 @@ ci-early: place-slice synth-top
 signoff: route-slice views-slice route-top
 	signoff run signoff/dsv_slice.toml -j $(NUM_CORES)
 	signoff run signoff/dsv_top.toml -j $(NUM_CORES)
+	$(MAKE) targets scan-checks
+
+# the project's own checks of the routed levels: chains traced and shifted, four-state reset, flat timing
+scan-checks: scan-chains-top scan-shift-slice scan-shift-top scan-shift-fault reset-x reset-x-fault
+
+# targets that sign-off does not judge, from the routed levels and their last whole sign-off runs
+targets:
+	mkdir -p build/targets
+	python3 flow/check_targets.py --json build/targets/targets.json
+
+# the same checks on small layouts that miss every target; passes only when each check fails
+targets-fault:
+	mkdir -p build/targets
+	python3 flow/check_targets.py --build tests/cases/targets \
+	  --pin-order dsv_slice=tests/cases/targets/dsv_slice/pin_order.tcl \
+	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl \
+	  --cell-budget dsv_slice=2 --cell-budget dsv_top=2 \
+	  --expect-fail --json build/targets/fault.json
+
+# scan chains traced from the placed levels; the top reads the slice netlist that its views came from
+SCAN_PLACED_SLICE = $(if $(wildcard build/dsv_slice/final/dsv_slice.v),build/dsv_slice/final/dsv_slice.v,build/dsv_slice/global_place.v)
+
+.PHONY: scan-chains-slice scan-chains-top scan-chains-cases scan-chains-fault
+scan-chains-slice: build/dsv_slice/global_place.v
+	mkdir -p $(SCAN_SIM)
+	set -o pipefail; $(PYTHON) flow/scan_chains.py $< --top dsv_slice --expect-chains 4 --rtl $(SYNTH_RTL) \
+	  --json $(SCAN_SIM)/chains_slice.json | tee $(SCAN_SIM)/chains_slice.txt
+
+scan-chains-top: build/dsv_top/global_place.v
+	mkdir -p $(SCAN_SIM)
+	set -o pipefail; $(PYTHON) flow/scan_chains.py $< --top dsv_top --slice-netlist $(SCAN_PLACED_SLICE) \
+	  --expect-chains 17 --rtl $(SYNTH_RTL) --json $(SCAN_SIM)/chains_top.json | tee $(SCAN_SIM)/chains_top.txt
+
+# each case names its arguments, its exit status and a line that the report must hold
+scan-chains-cases:
+	mkdir -p $(SCAN_SIM)/cases
+	failed=0; for case in tests/cases/scan_chains_*.v; do \
+	  name=$$(basename $$case .v); log=$(SCAN_SIM)/cases/$$name.log; \
+	  $(PYTHON) flow/scan_chains.py $$case $$(sed -n 's#^// args: ##p' $$case) > $$log 2>&1; status=$$?; \
+	  expect=$$(sed -n 's#^// expect: ##p' $$case); \
+	  if test $$status -eq $$(sed -n 's#^// exit: ##p' $$case) && grep -qF -- "$$expect" $$log; then \
+	    echo "$$name: exit $$status, $$expect"; \
+	  else \
+	    echo "$$name: exit $$status, no line '$$expect'"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+# the trace of the placed slice with one flop cut out of chain 2 must fail
+$(SCAN_SIM)/fault_placed/dsv_slice.v: build/dsv_slice/global_place.v tests/cases/break_scan_link.py flow/scan_chains.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/cases/break_scan_link.py $< --top dsv_slice --chain 2 --position 100 -o $@
+
+scan-chains-fault: $(SCAN_SIM)/fault_placed/dsv_slice.v
+	$(PYTHON) flow/scan_chains.py $< --top dsv_slice --expect-chains 4 --rtl $(SYNTH_RTL) \
+	  > $(SCAN_SIM)/fault_placed/chains.txt; status=$$?; grep -E "^violation|SCAN CHAINS" $(SCAN_SIM)/fault_placed/chains.txt; \
+	  if test $$status -eq 1 && grep -q "is on no chain" $(SCAN_SIM)/fault_placed/chains.txt; then \
+	    echo "scan-chains-fault: the trace of the cut chain failed, as it must"; \
+	  else \
+	    echo "scan-chains-fault: the trace of the cut chain did not fail (exit $$status)"; exit 1; \
+	  fi
 
 # committed pictures of the placed levels
 images: picture-slice picture-top

@@ -1,0 +1,350 @@
+#!/usr/bin/env python3
+"""Measure the floorplan, cell and drop targets that sign-off does not judge, on the final layouts."""
+
+import argparse
+import hashlib
+import json
+import os
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+FLOW = Path(__file__).resolve().parent
+ROOT = FLOW.parent
+sys.path.insert(0, str(FLOW))
+
+import check_floorplan
+import floorplan
+
+LEVELS = ("dsv_slice", "dsv_top")
+SLICES = 4
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+FILL = ("FILLER", "DECAP")
+
+# the mission's size is about 109,000 cells as placed, judged with up to 10% over and no lower bound,
+# because logic is never added to reach a size; the split between slice and top is an estimate only
+CELL_BUDGETS = {"dsv_slice": 24000, "dsv_top": 13000}
+BUDGET_MARGIN = 1.10
+
+IR_DROP_MAX = 3.0
+CHANNEL_MAX = check_floorplan.CHANNEL_MAX
+SLVT_SHARE_MAX = check_floorplan.SLVT_SHARE_MAX
+
+# an integrated clock gate holds a latch, so it counts with the latches
+BANNED = {
+    "xp33 cells": lambda master: "xp33_ASAP7" in master,
+    "SLVT flops": lambda master: master.startswith(("DFF", "SDF")) and master.endswith("_SL"),
+    "SLVT latches and clock gates": lambda master: master.startswith(("DHL", "DLL", "ICG")) and master.endswith("_SL"),
+}
+
+
+class Table:
+    def __init__(self):
+        self.rows = []
+
+    def add(self, level, target, limit, measured, passed, source):
+        self.rows.append({"level": level, "target": target, "limit": limit, "measured": measured,
+                          "status": "pass" if passed else "fail", "source": source})
+
+    def info(self, level, target, limit, measured, source):
+        self.rows.append({"level": level, "target": target, "limit": limit, "measured": measured,
+                          "status": "info", "source": source})
+
+    def error(self, level, target, limit, reason, source):
+        self.rows.append({"level": level, "target": target, "limit": limit, "measured": reason,
+                          "status": "error", "source": source})
+
+
+class Collect(check_floorplan.Report):
+    def __init__(self):
+        super().__init__()
+        self.items = []
+
+    def check(self, name, passed, detail):
+        self.items.append((name, passed, detail))
+        self.failed += 0 if passed else 1
+
+
+def relative(path):
+    path = Path(os.path.abspath(path))
+    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def core_box(layout):
+    rows = layout["rows"]
+    if not rows:
+        raise ValueError("the DEF has no rows")
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + floorplan.ROW_HEIGHT)
+
+
+def box(component, sizes):
+    width, height = sizes[component["master"]]
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+# width of the channel between two boxes that face each other, or None
+def facing_gap(a, b):
+    if a[1] < b[3] and b[1] < a[3]:
+        return max(b[0] - a[2], a[0] - b[2])
+    if a[0] < b[2] and b[0] < a[2]:
+        return max(b[1] - a[3], a[1] - b[3])
+    return None
+
+
+def count_cells(netlist, layout, sizes):
+    counts = floorplan.count_masters(netlist, sizes)
+    placed = sum(1 for c in layout["components"] if not c["master"].startswith(PHYSICAL))
+    if not counts or sum(counts.values()) != placed:
+        raise ValueError(f"{sum(counts.values())} known instances in the netlist, {placed} in the layout")
+    return {master: count for master, count in counts.items() if not master.startswith(PHYSICAL)}
+
+
+def standard_cells(counts, sizes):
+    return {master: count for master, count in counts.items()
+            if sizes[master][1] <= 10 * floorplan.ROW_HEIGHT}
+
+
+def pin_groups(level, args, folder):
+    if level in args.pin_order:
+        return check_floorplan.read_pin_order(args.pin_order[level])
+    order = Path(folder) / f"{level}.pin_order.tcl"
+    plan = args.build / level / "floorplan" / "floorplan.json"
+    subprocess.run([sys.executable, str(FLOW / "pin_order.py"), level, "--rtl", str(ROOT / "rtl" / f"{level}.sv"),
+                    "--floorplan", str(plan), "--out", str(order)], check=True)
+    return check_floorplan.read_pin_order(order)
+
+
+def check_pins(table, level, layout, groups, source):
+    report = Collect()
+    check_floorplan.check_pins(report, level, layout, groups)
+    sides = [item for item in report.items if not item[0].startswith("pin order")]
+    order = [item for item in report.items if item[0].startswith("pin order")]
+    missed = [f"{name}: {detail.replace(' pins on the ', ' pins, not all on the ')}"
+              for name, passed, detail in sides if not passed]
+    edges = " ".join(sorted({edge for edge, _, _, _ in groups}))
+    table.add(level, "pin sides", f"every port in its group's span ({edges})",
+              "; ".join(missed) if missed else f"{len(layout['pins'])} pins in {len(groups)} groups",
+              not missed, source)
+    missed = [name[len("pin order "):] for name, passed, _ in order if not passed]
+    table.add(level, "pin order", "RTL port order along each edge",
+              "out of order: " + " ".join(missed) if missed else f"{len(order)} groups in order",
+              bool(order) and not missed, source)
+
+
+def check_slice_area(table, layout, synthesized, sizes, source):
+    core = core_box(layout)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    cells, macros, _, _ = floorplan.cell_areas(synthesized, sizes)
+    macro_area = sum(count * sizes[name][0] * sizes[name][1] for name, count in macros.items())
+    share = (cells + macro_area) / core_area
+    low, high = check_floorplan.SLICE_UTILIZATION
+    table.add("dsv_slice", "utilization at freeze", f"54% ({100 * low:.0f} to {100 * high:.0f}%)",
+              f"{100 * share:.2f}% ({cells:.1f} + {macro_area:.1f} of {core_area:.1f} um2)",
+              low <= share <= high, f"{relative(synthesized)}, {source}")
+
+    placed = [c for c in layout["components"] if not c["master"].startswith(FILL)]
+    area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed)
+    share = area / core_area
+    table.add("dsv_slice", "utilization as placed", f"at most {100 * check_floorplan.PLACED_UTILIZATION_MAX:.0f}%",
+              f"{100 * share:.2f}%", share <= check_floorplan.PLACED_UTILIZATION_MAX, source)
+
+
+def check_outline(table, layout, sizes, source):
+    die = layout["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    low, high = check_floorplan.TOP_RATIO
+    table.add("dsv_top", "outline ratio", f"1.6 to 1 ({low} to {high})",
+              f"{width / height:.3f} to 1 ({width:.2f} x {height:.2f} um)", low <= width / height <= high, source)
+    table.add("dsv_top", "long side", "north", f"{max(width, height):.2f} um, {'north' if width > height else 'west'}",
+              width > height, source)
+
+    slices = [box(c, sizes) for c in layout["components"] if c["master"] == "dsv_slice"]
+    if len(slices) != SLICES:
+        raise ValueError(f"{len(slices)} slices placed")
+    columns, rows = [], []
+    for index, a in enumerate(slices):
+        for b in slices[index + 1:]:
+            gap = facing_gap(a, b)
+            if gap is not None:
+                (columns if a[1] < b[3] and b[1] < a[3] else rows).append(gap)
+    for name, gaps in (("channels between slice columns", columns), ("channels between slice rows", rows)):
+        table.add("dsv_top", name, f"at most {CHANNEL_MAX:g} um",
+                  " and ".join(f"{gap:.2f}" for gap in gaps) + " um" if gaps else "none",
+                  bool(gaps) and all(0 < gap <= CHANNEL_MAX for gap in gaps), source)
+
+    gaps = []
+    for sram in (c for c in layout["components"] if c["master"] == "fakeram_256x64"):
+        facing = [gap for gap in (facing_gap(box(sram, sizes), s) for s in slices) if gap is not None]
+        gaps.append(min(facing) if facing else None)
+    table.add("dsv_top", "channel from slices to metadata SRAMs", f"at most {CHANNEL_MAX:g} um",
+              " and ".join("no slice faces it" if gap is None else f"{gap:.2f}" for gap in gaps) + " um",
+              bool(gaps) and all(gap is not None and 0 <= gap <= CHANNEL_MAX for gap in gaps), source)
+
+
+def check_cells(table, level, counts, sizes, budget, source):
+    cells = standard_cells(counts, sizes)
+    total = sum(cells.values())
+    slvt = sum(count for master, count in cells.items() if master.endswith("_SL"))
+    table.add(level, "SLVT share", f"at most {100 * SLVT_SHARE_MAX:.0f}%",
+              f"{100 * slvt / max(total, 1):.1f}% ({slvt} of {total})", slvt <= SLVT_SHARE_MAX * total, source)
+    table.info(level, "cells as placed", f"estimate about {budget:,}", f"{total:,}", source)
+    for name, banned in BANNED.items():
+        found = {master: count for master, count in cells.items() if banned(master)}
+        table.add(level, f"banned {name}", "none", f"{sum(found.values())}" + (
+            f" ({', '.join(f'{count} {master}' for master, count in sorted(found.items())[:3])})" if found else ""),
+            not found, source)
+    return total
+
+
+def read_drop(level, report, layout_path):
+    data = json.loads(Path(report).read_text())
+    digest = sha256(layout_path)
+    named = [path for path, value in data.get("inputs", {}).items()
+             if Path(path).name == Path(layout_path).name and value == digest]
+    if data.get("top") != level or not named:
+        raise ValueError(f"{relative(report)} is not a sign-off run of {level} on this layout")
+    drop = data.get("figures", {}).get("ir_drop_pct")
+    if drop is None:
+        check = data.get("checks", {}).get("ir", {})
+        reason = "; ".join([check.get("status", "not run")] + [item.get("text", "") for item in check.get("items", [])])
+        raise ValueError(f"no ir_drop_pct in {relative(report)} (ir {reason[:160]})")
+    return drop
+
+
+def guarded(table, level, targets, limit, source, function, *arguments):
+    try:
+        return function(*arguments)
+    except (OSError, ValueError, KeyError, AttributeError, IndexError, SystemExit,
+            subprocess.CalledProcessError, json.JSONDecodeError) as error:
+        for target in targets:
+            table.error(level, target, limit, f"not measured: {error}", source)
+        return None
+
+
+def level_inputs(args, level):
+    folder = args.build / level / "final"
+    return {"def": folder / f"{level}.def", "netlist": folder / f"{level}.v",
+            "report": args.build / "signoff" / args.run[level] / "report.json"}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--json", required=True, type=Path, help="where the table is written")
+    parser.add_argument("--build", type=Path, default=ROOT / "build", help="build folder holding both levels")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
+                        help="sign-off run of a level under BUILD/signoff (default: the level's name)")
+    parser.add_argument("--pin-order", action="append", default=[], metavar="LEVEL=FILE",
+                        help="pin order to hold a level to, instead of one written from its RTL")
+    parser.add_argument("--cell-budget", action="append", default=[], metavar="LEVEL=N",
+                        help="placed cell budget of a level (the fault case lowers it)")
+    parser.add_argument("--lef", action="append", default=[], help="more LEFs (the kit's cells and SRAMs are read)")
+    parser.add_argument("--expect-fail", action="store_true", help="succeed only if every target fails")
+    args = parser.parse_args()
+    args.build = Path(os.path.abspath(args.build))
+    args.run = {level: level for level in LEVELS} | dict(item.split("=", 1) for item in args.run)
+    args.pin_order = dict(item.split("=", 1) for item in args.pin_order)
+    budgets = CELL_BUDGETS | {level: int(value) for level, value in (i.split("=", 1) for i in args.cell_budget)}
+
+    kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+    lefs = sorted(kit.glob("asap7sc7p5t_28_*_1x_*.lef")) + [kit / "fakeram7_128x64.lef", kit / "fakeram_256x64.lef"]
+    lefs += [args.build / "dsv_slice" / "views" / "dsv_slice.lef"] + [Path(path) for path in args.lef]
+    table = Table()
+    sizes = guarded(table, "both", ["cell sizes"], "every LEF read", "LEF", floorplan.read_lef_sizes, lefs)
+    if sizes is None:
+        sizes = {}
+
+    inputs = {level: level_inputs(args, level) for level in LEVELS}
+    totals = {}
+    with tempfile.TemporaryDirectory() as folder:
+        for level, files in inputs.items():
+            source = relative(files["def"])
+            netlist = relative(files["netlist"])
+            layout = guarded(table, level, ["layout"], "DEF read", source, check_floorplan.read_def, files["def"])
+            if layout is None:
+                continue
+
+            if level == "dsv_slice":
+                synthesized = args.build / level / "synth" / f"{level}.v"
+                guarded(table, level, ["utilization at freeze", "utilization as placed"], "54%", source,
+                        check_slice_area, table, layout, synthesized, sizes, source)
+            else:
+                guarded(table, level, ["outline and channels"], "1.6 to 1, 12 um", source,
+                        check_outline, table, layout, sizes, source)
+
+            groups = guarded(table, level, ["pin sides", "pin order"], "the written pin order", source,
+                             pin_groups, level, args, folder)
+            if groups is not None:
+                check_pins(table, level, layout, groups, source)
+
+            counts = guarded(table, level, ["cells"], "netlist read", netlist, count_cells,
+                             files["netlist"], layout, sizes)
+            if counts is not None:
+                totals[level] = check_cells(table, level, counts, sizes, budgets[level], netlist)
+
+    if len(totals) == len(LEVELS):
+        budget = SLICES * budgets["dsv_slice"] + budgets["dsv_top"]
+        total = SLICES * totals["dsv_slice"] + totals["dsv_top"]
+        table.add("block", "cells as placed", f"about {budget:,} (at most {budget * BUDGET_MARGIN:,.0f})",
+                  f"{total:,} ({SLICES} x {totals['dsv_slice']:,} + {totals['dsv_top']:,})",
+                  total <= budget * BUDGET_MARGIN, "both netlists")
+
+    drops, verdicts = {}, {}
+    for level, files in inputs.items():
+        drop = guarded(table, level, ["IR drop"], f"at most {IR_DROP_MAX:g}% added", relative(files["report"]),
+                       read_drop, level, files["report"], files["def"])
+        if drop is not None:
+            drops[level] = drop
+        try:
+            verdicts[level] = json.loads(files["report"].read_text()).get("verdict")
+        except (OSError, ValueError, AttributeError):
+            verdicts[level] = None
+    reports = ", ".join(relative(inputs[level]["report"]) for level in LEVELS)
+    if len(drops) == len(LEVELS):
+        total = sum(drops.values())
+        table.add("block", "IR drop, slice and top added", f"at most {IR_DROP_MAX:g}%",
+                  f"{total:.2f}% ({drops['dsv_slice']:.2f} + {drops['dsv_top']:.2f})", total <= IR_DROP_MAX, reports)
+    elif drops:
+        table.error("block", "IR drop, slice and top added", f"at most {IR_DROP_MAX:g}%",
+                    "not measured: only " + ", ".join(f"{level} {drop:.2f}%" for level, drop in drops.items()), reports)
+
+    width = {key: max(len(key), *(len(str(row[key])) for row in table.rows)) for key in ("level", "target", "limit")}
+    for row in table.rows:
+        print(f"{row['status'].upper():5}  {row['level']:{width['level']}}  {row['target']:{width['target']}}  "
+              f"{row['limit']:{width['limit']}}  {row['measured']}  [{row['source']}]")
+
+    record = {
+        "commit": subprocess.run(["git", "-C", str(ROOT), "rev-parse", "HEAD"],
+                                 capture_output=True, text=True).stdout.strip(),
+        "inputs": {relative(path): sha256(path) for files in inputs.values()
+                   for path in (files["def"], files["netlist"]) if Path(path).exists()},
+        "signoff_runs": {level: {"report": relative(inputs[level]["report"]), "verdict": verdicts.get(level)}
+                         for level in LEVELS},
+        "targets": table.rows,
+    }
+    args.json.parent.mkdir(parents=True, exist_ok=True)
+    args.json.write_text(json.dumps(record, indent=2) + "\n")
+
+    missed = [row for row in table.rows if row["status"] not in ("pass", "info")]
+    if args.expect_fail:
+        held = [row for row in table.rows if row["status"] not in ("fail", "info")]
+        for row in held:
+            print(f"not seen to fail: {row['level']} {row['target']} ({row['status']})")
+        print(f"{'FAIL' if held else 'PASS'} fault case: {len(table.rows) - len(held)} of {len(table.rows)} targets failed or informative")
+        sys.exit(1 if held else 0)
+    print(f"{'FAIL' if missed else 'PASS'} targets: {len(missed)} of {len(table.rows)} missed or not measured")
+    sys.exit(1 if missed else 0)
+
+
+if __name__ == "__main__":
+    main()

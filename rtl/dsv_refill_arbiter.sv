@@ -62,16 +62,20 @@ module dsv_refill_arbiter
   logic [SLICES-1:0]            fifo_pop;
   logic [1:0]                   last_slice;
   logic [1:0]                   next_slice;
+  logic [1:0]                   candidate_slice;
   logic                         start;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       fifo_ready[s] = fifo_count[s] != '0;
     end
+    // unsigned slice number, because a size cast keeps a signed sum signed and slices 2 and 3
+    // would then index -2 and -1
     next_slice = last_slice;
     for (int step = SLICES; step >= 1; step--) begin
-      if (fifo_ready[2'(int'(last_slice) + step)]) begin
-        next_slice = 2'(int'(last_slice) + step);
+      candidate_slice = last_slice + 2'(step);
+      if (fifo_ready[candidate_slice]) begin
+        next_slice = candidate_slice;
       end
     end
     start = (state == STATE_IDLE) & (|fifo_ready);

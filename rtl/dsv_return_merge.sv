@@ -33,6 +33,7 @@ module dsv_return_merge
   slice_return_t [SLICES-1:0] head;
   logic [1:0]              last_winner;
   logic [1:0]              winner;
+  logic [1:0]              contender;
   logic                    merge_ready;
   logic                    merge_valid;
   slice_return_t           merge_data;
@@ -54,9 +55,11 @@ module dsv_return_merge
   always_comb begin
     grant = '0;
     winner = last_winner;
+    // unsigned slice number, because a size cast keeps a signed sum signed
     for (int step = SLICES; step >= 1; step--) begin
-      if (candidate[2'(int'(last_winner) + step)]) begin
-        winner = 2'(int'(last_winner) + step);
+      contender = last_winner + 2'(step);
+      if (candidate[contender]) begin
+        winner = contender;
       end
     end
     grant[winner] = candidate[winner];

@@ -50,6 +50,9 @@ foreach entry $::released_clock_pins {
   puts "$inst_name/$pin_name on [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its driver"
 }
 
+# scan chains in the order of the tree's leaves
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # the constraints again, so that the port budgets count from the registers' mean arrival, then
 # timing repair at both corners
 set ::clock_tree_built 1

@@ -1,0 +1,158 @@
+# once the tree is built, each chain is reordered by clock leaf, so that a flop's scan input mostly
+# comes from a flop on the same leaf. Neighbours on different leaves differ by up to the tree's skew,
+# and on shift paths, which have no logic, that skew had to be made up by hold buffers on most links.
+# A chain keeps its flops, its head and its end.
+set block [ord::get_db_block]
+set blocks [env_var_or_empty DSV_SCAN_BLOCKS]
+set block_chains [env_var_or_empty DSV_SCAN_BLOCK_CHAINS]
+
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+# flops of a chain, walked back from the pin at its end through the buffers that repair put in
+proc chain_flops {end_pin} {
+  set flops {}
+  set net [$end_pin getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set flops [linsert $flops 0 $inst]
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      lappend ::passed_buffers $inst
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $flops
+}
+
+proc snake {insts} {
+  set points {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend points [list $inst $x $y]
+  }
+  set count [llength $points]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set height [expr {max(1.0, [lindex $ys end] - [lindex $ys 0])}]
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set width [expr {max(1.0, [lindex $xs end] - [lindex $xs 0])}]
+  set rows [expr {max(1, int(round(sqrt($count * $height / $width))))}]
+  set pitch [expr {$height / $rows + 1e-3}]
+  set keyed {}
+  foreach point $points {
+    lassign $point inst x y
+    set row [expr {int(($y - [lindex $ys 0]) / $pitch)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# leaves in the order of a walk over their centres, each leaf's flops in a walk of their own
+proc leaf_order {flops} {
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {leaf members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lappend centres [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  set ordered {}
+  set previous ""
+  set remaining $centres
+  set here [[lindex $flops 0] getLocation]
+  while {[llength $remaining]} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach centre $remaining {
+      set distance [expr {abs([lindex $centre 1] - [lindex $here 0]) + abs([lindex $centre 2] - [lindex $here 1])}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set leaf [lindex $remaining $best 0]
+    set remaining [lreplace $remaining $best $best]
+    set members [snake [dict get $leaves $leaf]]
+    lappend ordered {*}$members
+    set here [[lindex $members end] getLocation]
+  }
+  return $ordered
+}
+
+# ends of the chains: the scan outputs' buffers, or the blocks' scan inputs
+set ends {}
+foreach inst [$block getInsts] {
+  if {[string match scan_out_buffer_* [$inst getName]]} {
+    lappend ends [$inst findITerm A]
+  }
+}
+foreach name $blocks {
+  for {set chain 0} {$chain < $block_chains} {incr chain} {
+    lappend ends [[$block findInst $name] findITerm "scan_in\[$chain\]"]
+  }
+}
+
+set ::passed_buffers {}
+set links 0
+set same_leaf 0
+foreach end_pin $ends {
+  set flops [chain_flops $end_pin]
+  if {[llength $flops] == 0} {
+    utl::error FLW 911 "no chain ends on [[$end_pin getInst] getName]/[[$end_pin getMTerm] getName]"
+  }
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  set ordered [leaf_order $flops]
+
+  set previous $head
+  set previous_leaf ""
+  foreach inst $ordered {
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $previous
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq $previous_leaf} {
+      incr same_leaf
+    }
+    set previous_leaf $leaf
+    set previous [[$inst findITerm QN] getNet]
+    incr links
+  }
+  $end_pin disconnect
+  $end_pin connect $previous
+}
+
+# buffers that fed the old links and now drive nothing, nearest the scan inputs first
+set removed 0
+foreach inst $::passed_buffers {
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  incr removed
+}
+
+puts "scan chains reordered by clock leaf: [llength $ends] chains, $links links, $same_leaf within a leaf, $removed idle buffers removed"

@@ -103,7 +103,7 @@ results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 # the flow's own rules go by dates, so a change in the layout scripts or settings restarts it from the
 # floorplan by a touch of its netlist; the scripts' content is compared, not their dates
 flow_scripts = $(addprefix $(PROJECT_ROOT)/flow/,common.mk dont_use.tcl pins.tcl scan_swap.tcl scan_stitch.tcl \
-  scan_release.sdc release_macro_clocks.tcl post_cts.tcl) $(sort $(wildcard $(PROJECT_ROOT)/flow/$(1)/* \
+  scan_release.sdc release_macro_clocks.tcl post_cts.tcl scan_reorder.tcl) $(sort $(wildcard $(PROJECT_ROOT)/flow/$(1)/* \
   $(BUILD)/$(1)/floorplan/*.tcl $(BUILD)/$(1)/floorplan/*.mk $(PROJECT_ROOT)/tools/$(1).env)) $(PROJECT_ROOT)/tools/post_route.tcl
 
 define flow_inputs
@@ -457,6 +457,59 @@ scan-sim-fault: $(SCAN_SIM)/fault/dsv_slice.v $(SCAN_SIM)/slice/chains.table $(S
 scan-shift-slice: scan-sim-slice
 scan-shift-top: scan-sim-top
 scan-shift-fault: scan-sim-fault
+
+# flat timing of the top with the four slices' routed netlists and parasitics, one corner a session
+# (setup at the slow corner, hold at the fast one), against the top timed on the slice's views
+FLAT_TIMING = $(BUILD)/flat_timing
+FLAT_TOP_SPEF = $(call results,dsv_top)/6_final.spef
+FLAT_SLICE_SPEF = $(call results,dsv_slice)/6_final.spef
+
+flat_timing = FLAT_CORNER=$(1) FLAT_TOP=dsv_top FLAT_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" \
+  FLAT_SDC="$(PROJECT_ROOT)/constraints/dsv_top.func.sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc" \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_MACROS="*/fakeram7_128x64" FLAT_UNANNOTATED_LIMIT=10 $(2) \
+  $(LAYPNR) -threads 4 -exit $(PROJECT_ROOT)/flow/flat_timing.tcl
+
+flat_view_inputs = FLAT_LIBS="$(call dsv_corner_libs,$(2)) $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(SLICE_VIEWS)/dsv_slice_$(1).lib" \
+  FLAT_NETLISTS="$(TOP_FINAL)/dsv_top.v" FLAT_FIGURES=$(FLAT_TIMING)/views_$(1).figures
+
+flat_inputs = FLAT_LIBS="$(call dsv_corner_libs,$(2)) $(ASAP7_LIB_DIR)/fakeram7_128x64.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib" \
+  FLAT_NETLISTS="$(TOP_FINAL)/dsv_top.v $(SLICE_FINAL)/dsv_slice.v" FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+  FLAT_FIGURES=$(FLAT_TIMING)/flat_$(1).figures FLAT_REFERENCE=$(FLAT_TIMING)/views_$(1).figures
+
+define flat_session
+	$(call flat_timing,$(1),$(2)) > $(FLAT_TIMING)/$(3).log 2>&1 || (tail -20 $(FLAT_TIMING)/$(3).log; exit 1)
+	sed -n '/^unannotated nets/p; /^port delays/p; /^group  *check/,/^all /p; /flat against/,/^the views/p; /^flat timing:/p' $(FLAT_TIMING)/$(3).log
+endef
+
+.PHONY: flat-timing flat-timing-fault
+flat-timing:
+	mkdir -p $(FLAT_TIMING)
+	$(call flat_session,slow,$(call flat_view_inputs,slow,SS),views_slow)
+	$(call flat_session,fast,$(call flat_view_inputs,fast,FF),views_fast)
+	$(call flat_session,slow,$(call flat_inputs,slow,SS),flat_slow)
+	$(call flat_session,fast,$(call flat_inputs,fast,FF),flat_fast)
+
+# bad inputs, each of which must stop the flat run: a missing slice SPEF, a slice SPEF cut after
+# 10,000 of its nets, a slice instance that the top does not have, and a slice netlist newer than
+# the top's layout
+FLAT_FAULT = $(FLAT_TIMING)/fault
+
+define flat_fault
+	if $(call flat_timing,slow,$(call flat_inputs,slow,SS) FLAT_FIGURES=$(FLAT_FAULT)/$(1).figures FLAT_REFERENCE= $(2)) \
+	  > $(FLAT_FAULT)/$(1).log 2>&1; then \
+	  echo "flat-timing-fault: $(1) passed, but must fail"; exit 1; fi
+	grep -E "^Error: .*flat timing: $(3)" $(FLAT_FAULT)/$(1).log
+endef
+
+flat-timing-fault:
+	mkdir -p $(FLAT_FAULT)
+	awk '/^\*D_NET/ { nets++ } nets <= 10000' $(FLAT_SLICE_SPEF) > $(FLAT_FAULT)/cut.spef
+	$(call flat_fault,missing_spef,FLAT_SLICE_SPEF=$(FLAT_FAULT)/none.spef,cannot read .*none.spef)
+	$(call flat_fault,cut_spef,FLAT_SLICE_SPEF=$(FLAT_FAULT)/cut.spef,[0-9]+ unannotated and [0-9]+ partly annotated nets)
+	$(call flat_fault,wrong_path,FLAT_SLICES="u_slice0 u_slice1 u_slice2 u_slice4",the top holds the copies)
+	cp $(SLICE_FINAL)/dsv_slice.v $(FLAT_FAULT)/dsv_slice.v
+	$(call flat_fault,newer_slice,FLAT_NETLISTS="$(TOP_FINAL)/dsv_top.v $(FLAT_FAULT)/dsv_slice.v",.*dsv_slice.v is newer than)
+	@echo "flat-timing-fault: every bad input stopped the flat run"
 
 # tool-neutral names for the main Makefile
 .PHONY: equivalence-slice

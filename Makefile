@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 NUM_CORES ?= 8
 
-.PHONY: all ci ci-function ci-layout ci-early signoff targets targets-fault scan-checks images model model-faults model-test clean
+.PHONY: all ci ci-function ci-layout ci-early signoff targets targets-fault own-checks images model model-faults model-test clean
 
 all: ci
 
@@ -26,10 +26,11 @@ ci-early: place-slice synth-top
 signoff: route-slice views-slice route-top
 	signoff run signoff/dsv_slice.toml -j $(NUM_CORES)
 	signoff run signoff/dsv_top.toml -j $(NUM_CORES)
-	$(MAKE) targets scan-checks
+	$(MAKE) targets own-checks
 
 # the project's own checks of the routed levels: chains traced and shifted, four-state reset, flat timing
-scan-checks: scan-chains-top scan-shift-slice scan-shift-top scan-shift-fault reset-x reset-x-fault
+own-checks: scan-chains-top scan-shift-slice scan-shift-top scan-shift-fault reset-x reset-x-fault \
+  flat-timing flat-timing-fault
 
 # targets that sign-off does not judge, from the routed levels and their last whole sign-off runs
 targets:

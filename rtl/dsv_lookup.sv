@@ -55,4 +55,9 @@ module dsv_lookup
   assign lookup_join = lookup_valid && |(match & slot_pending);
   assign lookup_miss = lookup_valid && !(|(match & (slot_valid | slot_pending)));
 
+  // the match is checked only where it is taken, because an empty request buffer presents an
+  // entry that may never have been written
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !load || (head_match & (head_match - 1'b1)) == '0);
+
 endmodule

@@ -81,6 +81,10 @@ module dsv_tag_array
     assign slot_valid[slot] = valid;
     assign slot_pending[slot] = pending;
     assign lookup_match[slot] = (key == lookup_key) && (valid || pending);
+
+    // keys of live slots stay unique
+    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      !(allocate && (valid || pending) && key == allocate_key));
   end
 
   // not recently used bits
@@ -133,8 +137,6 @@ module dsv_tag_array
   // tag invariants
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
     (slot_valid & slot_pending) == '0);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (lookup_match & (lookup_match - 1'b1)) == '0);
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
     !allocate || !slot_pending[allocate_slot]);
   assert property (@(posedge core_clk) disable iff (!core_rst_n)

@@ -380,6 +380,55 @@ reset-x-fault: $(RESET_X)/files.f
 	    echo "reset-x-fault: the simulation with core_rst_n unknown did not fail (exit $$status)"; exit 1; \
 	  fi
 
+# every run of the bench on the RTL in the four-state simulator, one after another, and its fault
+# run; the bench reports its own failures without changing the exit status, so a run passes only
+# when the simulator exits 0 and the log ends in BENCH PASS
+BENCH_FOUR_STATE = $(BUILD)/bench_four_state
+BENCH_FOUR_STATE_FILES = $(SYNTH_RTL) $(sort $(wildcard $(PROJECT_ROOT)/tb/models/*.sv)) \
+  $(PROJECT_ROOT)/tb/dsv_tb_pkg.sv $(PROJECT_ROOT)/tb/dsv_top_tb.sv
+BENCH_FOUR_STATE_RUNS ?= $(PROJECT_ROOT)/tb/runs.txt
+BENCH_FOUR_STATE_OPTIONS ?=
+bench_period_ns = $(shell $(PYTHON) -c "import json; print(json.load(open('$(PROJECT_ROOT)/designs/dsv_top.json'))['clocks'][0]['period_ns'])")
+
+.PHONY: bench-four-state bench-four-state-fault
+bench-four-state: $(BENCH_FOUR_STATE_FILES)
+	test -s $(BENCH_FOUR_STATE_RUNS)
+	test -n "$(bench_period_ns)"
+	mkdir -p $(BENCH_FOUR_STATE)
+	rm -f $(BENCH_FOUR_STATE)/run.*.log
+	@printf '%s\n' $(BENCH_FOUR_STATE_FILES) > $(BENCH_FOUR_STATE)/files.f
+	@cd $(PROJECT_ROOT) || exit 1; runs=0; failed=0; \
+	while read -r run || test -n "$$run"; do \
+	  test -n "$$run" || continue; \
+	  runs=$$((runs + 1)); \
+	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+	  log="$(BENCH_FOUR_STATE)/run.$$name.log"; \
+	  timeout 300 $(POPPY) sim -f $(BENCH_FOUR_STATE)/files.f --timescale 1ns/1ps --threads 4 --top dsv_top_tb \
+	    --seed 1 $(BENCH_FOUR_STATE_OPTIONS) $$run +period_ns=$(bench_period_ns) > "$$log" 2>&1; status=$$?; \
+	  if test $$status -eq 0 && test "$$(tail -n 1 "$$log")" = "BENCH PASS" && ! grep -q "BENCH FAIL" "$$log"; then \
+	    echo "$$name: pass"; \
+	  else \
+	    echo "$$name: FAIL (exit $$status, $$(grep -c '^ERROR' "$$log") error lines)"; \
+	    grep -m 3 -E "^(ERROR|FATAL)|^poppy: error|BENCH FAIL" "$$log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_FOUR_STATE_RUNS); \
+	echo "bench-four-state: $$failed of $$runs runs failed"; \
+	test $$runs -gt 0 && test $$failed -eq 0
+
+# one test that the bench does not know, which ends in BENCH FAIL with exit status 0
+bench-four-state-fault:
+	mkdir -p $(BENCH_FOUR_STATE)/fault
+	echo "+test=no_such_test" > $(BENCH_FOUR_STATE)/fault/runs.txt
+	if $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk bench-four-state \
+	  BENCH_FOUR_STATE=$(BENCH_FOUR_STATE)/fault BENCH_FOUR_STATE_RUNS=$(BENCH_FOUR_STATE)/fault/runs.txt \
+	  > $(BENCH_FOUR_STATE)/fault/make.log 2>&1; then \
+	  cat $(BENCH_FOUR_STATE)/fault/make.log; echo "bench-four-state-fault: the unknown test passed, but must fail"; exit 1; \
+	fi
+	grep "^test=no_such_test: FAIL" $(BENCH_FOUR_STATE)/fault/make.log
+	grep "^BENCH FAIL" $(BENCH_FOUR_STATE)/fault/make.log
+	@echo "bench-four-state-fault: the unknown test failed, as it must"
+
 # scan shift simulation of the routed levels: every chain shifts a pseudo-random sequence, which must
 # come out after the traced number of flops with the traced inversion parity
 SCAN_SIM = $(BUILD)/scan_sim

@@ -11,7 +11,7 @@ include tools/tools.mk
 # checks of every landing
 ci: ci-function ci-layout ci-early
 
-ci-function:
+ci-function: bench-four-state bench-four-state-fault
 	signoff run signoff/dsv_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice -j $(NUM_CORES)
 	signoff run signoff/dsv_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(NUM_CORES)
 

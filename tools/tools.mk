@@ -354,6 +354,17 @@ picture-top: $(BUILD)/dsv_top/placed.def
 	  PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/picture.tcl \
 	  > $(BUILD)/dsv_top/picture.log 2>&1
 
+# pictures of the routed levels
+.PHONY: picture-routed-slice picture-routed-top
+picture-routed-slice: $(SLICE_FINAL)/dsv_slice.def
+	PICTURE_LEFS="$(picture_lefs)" PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/dsv_slice/routed.png PICTURE_RESOLUTION=0.2 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/picture.tcl > $(BUILD)/dsv_slice/picture_routed.log 2>&1
+
+picture-routed-top: $(TOP_FINAL)/dsv_top.def
+	PICTURE_LEFS="$(picture_lefs) $(SLICE_VIEWS)/dsv_slice.lef" PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/dsv_top/routed.png \
+	  PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/picture.tcl \
+	  > $(BUILD)/dsv_top/picture_routed.log 2>&1
+
 # four-state reset simulation of the top from an unknown start, and its fault run, which holds
 # core_rst_n unknown and passes only when the simulation fails
 POPPY ?= poppy

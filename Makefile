@@ -88,11 +88,13 @@ scan-chains-fault: $(SCAN_SIM)/fault_placed/dsv_slice.v
 	    echo "scan-chains-fault: the trace of the cut chain did not fail (exit $$status)"; exit 1; \
 	  fi
 
-# committed pictures of the placed levels
-images: picture-slice picture-top
+# committed pictures of the placed and routed levels
+images: picture-slice picture-top picture-routed-slice picture-routed-top
 	mkdir -p doc/images
 	cp build/dsv_slice/placed.png doc/images/dsv_slice_placed.png
 	cp build/dsv_top/placed.png doc/images/dsv_top_placed.png
+	cp build/dsv_slice/routed.png doc/images/dsv_slice_routed.png
+	cp build/dsv_top/routed.png doc/images/dsv_top_routed.png
 
 model-test:
 	/usr/bin/python3 -m pytest -q model

@@ -5,8 +5,8 @@ Bangka-DSV integration notes
 Bangka-DSV sits between one SM's sampler and its texture L1, and the GPU
 carries 96 copies, one per SM. Each copy is the same hardened ``dsv_top``, a
 rectangle of 1.6:1 with its long side north, holding four copies of the
-hardened ``dsv_slice``. The outline is fixed at RTL freeze, which has not
-been declared. The current estimate is 312.12 x 195.21 um (Bangka-DSV
+hardened ``dsv_slice``. The outline, fixed at RTL freeze, is
+312.12 x 195.21 um, and the slice's is 149.958 x 62.10 um (Bangka-DSV
 specification, Floorplan and clocking).
 
 Pin plan
@@ -83,9 +83,11 @@ L1's port to this block, because the block relies on both being reset with
 it.
 
 For test, ``scan_en`` and ``scan_mode`` are 0 in functional use and 1 in
-shift, with both clocks at 10 ns. The 17 chains are about 1,740 flops on
-``core_clk`` (chains 0 to 15) and 88 on ``apb_clk`` (chain 16), lengths
-estimated from the synthesized register counts.
+shift, with both clocks at 10 ns. Chains 0 to 15 run on ``core_clk`` and hold
+1,745 or 1,746 flops each, 513 or 514 of the top's and then 1,232 of a
+slice's. Chain 16 runs on ``apb_clk`` and holds 78 flops. Every flop inverts
+along a chain, so the chains of odd length (all core chains but 7 and 15)
+return their input inverted after their length in clocks.
 
 The 96 copies
 =============
@@ -96,13 +98,13 @@ The 96 copies
    * - item
      - one copy
      - 96 copies
-   * - cells as placed (estimate)
-     - about 104,000
-     - about 10.0 million
+   * - cells as placed (runs r32, r33)
+     - 120,587
+     - about 11.6 million
    * - SRAMs
      - 22 (20 of 128x64, 2 of 256x64)
      - 2,112
-   * - area (estimated outline)
+   * - area (outline at RTL freeze)
      - 0.061 mm2
      - 5.85 mm2
 

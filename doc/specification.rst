@@ -734,7 +734,18 @@ clear, bypassed by ``scan_mode``. Chains stay within one clock domain and
 never end on a synchronizer's first stage. In shift mode ``scan_en`` and
 ``scan_mode`` are 1 and both clocks run at 10 ns.
 
-.. list-table:: Scan chains (lengths estimated from the register counts of the synthesis at ``OUTSTANDING_MISSES`` = 12)
+The chains are stitched by location after global placement. Each domain's
+scan flops are ordered along alternating rows and cut into chains of equal
+length. Once the clock tree is built, each chain is reordered leaf by leaf,
+keeping its flops, its head and its end, so that most links join flops on
+one leaf and shift paths need few hold buffers. The flops of the two
+``dsv_sync`` instances and the plain stages of the three ``dsv_reset_sync``
+instances (ten flops) stay off the chains, so no chain begins or ends at a
+synchronizer, and the six asynchronously cleared stages are not scan flops.
+A top chain that passes through a slice enters it at the slice's
+``scan_in[c]``, and the slice's ``scan_out[c]`` drives the top's port.
+
+.. list-table:: Scan chains (lengths as stitched, run r28)
    :header-rows: 1
 
    * - chains
@@ -743,28 +754,29 @@ never end on a synchronizer's first stage. In shift mode ``scan_en`` and
      - length
    * - slice chains 0 to 3
      - ``core_clk``
-     - a quarter of the slice's 4,927 flops each
-     - about 1,230
+     - a quarter of the slice's 4,928 scan flops each
+     - 1,232
    * - top 4s + c (16 chains)
      - ``core_clk``
-     - a sixteenth of the top's 8,170 core flops, then chain c of
-       ``u_slice<s>``
-     - about 1,740
+     - 513 or 514 of the top's 8,210 ``core_clk`` scan flops, then chain c
+       of ``u_slice<s>``
+     - 1,745 or 1,746
    * - top 16
      - ``apb_clk``
-     - the APB side of the bridge and its two synchronizers
-     - 88
+     - the 78 scan flops of the bridge's APB side
+     - 78
 
-One shift of the longest chain takes about 1,740 cycles, 17.4 us at 10 ns.
+The chain count is fixed by the ports (``SLICE_SCAN_CHAINS`` = 4 a slice and
+``TOP_SCAN_CHAINS`` = 17), and the longest chain shifts in 1,746 cycles,
+17.5 us at 10 ns.
 
 Floorplan and clocking
 ======================
 
-RTL freeze is not declared. The outlines below are estimates for
-``OUTSTANDING_MISSES`` = 12, derived from the synthesized cell area at that
-value. They are derived again from the synthesized netlist by the floorplan
-step of the flow, and fixed from the synthesized and placed cell area at
-freeze.
+RTL freeze is declared at commit dba0749. The outlines below follow from the
+synthesized netlist of that RTL and are the ones both levels are laid out at
+(runs r32 and r33). A later RTL change needs a reason from a report, a review
+finding or a failing test, and keeps these outlines.
 
 Slice outline
 -------------
@@ -774,30 +786,29 @@ plus SRAM area, over core area, and is 54%. The slice is 150 um wide, which
 holds the five SRAMs with their pin channels and leaves the top a band tall
 enough for the metadata SRAMs, and its height follows from the area.
 
-.. list-table:: Slice area (estimate)
+.. list-table:: Slice area at RTL freeze
    :header-rows: 1
 
    * - item
      - derivation
      - area (um2)
-   * - standard cells as synthesized (15,615 cells with the SRAMs)
-     - 4,314.0 less the SRAMs
-     - 2,508
+   * - standard cells as synthesized (15,929 cells without the SRAMs)
+     - from the synthesized netlist
+     - 2,603.5
    * - scan twins
-     - 4,927 flops x (0.3645 - 0.2916), SDFHx1 for DFFHQNx1
-     - 359
+     - 4,928 flops x (0.3645 - 0.2916), SDFHx1 for DFFHQNx1
+     - 359.3
    * - SRAMs, 16.72 x 21.6 um
      - 5 x 361.2
-     - 1,806
+     - 1,805.8
    * - total
      - 
-     - 4,673
+     - 4,768.6
 
-The core area is 4,673 / 0.54 = 8,654 um2. With 1.08 um margins the core is
-147.8 um wide, so it takes 217 rows of 0.27 um, 58.59 um, at 54.0%. The slice
-outline is 149.96 x 60.75 um. At ``OUTSTANDING_MISSES`` = 8 the same
-derivation gave 149.96 x 57.78 um (Runs r09 to r11: both levels placed on the
-derived floorplan, section Floorplan).
+The core area is 4,768.6 / 0.54 = 8,830.7 um2. With 1.08 um margins the core
+is 147.80 um wide, so it takes 222 rows of 0.27 um, 59.94 um, at 53.8%. The
+slice outline at freeze is 149.958 x 62.10 um. The routed slice holds 19,560
+cells, at 58% of its core with its hold and repair buffers (run r32).
 
 The five SRAMs stand in a row along the south edge, unrotated, with their
 pins on the west edges facing the logic. A channel of 12.8 um west of each
@@ -851,37 +862,39 @@ The slices stand in a 2x2 array under a band along the north edge.
 are placed unrotated. The channels between the columns and between the rows
 are about 10 um, within the 12 um allowed, and the die has a 1.08 um margin.
 
-.. list-table:: Top outline (estimate)
+.. list-table:: Top outline at RTL freeze
    :header-rows: 1
 
    * - item
      - derivation
      - size
    * - width
-     - 2 x 149.96 + 10 + 2 x 1.08, on the site grid
+     - 2 x 149.958 + 10 + 2 x 1.08, on the site grid
      - 312.12 um
    * - height at 1.6:1
      - 312.12 / 1.6, on the row grid
-     - 195.21 um
+     - 195.21 um (1.599:1)
    * - slice array height
-     - 60.75 + 10.26 + 60.75, on the row grid
-     - 131.76 um
+     - 62.10 + 10.26 + 62.10, on the row grid
+     - 134.46 um
    * - band
      - 193.05 um of core height less the slice array and a 10.26 um channel
-     - 51.03 um
+     - 48.33 um
    * - metadata SRAMs
      - 2 x 16.72 + 8 um gap at the east end
      - 41.4 um of the band's length
+
+The channel between the slice columns is 10.04 um and the one between the
+rows 10.26 um, within the 12 um allowed.
 
 The band holds the top logic and every north pin. The two 16.72 x 42 um
 metadata SRAMs stand unrotated at its east end, beside the refill arbiter and
 the L1 pins, because over an SRAM only M6 runs east to west and the band's
 middle carries the buses. The 8 um gap between them gives the eastern SRAM's
 west pins their access. The band's area outside the SRAMs is about
-14,400 um2, against about 4,600 um2 of top cells with scan twins (estimate
-from the synthesis at 12), so the band is sized by its buses and pins rather
-than its cells. The band stays taller than the metadata SRAMs as long as a
-slice is below about 64 um tall.
+13,600 um2, against 4,687 um2 of top cells with scan twins at freeze, so the
+band is sized by its buses and pins rather than its cells. The band stays
+taller than the metadata SRAMs as long as a slice is below about 64 um tall.
 
 The far slices are reached over the near slices on M7, which runs north to
 south and is unused inside the slices. A slice's 600 signals take about a

@@ -291,16 +291,18 @@ route-top: views-slice grt-top
 	$(call final_files,dsv_top)
 	$(call report_stage,dsv_top,6_final,final,$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS),extracted)
 
-# equivalence of the slice placed through global placement against the RTL; eqcheck refuses paths
-# through links and inputs in its own folder, so it runs in the real folder with the inputs one below
+# equivalence of the slice placed through global placement against the RTL, in functional mode with the
+# stitched scan outputs left out of both; eqcheck refuses paths through links and inputs in its own
+# folder, so it runs in the real folder with the inputs one below
 SLICE_EQ = $(realpath $(BUILD))/dsv_slice/eqcheck
 
 .PHONY: eqcheck-slice
 eqcheck-slice: $(BUILD)/dsv_slice/global_place.v
 	rm -rf $(SLICE_EQ) && mkdir -p $(SLICE_EQ)/in
-	$(GATESYN) ref --top dsv_slice $(addprefix --lib ,$(call synth_libs,fakeram7_128x64.lib)) \
+	$(GATESYN) ref --top dsv_slice $(addprefix --lib ,$(call synth_libs,fakeram7_128x64.lib)) --remove-port scan_out \
 	  -o $(SLICE_EQ)/in/ref.v --findings $(SLICE_EQ)/in/ref.findings $(SYNTH_RTL) > $(SLICE_EQ)/ref.log 2>&1
-	cp $(BUILD)/dsv_slice/global_place.v $(SLICE_EQ)/in/net.v
+	$(PYTHON) $(PROJECT_ROOT)/flow/drop_ports.py $(BUILD)/dsv_slice/global_place.v --top dsv_slice --port scan_out \
+	  -o $(SLICE_EQ)/in/net.v
 	cp -r $(SLICE_SYNTH)/stages $(SLICE_EQ)/in/stages
 	( echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \

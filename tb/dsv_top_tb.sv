@@ -2073,6 +2073,75 @@ module dsv_top_tb;
       void'(queue_request(6, stress[26], any_quad(), 4'hf));
       wait_idle();
       check_counters("evictions under replays");
+
+      // every slot named while the replays cannot read
+      configure_l1(10, 20, 1, 3, 0, 1'b0);
+      for (int repeats = 9; repeats >= 1; repeats--) begin
+        named_slots(repeats);
+      end
+      check_counters("named slots");
+    endtask
+
+    static task wait_slice_refills(int count);
+      while (l1_slice_requests[0] < count || l1_slice_outstanding[0] > 0) @(posedge core_clk);
+      wait_cycles(20);
+    endtask
+
+    // with ret_ready low the return path of a slice holds 7 quads (5 buffer entries, the output
+    // register and its skid), so 7 hits leave slice 0 without return credits and its replays stop.
+    // After an invalidate 16 tiles miss and each keeps a waiting request, so every slot is named
+    // and one more miss must wait. Repeated requests on the second tile move the requests of the
+    // other 14 through the queue positions.
+    static task named_slots(int repeats);
+      bit [23:0] resident;
+      bit [23:0] first;
+      bit [23:0] shared;
+      bit [23:0] late;
+      bit [23:0] single [14];
+      resident = fresh_tile(0, 4096, surface[0]);
+      first = fresh_tile(0, 4096, surface[0]);
+      shared = fresh_tile(0, 4096, surface[0]);
+      late = fresh_tile(0, 4096, surface[0]);
+      for (int k = 0; k < 14; k++) begin
+        single[k] = fresh_tile(0, 4096, surface[0]);
+      end
+      set_mode(surface[0], resident, 3, 1'b0);
+      set_mode(surface[0], first, 3, 1'b0);
+      set_mode(surface[0], shared, 3, 1'b0);
+      set_mode(surface[0], late, 3, 1'b0);
+      for (int k = 0; k < 14; k++) begin
+        set_mode(surface[0], single[k], 3, 1'b0);
+      end
+      void'(queue_request(0, resident, any_quad(), 4'hf));
+      wait_idle();
+
+      // no return credit left in slice 0
+      ready_mode = 3;
+      for (int n = 0; n < 7; n++) begin
+        void'(queue_request(0, resident, clean_quad(view_desc[0]), 4'hf));
+      end
+      wait_queue_below(1);
+      wait_cycles(20);
+      invalidate();
+      l1_clear_statistics();
+
+      void'(queue_request(0, first, any_quad(), 4'hf));
+      wait_slice_refills(1);
+      for (int n = 0; n < repeats; n++) begin
+        void'(queue_request(0, shared, any_quad(), 4'hf));
+      end
+      for (int k = 0; k < 14; k++) begin
+        void'(queue_request(0, single[k], any_quad(), 4'hf));
+      end
+      wait_slice_refills(16);
+
+      void'(queue_request(0, late, any_quad(), 4'hf));
+      wait_cycles(200);
+      if (l1_slice_requests[0] != 16) begin
+        fail($sformatf("a miss was sent to the l1 while all 16 slots of slice 0 were named by waiting requests (%0d requests on the second tile)", repeats));
+      end
+      ready_mode = 0;
+      wait_idle();
     endtask
 
 

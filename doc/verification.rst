@@ -189,7 +189,12 @@ held.
        waiting while the next fill's beats hold the banks, and a miss taken
        then finds every other valid slot recently used. Only the rule that a
        slot named by a queued request is never the victim keeps the replays
-       on their own tile.
+       on their own tile. Then, in nine rounds, ``ret_ready`` is held low
+       until 7 hits fill slice 0's return path, so its replays stop. After an
+       invalidate 16 tiles of slice 0 miss and keep a waiting request, one in
+       the replay register, 1 to 9 on a second tile and one on each other.
+       Every slot is then named, and a further miss must send no refill
+       request until ``ret_ready`` rises.
      - R7, S1
      - 
    * - ``+test=random +seed=1``, ``+seed=2``
@@ -247,12 +252,16 @@ Coverage and mutants
 ====================
 
 All runs together reach the sign-off command's 90% of lines and of branches
-at both levels, with no exclusion. The mutant check passed at both levels. At
-the top every drawn mutant was caught, after 26 that change only a RAM's idle
-pins, unused reads or scan mode were set aside by the check's own rule and
-redrawn. At the slice six survived, within the bars. They were examined one by
-one, and no test can catch five of them, because the changed logic cannot
-reach an output.
+at both levels, with no exclusion, and the coverage check runs in CI. The
+mutant check passed at both levels. At the top every drawn mutant was caught,
+after 26 that change only a RAM's idle pins, unused reads or scan mode were
+set aside by the check's own rule and redrawn. At the slice six survived in
+run r34, within the bars. One of them (slot 10 left out of the slots named by
+queued requests) is caught since by the last part of ``+test=same_tile``: a
+copy of the RTL with that change applied by hand fails it, and so does the
+sign-off command's own mutated netlist. Four cannot reach an output under the
+inputs that the specification allows, and one changes only an order that the
+specification leaves free.
 
 .. list-table::
    :header-rows: 1
@@ -260,35 +269,77 @@ reach an output.
 
    * - survivor
      - reason
-   * - the stencil bank written in every fill cycle (``dsv_bank_array``)
-     - The extra writes go to the rows of the pending slot, which no read
-       reaches before the fill completes, and a separate-plane fill writes
-       every stencil word of the slot again before it completes.
+   * - the stencil bank enabled in every fill cycle (``dsv_bank_array``)
+     - The extra accesses go to rows of the slot being filled, which no read
+       reaches before its fill completes. A separate-plane fill writes every
+       stencil word of its slot again after any extra write, so only
+       packed-format tiles keep extra stencil data, and their stencil rows
+       are never read. Reading them would take two formats on one memory
+       region, which the specification excludes (Descriptors and drain).
    * - slot 10 left out of the slots named by queued requests
        (``dsv_miss_queue``)
-     - A queued request's slot is pending until its fill completes, and no
-       victim is taken while a replay is ready. The Murphi pipeline model
-       shows the same with either protection removed.
+     - Caught since run r34 by ``+test=same_tile``, which names every slot
+       with waiting requests in nine arrangements, among them the one that
+       this mutant changes.
    * - the reset left out of a decode buffer row's clock gate
        (``dsv_tile_decoder``)
-     - The row holds data only, always written before it is read.
+     - The row feeds only blocks 4 and 5 of a 16-bit delta tile, and a
+       16-bit job reads and captures rows 0 to 4 before it computes its first
+       block. The row keeps old data through a reset instead of zero, which
+       no output shows.
    * - one bit of the decoder's round-robin pointer stuck
        (``dsv_tile_decoder``)
-     - Only the order in which waiting tiles are decoded changes. The
-       specification leaves that order free, so no test may depend on it.
+     - Every tile is still decoded once, with the same data, and the decoder
+       never idles while a tile waits. Only the order of fill completions,
+       replays and returns changes (one return in ``+seed=1`` and 1,734 in
+       ``+seed=2``). The specification leaves that order free, so no test may
+       depend on it.
    * - the miss table's empty flag left out of ``sidle`` (``dsv_slice``)
-     - Every allocated miss entry has a request in the queue until its fill
-       completes, so an empty queue already implies an empty table.
+     - An entry is allocated in the cycle its request enters the queue, and
+       that request leaves only in the completion cycle that frees the
+       entry, so an empty queue, replay register included, already implies an
+       empty table.
    * - the pairing register loaded on every even beat (``dsv_fill_path``)
-     - It is read only by the odd beat of a raw D32F_S8X24 fill, which
-       always follows that fill's own even beat.
+     - It is read only at beat 2b+1 of a raw D32F_S8X24 fill, and beat 2b of
+       the same fill loaded it. The L1 never interleaves requests and the top
+       forwards only beats of outstanding ids, so no other beat reaches the
+       slice in between.
 
-Not run yet: simulation of the synthesized and final netlists (gatesim) and
-the scan shift simulation. The four-state reset simulation (``make reset-x``,
-bench ``dsv_reset_x_tb``) has been run. From an unknown start with known
-inputs, no control output of ``dsv_top`` was unknown from 30 ns into the
-reset to 794 ``core_clk`` cycles after its release, four idle APB transfers
-included, and the same bench fails with ``core_rst_n`` held unknown
-(``make reset-x-fault``). It holds the RTL's assertions off for the first
-5 ns, because their ``disable iff`` reads the synchronized core reset, which is
-unknown until the second ``core_clk`` edge.
+Other simulations
+=================
+
+The sign-off command simulates the synthesized and final netlists of the
+slice (gatesim, run r34). The project's own simulations are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - target
+     - what it shows
+     - fault run
+   * - ``make bench-four-state``
+     - All twelve runs on the RTL in the four-state simulator, which reads an
+       out-of-range index as unknown where the bench's usual simulator wraps
+       it (the round-robin fault of run r33). In CI.
+     - an unknown test, which must end in ``BENCH FAIL``
+   * - ``make reset-x``
+     - From an unknown start with known inputs, no control output of
+       ``dsv_top`` is unknown from 30 ns into the reset to 794 ``core_clk``
+       cycles after its release, four idle APB transfers included.
+     - ``core_rst_n`` held unknown, which must fail
+   * - ``make scan-shift-slice``, ``scan-shift-top``
+     - A pseudo-random sequence shifted through every chain of the routed
+       slice and of the routed top with its four slices comes out after the
+       traced length with the traced inversion (4 chains of 1,232; 16 of
+       1,745 or 1,746 and one of 78).
+     - a slice with one flop cut out of chain 2, which must fail on chain 2
+
+The reset bench holds the RTL's assertions off for the first 5 ns, because
+their ``disable iff`` reads the synchronized core reset, which is unknown
+until the second ``core_clk`` edge. The shift runs have no cell delays, so they
+show the chains' connections and not their timing, which sign-off's shift mode
+checks. Started from all ones in two states, every bench run fails at its
+first check, because the reset pin is low from time zero and the reset
+synchronizers' asynchronous clear sees no falling edge. Silicon clears on the
+level, and no run of the project starts that way.

@@ -46,3 +46,9 @@ r24,dsv_top,routed GDS,37.7,0,12.7,2910,0,44488,35546,r23_top_clock_tree_and_rou
 r25,dsv_top,sign-off slack and electrical,39.7,-,12.0,-,-,44488,35546,r23_top_clock_tree_and_routing.rst
 r26,dsv_top,whole sign-off,39.7,-,12.0,-,0,44488,35546,r23_top_clock_tree_and_routing.rst
 r27,dsv_slice,whole sign-off (RTL assertions mended),34.8,-,11.8,-,0,5162,18912,r19_slice_signoff.rst
+r28,dsv_slice,routed GDS with scan chains,40.0,0,14.7,-,0,-,22604,r28_scan_chains_and_closure.rst
+r29,dsv_slice,whole sign-off of r28,-,-,-,-,-,-,22604,r28_scan_chains_and_closure.rst
+r30,dsv_top,routed GDS with scan chains,-7.5,-9.2,10.7,-,0,-,-,r28_scan_chains_and_closure.rst
+r31,dsv_top,routed GDS with dont-use in the routed repair,21.0,0,14.2,-,0,-,41348,r28_scan_chains_and_closure.rst
+r32,dsv_slice,routed GDS with chains reordered by clock leaf,22.7,0,11.8,10,0,5207,19560,r28_scan_chains_and_closure.rst
+r33,dsv_top,routed GDS at RTL freeze,26.0,0,13.4,653,0,45042,42347,r28_scan_chains_and_closure.rst

@@ -3,8 +3,6 @@
 # and on shift paths, which have no logic, that skew had to be made up by hold buffers on most links.
 # A chain keeps its flops, its head and its end.
 set block [ord::get_db_block]
-set blocks [env_var_or_empty DSV_SCAN_BLOCKS]
-set block_chains [env_var_or_empty DSV_SCAN_BLOCK_CHAINS]
 
 proc net_driver {net} {
   foreach pin [$net getITerms] {
@@ -101,16 +99,11 @@ proc leaf_order {flops} {
   return $ordered
 }
 
-# ends of the chains: the scan outputs' buffers, or the blocks' scan inputs
+# ends of the chains: the scan outputs' buffers
 set ends {}
 foreach inst [$block getInsts] {
   if {[string match scan_out_buffer_* [$inst getName]]} {
     lappend ends [$inst findITerm A]
-  }
-}
-foreach name $blocks {
-  for {set chain 0} {$chain < $block_chains} {incr chain} {
-    lappend ends [[$block findInst $name] findITerm "scan_in\[$chain\]"]
   }
 }
 

@@ -1,6 +1,8 @@
 # scan flops are stitched by location once they are placed. Each clock domain's flops are ordered along
 # rows that alternate in direction and cut into equal chains. A chain that runs through a hardened
-# block ends on the block's scan input, and the block's scan output already reaches the port.
+# block enters it from the scan input port, as the RTL connects it, and continues from the block's
+# scan output through the top's own flops to the scan output port, so that the block's pins keep
+# their functional connections.
 set block [ord::get_db_block]
 set chains_of_domain $::env(DSV_SCAN_DOMAINS)
 set excluded [env_var_or_empty DSV_SCAN_EXCLUDE]
@@ -122,15 +124,47 @@ dict for {domain first_chains} $chains_of_domain {
     set end [expr {$total * ($index + 1) / $count - 1}]
     set members [lrange $ordered $start $end]
 
-    # head: the scan input's net, or the net that fed the block's scan input
+    # head: the scan input's net, or the block's scan output
     set through_block [expr {$block_chains ne "" && $chain < [llength $blocks] * $block_chains}]
+    set tail [port_net "scan_out\[$chain\]"]
     if {$through_block} {
       set hard [$block findInst [lindex $blocks [expr {$chain / $block_chains}]]]
-      set block_input [$hard findITerm "scan_in\[[expr {$chain % $block_chains}]\]"]
-      set head [$block_input getNet]
-      $block_input disconnect
+      set block_output [$hard findITerm "scan_out\[[expr {$chain % $block_chains}]\]"]
+      set head [$block_output getNet]
+      if {$head eq $tail} {
+        set head [odb::dbNet_create $block "scan_chain_${chain}_block"]
+        $block_output disconnect
+        $block_output connect $head
+      }
     } else {
       set head [port_net "scan_in\[$chain\]"]
+    }
+
+    # the scan output's old driver goes: its tie cell, or the buffers from the block's output
+    set net $tail
+    while {1} {
+      set driver NULL
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver $pin
+        }
+      }
+      if {$driver eq "NULL" || $net eq $head} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match TIE* $master]} {
+        odb::dbInst_destroy $inst
+        break
+      }
+      if {!([string match BUF* $master] || [string match HB* $master]) || [llength [$net getITerms]] > 1} {
+        utl::error FLW 903 "scan_out\[$chain\] is driven by [$inst getName], which is neither its tie cell nor a buffer"
+      }
+      set net [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne $head && [llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+        break
+      }
     }
 
     # links
@@ -142,26 +176,15 @@ dict for {domain first_chains} $chains_of_domain {
       set previous [output_net $inst]
     }
 
-    # tail: into the block, or through a buffer to the scan output in place of its tie cell
-    if {$through_block} {
-      $block_input connect $previous
-    } else {
-      set tail [port_net "scan_out\[$chain\]"]
-      foreach pin [$tail getITerms] {
-        if {![string match TIE* [[[$pin getInst] getMaster] getName]] || [llength [$tail getITerms]] > 1} {
-          utl::error FLW 903 "scan_out\[$chain\] is driven by more than its tie cell"
-        }
-        odb::dbInst_destroy [$pin getInst]
-      }
-      set last [lindex $members end]
-      set buffer [odb::dbInst_create $block $out_buffer "scan_out_buffer_$chain"]
-      $buffer setLocation {*}[$last getLocation]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $tail
-    }
+    # tail: a buffer to the scan output
+    set last [lindex $members end]
+    set buffer [odb::dbInst_create $block $out_buffer "scan_out_buffer_$chain"]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $tail
 
-    puts "scan chain $chain: $domain, [llength $members] flops[expr {$through_block ? ", then [lindex $blocks [expr {$chain / $block_chains}]]" : ""}]"
+    puts "scan chain $chain: $domain, [expr {$through_block ? "[lindex $blocks [expr {$chain / $block_chains}]], then " : ""}][llength $members] flops"
   }
 }
 

@@ -23,10 +23,14 @@ ci-early: place-slice synth-top
 	signoff run signoff/dsv_top.toml --early build/dsv_top/synth/dsv_top.v --out build/signoff/ci_top_early -j $(NUM_CORES)
 
 # whole sign-off of every level from the routed layouts
+# every level is run and every check made even after a failure, and the target fails at the end;
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 signoff: route-slice views-slice route-top
-	signoff run signoff/dsv_slice.toml -j $(NUM_CORES)
-	signoff run signoff/dsv_top.toml -j $(NUM_CORES)
-	$(MAKE) targets own-checks
+	status=0; \
+	  signoff run signoff/dsv_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/dsv_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k targets own-checks || status=1; \
+	  exit $$status
 
 # the project's own checks of the routed levels: chains traced and shifted, four-state reset, flat timing
 own-checks: scan-chains-top scan-shift-slice scan-shift-top scan-shift-fault reset-x reset-x-fault \

@@ -68,7 +68,7 @@ lib = { slow = "build/dsv_slice/views/dsv_slice_slow.lib", fast = "build/dsv_sli
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; functional mode holds scan_en and scan_mode low"
+reason = "scan chains are stitched after placement, and each core chain continues from a slice's scan output through the top's own flops; functional mode holds scan_en and scan_mode low"
 
 [[allow]]
 what = "unread_input"
@@ -106,6 +106,5 @@ reason = "the APB side holds the transfer while its request is high, and the cor
 
 [[crossing]]
 scheme = "other"
-from = ["u_slice*.scan_out"]
-to = ["scan_out"]
-reason = "the slices' scan outputs run straight to the top's scan outputs and cross no clock domain"
+from = ["core_rst_n"]
+reason = "In functional mode the core reset pin reaches logic only through its synchronizer. Its first two stages clear asynchronously and drive the port handshake flops and the slices, whose registers reset synchronously and hold no state across a reset. Everything else takes the reset two edges later. Synthesis merged the scan-mode bypass muxes with the gates after them, and the pin's input of those gates is not sensitized while scan_mode is 0, as the equivalence check in that mode proves."

@@ -84,8 +84,8 @@ it.
 
 For test, ``scan_en`` and ``scan_mode`` are 0 in functional use and 1 in
 shift, with both clocks at 10 ns. Chains 0 to 15 run on ``core_clk`` and hold
-1,745 or 1,746 flops each, 513 or 514 of the top's and then 1,232 of a
-slice's. Chain 16 runs on ``apb_clk`` and holds 78 flops. Every flop inverts
+1,745 or 1,746 flops each, 1,232 of a slice's and then 513 or 514 of the
+top's. Chain 16 runs on ``apb_clk`` and holds 78 flops. Every flop inverts
 along a chain, so the chains of odd length (all core chains but 7 and 15)
 return their input inverted after their length in clocks.
 

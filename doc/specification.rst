@@ -742,8 +742,10 @@ one leaf and shift paths need few hold buffers. The flops of the two
 ``dsv_sync`` instances and the plain stages of the three ``dsv_reset_sync``
 instances (ten flops) stay off the chains, so no chain begins or ends at a
 synchronizer, and the six asynchronously cleared stages are not scan flops.
-A top chain that passes through a slice enters it at the slice's
-``scan_in[c]``, and the slice's ``scan_out[c]`` drives the top's port.
+A core chain of the top enters slice s at its ``scan_in[c]`` straight from the
+port, as the RTL connects it, and continues from the slice's ``scan_out[c]``
+through the top's own flops to ``scan_out[4s+c]``, so the slices' pins keep
+the connections that the equivalence checks compare.
 
 .. list-table:: Scan chains (lengths as stitched, run r28)
    :header-rows: 1
@@ -758,8 +760,8 @@ A top chain that passes through a slice enters it at the slice's
      - 1,232
    * - top 4s + c (16 chains)
      - ``core_clk``
-     - 513 or 514 of the top's 8,210 ``core_clk`` scan flops, then chain c
-       of ``u_slice<s>``
+     - chain c of ``u_slice<s>``, then 513 or 514 of the top's 8,210
+       ``core_clk`` scan flops
      - 1,745 or 1,746
    * - top 16
      - ``apb_clk``

@@ -26,8 +26,10 @@ Common terms
      - 0.95 early, 1.05 late
    * - derate on the SRAMs, which have a typical view only
      - 0.90 early, 1.10 late
-   * - bound on each crossing and reset input
+   * - bound on each crossing, and on each reset input in shift mode
      - ``set_max_delay 1000 -ignore_clock_latency`` and no hold check
+   * - reset inputs in functional mode
+     - false path
 
 Top ports
 ---------
@@ -136,8 +138,13 @@ synchronizer has seen the level. Each direction is therefore bounded to one
 ``core_clk`` period with ``set_max_delay -ignore_clock_latency`` and has no
 hold check between the clocks. The reset inputs ``core_rst_n`` and
 ``apb_rst_n`` assert the synchronizers asynchronously and, in scan mode, pass
-through them to the registers, so they are bounded the same way from the pins.
-Each has an input delay of 0 on the clock of its own domain.
+through them to the registers. In shift mode they are bounded the same way
+from the pins. In functional mode the bypass is closed and the pins reach
+logic only through the synchronizers' asynchronous clear, which is not timed,
+so they are false paths there. Synthesis merges the bypass into the gates
+after it, and without the false path the timer traced the closed bypass into
+every register of the slices, 52.8 ps short of the bound in flat timing
+(run r36). Each pin has an input delay of 0 on the clock of its own domain.
 
 Margins in the layout
 ---------------------

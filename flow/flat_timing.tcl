@@ -266,3 +266,9 @@ if {[info exists ::env(FLAT_REFERENCE)] && $::env(FLAT_REFERENCE) ne ""} {
 
 puts ""
 puts "flat timing: $check at the $corner corner in [expr {([clock milliseconds] - $began) / 1000.0}] s"
+
+# a failing endpoint fails the run, after the report
+set failing [dict get $figures all failing]
+if {$failing > 0} {
+  error "flat timing: $failing $check endpoints fail at the $corner corner, worst [dict get $figures all worst] ps"
+}

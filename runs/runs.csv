@@ -52,3 +52,7 @@ r30,dsv_top,routed GDS with scan chains,-7.5,-9.2,10.7,-,0,-,-,r28_scan_chains_a
 r31,dsv_top,routed GDS with dont-use in the routed repair,21.0,0,14.2,-,0,-,41348,r28_scan_chains_and_closure.rst
 r32,dsv_slice,routed GDS with chains reordered by clock leaf,22.7,0,11.8,10,0,5207,19560,r28_scan_chains_and_closure.rst
 r33,dsv_top,routed GDS at RTL freeze,26.0,0,13.4,653,0,45042,42347,r28_scan_chains_and_closure.rst
+r34,dsv_slice,whole sign-off (open: record),30.9,-,11.0,-,0,-,19560,r34_first_full_signoff.rst
+r35,dsv_top,whole sign-off of r33 (stopped),-,-,-,-,-,-,42347,r34_first_full_signoff.rst
+r36,dsv_top,routed GDS with chains through the slices and the denser grid,52.6,0,12.2,-,0,-,42051,r34_first_full_signoff.rst
+r37,dsv_top,routed GDS with the reset pins false in functional mode,56.7,0,13.2,2225,0,44803,38599,r34_first_full_signoff.rst

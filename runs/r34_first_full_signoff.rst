@@ -1,0 +1,91 @@
+Runs r34 to r39: whole sign-off of both levels at RTL freeze
+============================================================
+
+The whole sign-off (``signoff run signoff/NAME.toml -j 6``, both modes, the
+SS, TT and FF corners) ran on the slice of run r32 and on the tops of runs r33
+and r36. Each slice run took about 25 minutes and each top run about 30.
+
+Slice (r34)
+-----------
+
+Run r34 ended SIGNOFF OPEN: 26 checks passed, and only the run record was
+open, because ``runs/signoff.csv`` had no row for the slice yet.
+
+.. code-block:: text
+
+   setup_slack_func_SS_ns 0.030935   hold_slack_func_FF_ns 0.011005
+   power_mw 32.158   ir_drop_pct 0.399   placed_cells 19560   drc_violations 0
+   SIGNOFF OPEN dsv_slice (not signed off): 26 passed; open: record
+
+Six mutants survived, within the bars. One of them (slot 10 left out of the
+slots named by queued requests) is caught since by a new part of
+``+test=same_tile``. The others are explained in the verification document,
+section Coverage and mutants.
+
+Top on the layout of r33 (r35)
+------------------------------
+
+Run r35 was stopped once the checks below had reported, since each of them
+called for a new layout. Gate-level simulation and power passed, so the
+round-robin fix of commit 88d3baf cured the workload failure of run r26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - check
+     - report
+     - fix
+   * - equiv, rtl
+     - ``16 of 1826 macro inputs differ: u_slice3/scan_in[0] ...``
+     - The stitch had moved the slices' scan inputs onto the top's flops.
+       A core chain now enters its slice from the port, as the RTL has it,
+       and continues from the slice's scan output through the top's flops.
+   * - crossings
+     - ``1161 crossings with no [[crossing]] entry: core_rst_n
+       (asynchronous) to u_slice3.core_rst_n``
+     - Listed with its reason (signoff/dsv_top.toml). The entry for the
+       slices' scan outputs matched nothing and went.
+   * - ir
+     - ``drop/VDD: 3.9937 % (at most 2.5), 28 mV at u_slice1``;
+       VSS 3.42%
+     - The slices' current enters through the M6-M7 vias, and M7 to M9 have
+       0.4 ohm a square. An analysis of the same layout with the kit's
+       resistances gave 4.00% as it stood and 1.55% with M7 at a 5.4 um
+       pitch and M8 and M9 at 10.8 um, which the grid now has.
+   * - structure, constrained, gatesim, power
+     - pass
+     - Their open items went.
+
+Top with the new chains and grid (r36)
+--------------------------------------
+
+Run r36 routed the top with the chains through the slices first and the
+denser grid: setup +52.6 ps, hold +12.2 ps, no router violation, 42,051
+cells. Flat timing of it failed 408 endpoints by up to 52.8 ps, all from
+``core_rst_n`` into the slices' registers.
+
+.. code-block:: text
+
+   -52.8  core_rst_n -> u_slice3/u_datapath.u_fill_path.u_tile_decoder.compute_block[2]$_SDFFE_PP0P_/D
+     0.0  364.5 v input external delay
+    57.1  473.5 ^ _26646_/Y (OA222x2_ASAP7_75t_L)
+                  ... 11 buffers over the channel into u_slice3 ...
+          974.3   data required time (set_max_delay 1000 less setup)
+
+The OA222 holds the reset synchronizer's scan-mode bypass merged with the
+slices' reset AND gate. With ``scan_mode`` at 0 the pin's input of that gate is
+not sensitized, but the timer traced it, and the views had shown the same
+path 120 ps better, because the slice's model folds its clock latency into an
+arc that the ``-ignore_clock_latency`` bound ignores. In functional mode the
+pins reach logic only through the synchronizers' asynchronous clear, which is
+not timed, so commit 0929341 makes them false paths in that mode, while shift
+mode keeps the one-period bound on the bypass. The flat run now also fails on
+any failing endpoint, and did so on this layout with the earlier constraints.
+
+Runs r37 to r39
+---------------
+
+Run r37 is the top routed with those constraints, and runs r38 and r39 are the
+whole sign-off of the slice (with ``--record``) and of the top on it. Their
+figures are in ``runs/runs.csv`` and the README.

@@ -980,14 +980,16 @@ Power and IR drop
 
 The 3% static drop limit is split into 0.5% inside the slice and 2.5% at the
 top, because the drops add. The slice's grid uses M1 and M2 rails and M5 and M6
-straps, and its M6 straps are its power pins. Its own drop from those pins is
-expected to be about 0.15%, well within 0.5%. The top adds M8 and M9 straps,
-joins them to the slices' M6 pins through M7, and has its own rails in the
-band and channels. The top is fed at points that model the SM grid's power
-bumps on a 50 um square pitch, VDD and VSS alternating along each row, each
-bump feeding the M9 straps under it. For IR analysis each 128x64 SRAM counts
-3 mW and each 256x64 counts 5 mW. The drop is measured by sign-off at both
-levels, which has not been run.
+straps, and its M6 straps are its power pins. The top has its own rails and M5
+and M6 straps in the band and channels, M7 straps at a 5.4 um pitch over the
+whole core, which reach the slices' M6 pins, and M8 and M9 straps at a 10.8 um
+pitch. The M9 straps are the top's power pins, and sign-off feeds each supply
+over them. M7 to M9 have 0.4 ohm a square in the kit and the slices' current
+enters through the M6-M7 vias, so the M7 pitch sets most of the drop at the
+slices. An analysis of one layout with the kit's resistances gave 4.0% with
+M7 at 10.8 um and M8 and M9 at 21.6 um, and 1.55% with the pitches above. For
+IR analysis each 128x64 SRAM counts 3 mW and each 256x64 counts 5 mW, and each
+slice counts with the power of its own sign-off run.
 
 Clocking
 --------

@@ -163,3 +163,40 @@ registers on port paths stay within the 30 ps of the mean arrival that the
 port budgets assume. The banks and the metadata SRAMs are clocked from leaves
 of the register tree, and the top's tree balances the slices by the clock
 tree delay of their views.
+
+Flat timing
+-----------
+
+Sign-off times the top with the slices as their Liberty views, which hide the
+paths inside a slice and fold the slice's clock latency into its arcs.
+``make flat-timing`` reads both routed netlists and their parasitics together,
+the slice's once for each copy, one corner a session, and compares each group
+of paths with the top timed on the views. It fails on any failing endpoint.
+
+.. list-table:: Flat timing of runs r32 and r37 (ps)
+   :header-rows: 1
+
+   * - paths
+     - setup at SS, flat
+     - on the views
+     - hold at FF, flat
+     - on the views
+   * - inside a slice
+     - +22.7
+     - hidden
+     - +14.6
+     - hidden
+   * - across the slice boundary
+     - +56.6
+     - +56.7
+     - +27.6
+     - +27.8
+   * - inside the top
+     - +74.2
+     - +63.3
+     - +12.9
+     - +13.0
+
+Paths inside the top differ between the two sessions because their port
+delays count from the register nearest the mean clock arrival, which lies
+inside a slice in the flat session.

@@ -25,7 +25,8 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 Not signed off at the top yet. RTL freeze is declared at commit dba0749. Both
 levels are built by `make` from RTL to a routed GDS at the outlines of the
 freeze, with their scan chains stitched and no router violation.
-TOP_STATUS
+The slice's whole sign-off passes every check (run r38, with its figures
+recorded), and the top's whole sign-off on its final layout is being run.
 Open items stand in `signoff/pending`.
 
 | area | state |
@@ -37,7 +38,7 @@ Open items stand in `signoff/pending`.
 | testbench | twelve runs, passing in both simulators; coverage and mutants pass at both levels, in CI |
 | scan | 4 chains a slice and 17 at the top, stitched by location and reordered by clock leaf; traced and shifted through every chain |
 | layout | slice r32, top r37, both routed to GDS with no router violation |
-| whole sign-off | SIGNOFF_ROW |
+| whole sign-off | slice: every check passes (r38); top: earlier runs r35 and r26 on older layouts, the run on r37 pending |
 | project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass, and each fails on its bad input |
 | kit-update ECO and hand-off views | not started |
 
@@ -53,7 +54,7 @@ from `make targets` on the same layouts.
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk, slice | 1.0 GHz at SS | setup +30.9 ps at SS, hold +11.0 ps at FF, both modes | r38 |
-| core_clk, top | 1.0 GHz at SS | TOP_TIMING | r39 |
+| core_clk, top | 1.0 GHz at SS | setup +56.7 ps, hold +13.2 ps at FF (the flow's report; sign-off pending) | r39 |
 | core_clk, flat | 1.0 GHz at SS | setup +22.7 ps (inside a slice), +56.6 ps across the slice boundary; hold +12.9 ps | r37, flat timing |
 | setup and hold uncertainty | 30 ps, 8 ps | in the constraints of both levels; the sign-off sdc check passes | r38, r39 |
 | port budgets | req 450, ret 500, rfr 400, rfq 450 ps, APB 4 ns | constrained from the mean clock arrival; the sign-off constrained check passes | r39 |
@@ -68,8 +69,8 @@ from `make targets` on the same layouts.
 | cells as placed | about 109,000 | 116,839: 19,560 a slice and 38,599 of the top's own | r32, r37 |
 | scan | full scan, chains within one domain | 4 x 1,232 a slice; 16 chains of 1,745 or 1,746 and one of 78 at the top; 10 synchronizer flops off the chains | r32, r37 |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | as set; the sign-off routing check passes at both levels | r38, r39 |
-| power | | slice 32.2 mW (29.1 of it the banks' stated 3 mW each); TOP_POWER | r38, r39 |
-| static IR drop | 0.5% slice, 2.5% top, 3% together | slice 0.40%; TOP_IR | r38, r39 |
+| power | | slice 32.2 mW (29.1 of it the banks' stated 3 mW each); top pending | r38, r39 |
+| static IR drop | 0.5% slice, 2.5% top, 3% together | slice 0.40%; top 3.99% in run r35 on the previous grid, pending on the denser grid | r38, r39 |
 | kit-update ECO | every target, under 6% changed cells | not started | |
 
 The split of cells differs from the plan's estimate of 24,000 a slice and

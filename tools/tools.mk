@@ -40,14 +40,14 @@ $(SLICE_SYNTH)/dsv_slice.v: $(SYNTH_RTL) $(PROJECT_ROOT)/tools/synth.tcl \
 	  > $(SLICE_SYNTH)/synth.log 2>&1 || (tail -30 $(SLICE_SYNTH)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SLICE_SYNTH)/synth.log || true
 
-# the slice is a hardened block at the top, timed by its slow view once that exists
+# the slice is a hardened block at the top, timed by its routed slow view
 $(TOP_SYNTH)/dsv_top.v: $(SYNTH_RTL) $(PROJECT_ROOT)/tools/synth.tcl \
     $(PROJECT_ROOT)/constraints/dsv_top.func.sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc \
-    $(wildcard $(SLICE_VIEWS)/dsv_slice_slow.lib)
+    $(SLICE_VIEWS)/dsv_slice_slow.lib
 	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
 	NUM_CORES=$(NUM_CORES) \
-	SYNTH_LIBS="$(call synth_libs,fakeram_256x64.lib) $(wildcard $(SLICE_VIEWS)/dsv_slice_slow.lib)" \
-	SYNTH_LEFS="$(call synth_lefs,fakeram_256x64.lef) $(wildcard $(SLICE_VIEWS)/dsv_slice.lef)" \
+	SYNTH_LIBS="$(call synth_libs,fakeram_256x64.lib) $(SLICE_VIEWS)/dsv_slice_slow.lib" \
+	SYNTH_LEFS="$(call synth_lefs,fakeram_256x64.lef) $(SLICE_VIEWS)/dsv_slice.lef" \
 	SYNTH_DONT_USE="$(DSV_DONT_USE)" \
 	SYNTH_BLACKBOXES="dsv_slice" \
 	SYNTH_FILES="$(SYNTH_RTL)" \
@@ -231,21 +231,17 @@ endef
 .PHONY: abstract-slice views-slice
 abstract-slice: $(SLICE_VIEWS)/dsv_slice.lef
 
-# the views follow the latest layout of the slice: the routed one from extracted wires once it
-# exists, else the placed one
-ifneq ($(wildcard $(SLICE_FINAL)/dsv_slice.def),)
+# the views come from the routed slice, on extracted wires; a clean build routes it first
+$(SLICE_FINAL)/dsv_slice.def:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk route-slice
+
 $(SLICE_VIEWS)/dsv_slice.lef: $(SLICE_FINAL)/dsv_slice.def $(PROJECT_ROOT)/flow/write_views.tcl
 	mkdir -p $(SLICE_VIEWS)
 	$(call slice_view,slow,SS,VIEW_LEF=$(SLICE_VIEWS)/dsv_slice.lef VIEW_ROUTED=1,6_final)
 	$(call slice_view,fast,FF,VIEW_ROUTED=1,6_final)
 	$(call slice_view,typical,TT,VIEW_ROUTED=1,6_final)
-else
-$(SLICE_VIEWS)/dsv_slice.lef: $(call results,dsv_slice)/3_6_place_repair_timing.odb $(PROJECT_ROOT)/flow/write_views.tcl
-	mkdir -p $(SLICE_VIEWS)
-	$(call slice_view,slow,SS,VIEW_LEF=$(SLICE_VIEWS)/dsv_slice.lef)
-	$(call slice_view,fast,FF,)
-	$(call slice_view,typical,TT,)
-endif
+
+$(SLICE_VIEWS)/dsv_slice_slow.lib $(SLICE_VIEWS)/dsv_slice_fast.lib: $(SLICE_VIEWS)/dsv_slice.lef ;
 
 views-slice: route-slice
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk $(SLICE_VIEWS)/dsv_slice.lef

@@ -1,4 +1,4 @@
-Runs r34 to r39: whole sign-off of both levels at RTL freeze
+Runs r34 to r42: whole sign-off of both levels at RTL freeze
 ============================================================
 
 The whole sign-off (``signoff run signoff/NAME.toml -j 6``, both modes, the
@@ -83,9 +83,59 @@ not timed, so commit 0929341 makes them false paths in that mode, while shift
 mode keeps the one-period bound on the bypass. The flat run now also fails on
 any failing endpoint, and did so on this layout with the earlier constraints.
 
-Runs r37 to r39
----------------
+Slice again (r38, r39)
+----------------------
 
-Run r37 is the top routed with those constraints, and runs r38 and r39 are the
-whole sign-off of the slice (with ``--record``) and of the top on it. Their
-figures are in ``runs/runs.csv`` and the README.
+Run r38 repeated the slice's run with ``--record``, which wrote its 19 figures
+to ``runs/signoff.csv``. It failed only because its open item for the record
+no longer held a failure. Run r39, on the same layout with the figures
+committed, is the slice's sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS dsv_slice: 27 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, goals, faults
+
+The lock check is not applicable in these runs because they were made from a
+second checkout of the same commit, beside which the locked limits do not
+lie; CI runs it.
+
+Top routed with the false reset paths (r37, r40)
+------------------------------------------------
+
+Run r37 routed the top with the reset pins false in functional mode: setup
++56.7 ps, hold +13.2 ps, no router violation, 38,599 cells. Flat timing passed
+(setup +22.7 ps inside a slice, +56.6 ps across the boundary; hold +12.9 ps).
+Run r40 judged it. Power (155 mW) and gate-level simulation passed, and the
+denser grid held the drop to 1.56% on VDD and 1.58% on VSS. Three items
+failed, and the run was stopped before DRC, mutants and levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - check
+     - report
+     - fix
+   * - slack
+     - ``setup/shift/SS: -0.009336 ns, core_rst_n to
+       u_apb_bridge.read_word[15]$_DFFE_PP_/D``
+     - In shift mode the bypass is open and the bound was still 1 ns, while
+       one core period is 10 ns there. The bound is now the period.
+   * - constrained
+     - ``apb_clk to core_clk: no bound on the paths to
+       u_apb_reset_core.first_stage$_DFF_PP0_/RESETN``
+     - The false path had also unbounded the APB reset's crossing into the
+       core's synchronizer. The pins are bounded at the synchronizers again,
+       and only their paths to data inputs and to the slices' reset are
+       false in functional mode.
+   * - clocks
+     - ``slew/func/TT: 60.723 ps (at most 60),
+       u_refill_arbiter.beat_data_q[218]$_DFF_P_/CLK``
+     - The top's tree holds sink slew to 50 ps at the slow corner.
+
+Runs r41 and r42
+----------------
+
+Run r41 is the top routed with those fixes, and run r42 its whole sign-off
+with ``--record``. Their figures are in ``runs/runs.csv`` and the README.

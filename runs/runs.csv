@@ -56,3 +56,7 @@ r34,dsv_slice,whole sign-off (open: record),30.9,-,11.0,-,0,-,19560,r34_first_fu
 r35,dsv_top,whole sign-off of r33 (stopped),-,-,-,-,-,-,42347,r34_first_full_signoff.rst
 r36,dsv_top,routed GDS with chains through the slices and the denser grid,52.6,0,12.2,-,0,-,42051,r34_first_full_signoff.rst
 r37,dsv_top,routed GDS with the reset pins false in functional mode,56.7,0,13.2,2225,0,44803,38599,r34_first_full_signoff.rst
+r38,dsv_slice,whole sign-off with --record,30.9,-,11.0,-,0,-,19560,r34_first_full_signoff.rst
+r39,dsv_slice,whole sign-off (SIGNOFF PASS),30.9,-,11.0,-,0,-,19560,r34_first_full_signoff.rst
+r40,dsv_top,whole sign-off of r37 (stopped),-,-,-,-,-,-,38599,r34_first_full_signoff.rst
+r41,dsv_top,routed GDS with reset bounds at the synchronizers and sink slew held,6.4,0,13.8,2401,0,44783,38743,r34_first_full_signoff.rst

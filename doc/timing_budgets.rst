@@ -173,7 +173,7 @@ paths inside a slice and fold the slice's clock latency into its arcs.
 the slice's once for each copy, one corner a session, and compares each group
 of paths with the top timed on the views. It fails on any failing endpoint.
 
-.. list-table:: Flat timing of runs r32 and r37 (ps)
+.. list-table:: Flat timing of runs r32 and r41 (ps)
    :header-rows: 1
 
    * - paths
@@ -187,15 +187,15 @@ of paths with the top timed on the views. It fails on any failing endpoint.
      - +14.6
      - hidden
    * - across the slice boundary
-     - +56.6
-     - +56.7
-     - +27.6
-     - +27.8
+     - +6.9
+     - +6.4
+     - +30.3
+     - +30.2
    * - inside the top
-     - +74.2
-     - +63.3
-     - +12.9
-     - +13.0
+     - +13.8
+     - +2.5
+     - +13.8
+     - +13.8
 
 Paths inside the top differ between the two sessions because their port
 delays count from the register nearest the mean clock arrival, which lies

@@ -85,5 +85,5 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # timed, because the scan-mode bypass is closed here. Synthesis merged the bypass into the gates after
 # it, whose pin input the timer still traced into every register of the slices (52.8 ps short in flat
 # timing, run r36), so paths from the pins to data inputs and to the slices' reset are false here
-set_false_path -from [get_ports {core_rst_n apb_rst_n}] -to [all_registers -data_pins]
+set_false_path -from [get_ports {core_rst_n apb_rst_n}] -to [get_pins -of_objects [all_registers] -filter "name == D"]
 set_false_path -from [get_ports core_rst_n] -to [get_pins u_slice*/core_rst_n]

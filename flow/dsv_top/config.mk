@@ -58,10 +58,9 @@ export DSV_SCAN_BLOCKS = u_slice0 u_slice1 u_slice2 u_slice3
 export DSV_SCAN_BLOCK_CHAINS = 4
 
 # clock tree: LVT buffers and a bound on skew; the slices' clock pins stay sinks of the tree, which
-# balances them by the clock tree delay of their views. Sink slew is held to 50 ps at the slow corner,
-# because two flops of the band saw 60.7 ps at the typical one, over sign-off's 60 ps (run r40)
+# balances them by the clock tree delay of their views
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 25 -max_sink_slew 50
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 25
 
 # the metadata SRAMs' clock pins join the register tree once it is built, and timing is repaired
 # after the constraints are read again against the tree

@@ -96,7 +96,7 @@ level_env = $(if $(wildcard $(PROJECT_ROOT)/tools/$(1).env),$(shell grep -v '^\#
 orfs = $(call level_env,$(1)) $(MAKE) --no-print-directory -C $(BUILD)/$(1)/flow -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk DSV_BUILD=$(BUILD)/$(1) SLICE_VIEWS=$(SLICE_VIEWS) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DSV_DONT_USE)" \
-  POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/post_route.tcl \
+  POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/$(if $(wildcard $(PROJECT_ROOT)/tools/$(1).post_route.tcl),$(1).post_route.tcl,post_route.tcl) \
   -o results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil
 results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 
@@ -104,7 +104,8 @@ results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 # floorplan by a touch of its netlist; the scripts' content is compared, not their dates
 flow_scripts = $(addprefix $(PROJECT_ROOT)/flow/,common.mk dont_use.tcl pins.tcl scan_swap.tcl scan_stitch.tcl \
   scan_release.sdc release_macro_clocks.tcl post_cts.tcl scan_reorder.tcl) $(sort $(wildcard $(PROJECT_ROOT)/flow/$(1)/* \
-  $(BUILD)/$(1)/floorplan/*.tcl $(BUILD)/$(1)/floorplan/*.mk $(PROJECT_ROOT)/tools/$(1).env)) $(PROJECT_ROOT)/tools/post_route.tcl
+  $(BUILD)/$(1)/floorplan/*.tcl $(BUILD)/$(1)/floorplan/*.mk $(PROJECT_ROOT)/tools/$(1).env \
+  $(PROJECT_ROOT)/tools/$(1).post_route.tcl)) $(PROJECT_ROOT)/tools/post_route.tcl
 
 define flow_inputs
 	mkdir -p $(call results,$(1))

@@ -1,4 +1,4 @@
-Runs r34 to r42: whole sign-off of both levels at RTL freeze
+Runs r34 to r44: whole sign-off of both levels at RTL freeze
 ============================================================
 
 The whole sign-off (``signoff run signoff/NAME.toml -j 6``, both modes, the
@@ -134,8 +134,42 @@ failed, and the run was stopped before DRC, mutants and levels.
        u_refill_arbiter.beat_data_q[218]$_DFF_P_/CLK``
      - The top's tree holds sink slew to 50 ps at the slow corner.
 
-Runs r41 and r42
+Top with bounded reset crossings (r41, r42)
+------------------------------------------
+
+Run r41 routed the top with those fixes: setup +6.4 ps, hold +13.8 ps, 38,743
+cells, flat timing +6.9 ps and +13.8 ps. Run r42 judged it with ``--record``:
+slack, power, drop (1.56% and 1.58%), gate-level simulation, crossings,
+equivalence and LVS passed. It was stopped before DRC, mutants and levels,
+on three failures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - check
+     - report
+     - fix
+   * - sdc
+     - ``limits/shift: set_max_delay: 10 (at most 1)``
+     - The locked limits allow a bound of 1 ns at most. The shift bound is
+       1 ns again, and in shift mode, where scan_en holds every flop on its
+       scan input, the pins' paths to D pins and to the slices' reset are
+       false.
+   * - constrained
+     - ``apb_clk to core_clk: no bound on the paths to
+       u_apb_reset_core.first_stage$_DFF_PP0_/RESETN``
+     - The register data pins of the false path took in the asynchronous
+       clear pins. The false paths now end on D pins alone.
+   * - clocks
+     - ``slew/func/TT: 74.208 ps (at most 60),
+       u_refill_arbiter.beat_data_q[177]$_DFF_P_/CLK; 12 of 8304 pins over``
+     - The sink-slew bound given to the tree made it worse: the tree met
+       37 ps and the slew came from routing. The bound is gone, and the top's
+       routing hook evens out the routed tree to 50 ps.
+
+Runs r43 and r44
 ----------------
 
-Run r41 is the top routed with those fixes, and run r42 its whole sign-off
+Run r43 is the top routed with these fixes, and run r44 its whole sign-off
 with ``--record``. Their figures are in ``runs/runs.csv`` and the README.

@@ -58,9 +58,10 @@ export DSV_SCAN_BLOCKS = u_slice0 u_slice1 u_slice2 u_slice3
 export DSV_SCAN_BLOCK_CHAINS = 4
 
 # clock tree: LVT buffers and a bound on skew; the slices' clock pins stay sinks of the tree, which
-# balances them by the clock tree delay of their views
+# balances them by the clock tree delay of their views. A leaf drives 24 registers at most, because
+# one of 46 in the band's north-east corner routed to 105 ps of slew at the slow corner (run r43)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 25
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 25 -sink_clustering_size 24
 
 # the metadata SRAMs' clock pins join the register tree once it is built, and timing is repaired
 # after the constraints are read again against the tree

@@ -81,7 +81,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
-# while scan_en holds every flop on its scan input, the pins' paths through the open bypass to data
-# inputs and to the slices' reset load nothing, so they are false in this mode
-set_false_path -from [get_ports {core_rst_n apb_rst_n}] -to [get_pins -of_objects [all_registers] -filter "name == D"]
+# while scan_en holds every flop on its scan input, the core reset's paths through the open bypass
+# to data inputs and to the slices' reset load nothing, so they are false in this mode
+set_false_path -from [get_ports core_rst_n] -to [get_pins -of_objects [all_registers] -filter "name == D"]
 set_false_path -from [get_ports core_rst_n] -to [get_pins u_slice*/core_rst_n]

@@ -61,3 +61,4 @@ r39,dsv_slice,whole sign-off (SIGNOFF PASS),30.9,-,11.0,-,0,-,19560,r34_first_fu
 r40,dsv_top,whole sign-off of r37 (stopped),-,-,-,-,-,-,38599,r34_first_full_signoff.rst
 r41,dsv_top,routed GDS with reset bounds at the synchronizers and sink slew held,6.4,0,13.8,2401,0,44783,38743,r34_first_full_signoff.rst
 r42,dsv_top,whole sign-off of r41 with --record (stopped),6.4,-,13.8,-,-,-,38743,r34_first_full_signoff.rst
+r43,dsv_top,routed GDS with the routed clock tree repair (undone),2.3,0,12.7,-,0,-,-,r34_first_full_signoff.rst

@@ -177,14 +177,16 @@ define export_routed
 endef
 
 # the final DEF, GDS and netlist, each replaced only when it changed, so that the views and the
-# top restart only after a new layout
+# top restart only after a new layout; the GDS is written without its dates, which a rebuild of the
+# same layout otherwise changes
 define final_files
 	mkdir -p $(BUILD)/$(1)/final
 	$(PYTHON) $(PROJECT_ROOT)/flow/escape_def_names.py $(call results,$(1))/6_final.def $(BUILD)/$(1)/final/escaped.def
 	cmp -s $(BUILD)/$(1)/final/escaped.def $(BUILD)/$(1)/final/$(1).def \
 	  && rm $(BUILD)/$(1)/final/escaped.def || mv $(BUILD)/$(1)/final/escaped.def $(BUILD)/$(1)/final/$(1).def
-	cmp -s $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds \
-	  || cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds
+	$(PYTHON) $(PROJECT_ROOT)/flow/gds_zero_dates.py $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/undated.gds
+	cmp -s $(BUILD)/$(1)/final/undated.gds $(BUILD)/$(1)/final/$(1).gds \
+	  && rm $(BUILD)/$(1)/final/undated.gds || mv $(BUILD)/$(1)/final/undated.gds $(BUILD)/$(1)/final/$(1).gds
 	cmp -s $(call results,$(1))/6_final.v $(BUILD)/$(1)/final/$(1).v \
 	  || cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final/$(1).v
 endef

@@ -1,4 +1,4 @@
-Runs r34 to r44: whole sign-off of both levels at RTL freeze
+Runs r34 to r47: whole sign-off of both levels at RTL freeze
 ============================================================
 
 The whole sign-off (``signoff run signoff/NAME.toml -j 6``, both modes, the
@@ -168,8 +168,28 @@ on three failures.
        37 ps and the slew came from routing. The bound is gone, and the top's
        routing hook evens out the routed tree to 50 ps.
 
-Runs r43 and r44
-----------------
+Clock slew and the last top (r43 to r45)
+----------------------------------------
 
-Run r43 is the top routed with these fixes, and run r44 its whole sign-off
-with ``--record``. Their figures are in ``runs/runs.csv`` and the README.
+Run r43 evened out the routed tree in the top's routing hook. Its round lost
+setup slack and was undone, and one leaf of 46 refill-beat registers in the
+band's north-east corner still reached 105 ps of slew at the slow corner.
+Run r44 limits the top's leaves to 24 registers, and the worst clock pin there
+reads 72.5 ps at the slow corner, against 105 ps before. Run r44 routed at
++0.7 ps setup and +12.7 ps hold with no router violation and 37,816 cells.
+Flat timing passed at +0.6 ps setup, on the distributor's path from
+``u_request_input.head`` through the tile key's adder into
+``u_slice3/u_request_buffer``, and +12.6 ps hold. CI's early sign-off found
+the APB reset's shift-mode crossing unbounded by the shift-mode false path,
+which now takes the core reset alone.
+
+Run r45 judged r44 with ``--record``. Every check that ran passed, among them
+slack (setup +0.2 ps at SS, hold +11.9 ps at FF), clocks, constrained, sdc,
+crossings, equivalence, LVS and gate-level simulation. Its power and drop
+(0.67%) counted the slices at their Liberty power only, and the note said why:
+the slice's passing run r39 had been made on a GDS that a later make of
+route-slice had written again with new dates, so the top no longer matched
+it, and the levels check would have failed for the same reason. The final GDS
+is now written with its dates zeroed (``flow/gds_zero_dates.py``), and run r45
+was stopped before DRC, mutants and levels. Run r46 is the slice's whole run on
+that GDS, and run r47 the top's, with ``--record``.

@@ -62,3 +62,5 @@ r40,dsv_top,whole sign-off of r37 (stopped),-,-,-,-,-,-,38599,r34_first_full_sig
 r41,dsv_top,routed GDS with reset bounds at the synchronizers and sink slew held,6.4,0,13.8,2401,0,44783,38743,r34_first_full_signoff.rst
 r42,dsv_top,whole sign-off of r41 with --record (stopped),6.4,-,13.8,-,-,-,38743,r34_first_full_signoff.rst
 r43,dsv_top,routed GDS with the routed clock tree repair (undone),2.3,0,12.7,-,0,-,-,r34_first_full_signoff.rst
+r44,dsv_top,routed GDS with clock leaves of 24 registers,0.7,0,12.7,2259,0,44686,37816,r34_first_full_signoff.rst
+r45,dsv_top,whole sign-off of r44 with --record (stopped),0.2,-,11.9,-,-,-,37816,r34_first_full_signoff.rst

@@ -12,7 +12,7 @@ placed four times, and the top `dsv_top`.
 
 ![routed top](doc/images/dsv_top_routed.png)
 
-The picture shows the routed top (run r37): the band with the two metadata
+The picture shows the routed top (run r44): the band with the two metadata
 SRAMs at its east end over the 2x2 array of slices, under the M7 to M9 power
 grid. Both levels as placed and as routed are drawn in `doc/images`.
 
@@ -22,12 +22,10 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off at the top yet. RTL freeze is declared at commit dba0749. Both
-levels are built by `make` from RTL to a routed GDS at the outlines of the
-freeze, with their scan chains stitched and no router violation.
-The slice's whole sign-off passes every check (run r38, with its figures
-recorded), and the top's whole sign-off on its final layout is being run.
-Open items stand in `signoff/pending`.
+RTL freeze is declared at commit dba0749. Both levels are built by `make` from
+RTL to a routed GDS at the outlines of the freeze, with their scan chains
+stitched and no router violation. STATUS_LINE Open items stand in
+`signoff/pending`.
 
 | area | state |
 |---|---|
@@ -37,45 +35,50 @@ Open items stand in `signoff/pending`.
 | RTL | frozen at dba0749, `OUTSTANDING_MISSES` = 12 |
 | testbench | twelve runs, passing in both simulators; coverage and mutants pass at both levels, in CI |
 | scan | 4 chains a slice and 17 at the top, stitched by location and reordered by clock leaf; traced and shifted through every chain |
-| layout | slice r32, top r37, both routed to GDS with no router violation |
-| whole sign-off | slice: every check passes (r38); top: earlier runs r35 and r26 on older layouts, the run on r37 pending |
-| project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass, and each fails on its bad input |
+| layout | slice r32, top r44, both routed to GDS with no router violation |
+| whole sign-off | SIGNOFF_ROW |
+| project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on r32 and r44, and each fails on its bad input |
 | kit-update ECO and hand-off views | not started |
 
 ## Targets and results
 
-The layouts are those of runs r32 (slice) and r37 (top), built from commit
-0929341, whose RTL is that of the freeze. Timing is the sign-off command's,
+The layouts are those of runs r32 (slice) and r44 (top), built from commit
+a75409d, whose RTL is that of the freeze. Timing is the sign-off command's,
 with extracted parasitics, 5% OCV and the uncertainty, the top counting the
 slices by their views; flat timing is the project's own run of both routed
 netlists and parasitics together. Targets that sign-off does not judge come
-from `make targets` on the same layouts.
+from `make targets` and `make own-checks` on the same layouts.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk, slice | 1.0 GHz at SS | setup +30.9 ps at SS, hold +11.0 ps at FF, both modes | r38 |
-| core_clk, top | 1.0 GHz at SS | setup +56.7 ps, hold +13.2 ps at FF (the flow's report; sign-off pending) | r39 |
-| core_clk, flat | 1.0 GHz at SS | setup +22.7 ps (inside a slice), +56.6 ps across the slice boundary; hold +12.9 ps | r37, flat timing |
-| setup and hold uncertainty | 30 ps, 8 ps | in the constraints of both levels; the sign-off sdc check passes | r38, r39 |
-| port budgets | req 450, ret 500, rfr 400, rfq 450 ps, APB 4 ns | constrained from the mean clock arrival; the sign-off constrained check passes | r39 |
+| core_clk, slice | 1.0 GHz at SS | setup +30.9 ps at SS, hold +11.0 ps at FF, both modes | r39 |
+| core_clk, top | 1.0 GHz at SS | setup +0.2 ps at SS, hold +11.9 ps at FF, both modes | r45 |
+| core_clk, flat | 1.0 GHz at SS | setup +0.6 ps (across the slice boundary), +22.7 ps inside a slice; hold +12.6 ps | r44, flat timing |
+| setup and hold uncertainty | 30 ps, 8 ps | in the constraints of both levels; the sign-off sdc check passes | r39, r45 |
+| port budgets | req 450, ret 500, rfr 400, rfq 450 ps, APB 4 ns | constrained from the mean clock arrival; the sign-off constrained check passes | r45 |
 | hit rate | 1,000 quads per 1,000 cycles | 1,000, also within one tile | bench, test=workload |
 | hit latency | at most 9 cycles | 7 | bench, test=workload |
-| SLVT share | at most 28% of cells | slice 0.6%, top 4.7% | r32, r37 |
-| banned cells of the kit update | none (xp33, SLVT flops and latches) | none at either level | r32, r37 |
+| SLVT share | at most 28% of cells | slice 0.6%, top 3.2% | r32, r44 |
+| banned cells of the kit update | none (xp33, SLVT flops and latches) | none at either level | r32, r44 |
 | slice utilization | 54% at RTL freeze | 53.8% synthesized with scan flops, 58.8% routed | r32 |
 | slice outline | from 54% | 149.958 x 62.10 um | r32 |
-| top outline | 1.6:1, long side north | 312.12 x 195.21 um (1.599:1) | r37 |
-| channels | at most 12 um | 10.03 um between columns, 10.26 um between rows, 10.28 um to the metadata SRAMs | r37 |
-| cells as placed | about 109,000 | 116,839: 19,560 a slice and 38,599 of the top's own | r32, r37 |
-| scan | full scan, chains within one domain | 4 x 1,232 a slice; 16 chains of 1,745 or 1,746 and one of 78 at the top; 10 synchronizer flops off the chains | r32, r37 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | as set; the sign-off routing check passes at both levels | r38, r39 |
-| power | | slice 32.2 mW (29.1 of it the banks' stated 3 mW each); top pending | r38, r39 |
-| static IR drop | 0.5% slice, 2.5% top, 3% together | slice 0.40%; top 3.99% in run r35 on the previous grid, pending on the denser grid | r38, r39 |
+| top outline | 1.6:1, long side north | 312.12 x 195.21 um (1.599:1) | r44 |
+| channels | at most 12 um | 10.03 um between columns, 10.26 um between rows, 10.28 um to the metadata SRAMs | r44 |
+| cells as placed | about 109,000 | 116,056: 19,560 a slice and 37,816 of the top's own | r32, r44 |
+| scan | full scan, chains within one domain | 4 x 1,232 a slice; 16 chains of 1,745 or 1,746 and one of 78 at the top; 10 synchronizer flops off the chains | r32, r44 |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | as set; the sign-off routing check passes at both levels | r39, r45 |
+| power | | slice 32.2 mW (29.1 of it the banks' stated 3 mW each); top 155 mW with the slices at their own runs' power | r39, r40 |
+| static IR drop | 0.5% slice, 2.5% top, 3% together | slice 0.40%; top 1.56% (VDD) and 1.58% (VSS) with the slices' power, 1.98% together | r39, r40 |
 | kit-update ECO | every target, under 6% changed cells | not started | |
 
+The top's setup slack is thin. Its worst path, in flat timing and on the
+views alike, runs from the request queue's head through the tile key's adder
+(`u_distributor`) into the far slices' request buffers; the RTL forms the key
+after the head register, so the path carries the adder and the wire to the
+far slice row in one cycle.
+
 The split of cells differs from the plan's estimate of 24,000 a slice and
-13,000 at the top: a slice holds 4,928 registers and the top 8,304 of its own,
-and the routed top holds 9,553 repair buffers and 2,855 hold buffers.
+13,000 at the top: a slice holds 4,928 registers and the top 8,304 of its own.
 
 ## Limits of the design
 

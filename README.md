@@ -24,7 +24,9 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 
 RTL freeze is declared at commit dba0749. Both levels are built by `make` from
 RTL to a routed GDS at the outlines of the freeze, with their scan chains
-stitched and no router violation. STATUS_LINE Open items stand in
+stitched and no router violation. The slice is signed off (SIGNOFF PASS, run r39). The top's last whole run
+(r45) passed every check it reached, and its complete run (r47) follows the
+slice's run on the undated GDS (r46). Open items stand in
 `signoff/pending`.
 
 | area | state |
@@ -36,7 +38,7 @@ stitched and no router violation. STATUS_LINE Open items stand in
 | testbench | twelve runs, passing in both simulators; coverage and mutants pass at both levels, in CI |
 | scan | 4 chains a slice and 17 at the top, stitched by location and reordered by clock leaf; traced and shifted through every chain |
 | layout | slice r32, top r44, both routed to GDS with no router violation |
-| whole sign-off | SIGNOFF_ROW |
+| whole sign-off | slice: SIGNOFF PASS (r39); top: every check reached passes (r45), the complete run r47 follows |
 | project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on r32 and r44, and each fails on its bad input |
 | kit-update ECO and hand-off views | not started |
 

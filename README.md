@@ -24,10 +24,10 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 
 RTL freeze is declared at commit dba0749. Both levels are built by `make` from
 RTL to a routed GDS at the outlines of the freeze, with their scan chains
-stitched and no router violation. The slice is signed off (SIGNOFF PASS, run r39). The top's last whole run
-(r45) passed every check it reached, and its complete run (r47) follows the
-slice's run on the undated GDS (r46). Open items stand in
-`signoff/pending`.
+stitched and no router violation. The slice is signed off (SIGNOFF PASS, run
+r39). The top's last whole run (r45) passed every check it reached, and its
+complete run (r47) follows the slice's run on the undated GDS (r46). Open
+items stand in `signoff/pending`.
 
 | area | state |
 |---|---|
@@ -106,6 +106,9 @@ sign-off of both levels, and the fault runs of the target and chain scripts.
 whole sign-off of the slice and then of the top, and then the project's own
 checks (`make targets own-checks`: targets, chain trace, scan shift,
 four-state reset and flat timing, each with its fault run). It runs outside CI.
+Its stages have each been run from this checkout's build, and CI builds the
+slice's views from a clean clone, but the whole of `make signoff` has not yet
+been run in one go from a clean checkout.
 `make model` runs the Murphi models and `make model-test` the reference
 model's tests.
 

@@ -64,3 +64,4 @@ r42,dsv_top,whole sign-off of r41 with --record (stopped),6.4,-,13.8,-,-,-,38743
 r43,dsv_top,routed GDS with the routed clock tree repair (undone),2.3,0,12.7,-,0,-,-,r34_first_full_signoff.rst
 r44,dsv_top,routed GDS with clock leaves of 24 registers,0.7,0,12.7,2259,0,44686,37816,r34_first_full_signoff.rst
 r45,dsv_top,whole sign-off of r44 with --record (stopped),0.2,-,11.9,-,-,-,37816,r34_first_full_signoff.rst
+r46,dsv_slice,whole sign-off on the undated GDS (SIGNOFF PASS),30.9,-,11.0,-,0,-,19560,r34_first_full_signoff.rst

@@ -193,3 +193,44 @@ it, and the levels check would have failed for the same reason. The final GDS
 is now written with its dates zeroed (``flow/gds_zero_dates.py``), and run r45
 was stopped before DRC, mutants and levels. Run r46 is the slice's whole run on
 that GDS, and run r47 the top's, with ``--record``.
+
+Runs r46 and r47
+----------------
+
+Run r46 passed the slice on the undated GDS, and run r47 the top on it with
+``--record``; the project's target script then passed every target, the drop
+of both levels added included (0.40% and 1.58%, 1.98% of the 3%).
+
+.. code-block:: text
+
+   SIGNOFF PASS dsv_slice: 27 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, goals, faults
+   SIGNOFF PASS dsv_top: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, faults, record
+   setup_slack_ns=0.000233 hold_slack_ns=0.011865 power_mw=155.29
+
+.. list-table:: Top, before and after
+   :header-rows: 1
+
+   * - figure
+     - r35 (layout r33)
+     - r47 (layout r44)
+   * - setup slack, SS
+     - not reached
+     - +0.2 ps
+   * - hold slack, FF
+     - not reached
+     - +11.9 ps
+   * - static drop, VDD and VSS
+     - 3.99% and 3.42%
+     - 1.56% and 1.58%
+   * - failing checks
+     - equiv, rtl, crossings, ir and four stale open items
+     - none
+
+The setup slack of the top is thin: its worst path runs from the request
+queue's head through the distributor's tile key adder into the far slices.
+The lock check was not applicable in runs r38 to r47, which were made from a
+second checkout of each commit beside which the locked limits do not lie;
+CI runs it on every landing. Neither run has been repeated by one
+``make signoff`` from a clean checkout.

@@ -65,3 +65,4 @@ r43,dsv_top,routed GDS with the routed clock tree repair (undone),2.3,0,12.7,-,0
 r44,dsv_top,routed GDS with clock leaves of 24 registers,0.7,0,12.7,2259,0,44686,37816,r34_first_full_signoff.rst
 r45,dsv_top,whole sign-off of r44 with --record (stopped),0.2,-,11.9,-,-,-,37816,r34_first_full_signoff.rst
 r46,dsv_slice,whole sign-off on the undated GDS (SIGNOFF PASS),30.9,-,11.0,-,0,-,19560,r34_first_full_signoff.rst
+r47,dsv_top,whole sign-off of r44 with --record (SIGNOFF PASS),0.2,-,11.9,-,0,-,37816,r34_first_full_signoff.rst

@@ -18,3 +18,23 @@ dsv_slice,setup_slack_ns,0.030935
 dsv_slice,synth_cells,15929
 dsv_slice,timed_endpoints,20954
 dsv_slice,wire_length_um,174595
+dsv_top,bench_cycles,10588
+dsv_top,bench_hit_latency_max_cycles,7
+dsv_top,bench_hit_quads_per_kcycle,1000
+dsv_top,bench_hit_quads_per_kcycle_under_refill,555
+dsv_top,bench_hit_window_end_ns,9477
+dsv_top,bench_hit_window_start_ns,6658
+dsv_top,bench_stencil_footprint_quads_per_kcycle,612
+dsv_top,cell_area_um2,5943.86
+dsv_top,core_area_um2,59837.8
+dsv_top,die_area_um2,60928.9
+dsv_top,excepted_endpoints,7404
+dsv_top,exceptions,20
+dsv_top,hold_slack_ns,0.011865
+dsv_top,max_delays_ns,1
+dsv_top,period_ns,1
+dsv_top,power_mw,155.295
+dsv_top,setup_slack_ns,0.000233
+dsv_top,synth_cells,24809
+dsv_top,timed_endpoints,37371
+dsv_top,wire_length_um,499864

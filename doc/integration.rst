@@ -108,8 +108,9 @@ The 96 copies
      - 0.061 mm2
      - 5.85 mm2
 
-Power per copy comes from the sign-off power run on the testbench's workload,
-which has not been run yet.
+Power per copy is 155.3 mW on the testbench's workload at the typical corner
+(sign-off run r47), of which 116.5 mW are the twenty banks' stated 3 mW each
+and their Liberty power, so 96 copies take about 14.9 W.
 
 Views handed off
 ================

@@ -308,8 +308,9 @@ specification leaves free.
 Other simulations
 =================
 
-The sign-off command simulates the synthesized and final netlists of the
-slice (gatesim, run r34). The project's own simulations are these.
+The sign-off command simulates the synthesized and final netlists of both
+levels from three random starts and from all ones (gatesim, runs r46 and
+r47), and the top's workload on its final netlist for power. The project's own simulations are these.
 
 .. list-table::
    :header-rows: 1

@@ -173,7 +173,7 @@ paths inside a slice and fold the slice's clock latency into its arcs.
 the slice's once for each copy, one corner a session, and compares each group
 of paths with the top timed on the views. It fails on any failing endpoint.
 
-.. list-table:: Flat timing of runs r32 and r41 (ps)
+.. list-table:: Flat timing of runs r32 and r44 (ps)
    :header-rows: 1
 
    * - paths
@@ -187,15 +187,15 @@ of paths with the top timed on the views. It fails on any failing endpoint.
      - +14.6
      - hidden
    * - across the slice boundary
-     - +6.9
-     - +6.4
-     - +30.3
-     - +30.2
+     - +0.6
+     - +0.7
+     - +31.3
+     - +31.3
    * - inside the top
-     - +13.8
-     - +2.5
-     - +13.8
-     - +13.8
+     - +58.0
+     - +49.5
+     - +12.6
+     - +12.6
 
 Paths inside the top differ between the two sessions because their port
 delays count from the register nearest the mean clock arrival, which lies

@@ -575,3 +575,32 @@ flat-timing-fault:
 # tool-neutral names for the main Makefile
 .PHONY: equivalence-slice
 equivalence-slice: eqcheck-slice
+
+# views of the routed top for the chip, one corner a session like the slice's, from the layout
+# constraints with the clocks' driving cell left out, since a timing model counts it into every arc
+TOP_VIEWS = $(BUILD)/dsv_top/views
+
+$(TOP_VIEWS)/views.sdc: $(BUILD)/dsv_top/flow.sdc
+	mkdir -p $(@D)
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@
+	grep -q "^set_driving_cell .*\[all_inputs -no_clocks\]$$" $@
+
+define top_view
+	DESIGN_NAME=dsv_top VIEW_CORNER=$(1) VIEW_ROUTED=1 VIEW_ODB=$(call results,dsv_top)/6_final.odb \
+	  VIEW_LIBS="$(call dsv_corner_libs,$(2)) $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(SLICE_VIEWS)/dsv_slice_$(1).lib" \
+	  VIEW_SDC=$(TOP_VIEWS)/views.sdc VIEW_LIB=$(TOP_VIEWS)/dsv_top_$(1).lib $(3) PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(LAYPNR) -exit $(PROJECT_ROOT)/flow/write_views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 \
+	  || (tail -20 $(TOP_VIEWS)/$(1).log; exit 1)
+endef
+
+$(TOP_FINAL)/dsv_top.def:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk route-top
+
+$(TOP_VIEWS)/dsv_top.lef: $(TOP_FINAL)/dsv_top.def $(TOP_VIEWS)/views.sdc $(PROJECT_ROOT)/flow/write_views.tcl
+	$(call top_view,slow,SS,VIEW_LEF=$(TOP_VIEWS)/dsv_top.lef)
+	$(call top_view,fast,FF)
+	$(call top_view,typical,TT)
+
+.PHONY: views-top
+views-top: route-top
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk $(TOP_VIEWS)/dsv_top.lef

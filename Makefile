@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 NUM_CORES ?= 8
 
-.PHONY: all ci ci-function ci-layout ci-early signoff targets targets-fault own-checks images model model-faults model-test clean
+.PHONY: all ci ci-function ci-layout ci-early signoff handoff targets targets-fault own-checks images model model-faults model-test clean
 
 all: ci
 
@@ -31,6 +31,22 @@ signoff: route-slice views-slice route-top
 	  signoff run signoff/dsv_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k targets own-checks || status=1; \
 	  exit $$status
+
+# hand-off of both routed levels: layout, abstract, timing views at each corner, netlist, parasitics,
+# constraints by mode and pin order, with their checksums
+HANDOFF = build/handoff/baseline
+handoff_files = build/$(1)/final/$(1).gds build/$(1)/final/$(1).v $(call results,$(1))/6_final.spef \
+  build/$(1)/views/$(1).lef $(foreach corner,slow fast typical,build/$(1)/views/$(1)_$(corner).lib) \
+  $(foreach mode,func scan shift,constraints/$(1).$(mode).sdc) build/$(1)/floorplan/pin_order.tcl
+
+handoff: route-slice views-slice route-top views-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/dsv_slice $(HANDOFF)/dsv_top
+	cp $(call handoff_files,dsv_slice) $(HANDOFF)/dsv_slice
+	cp $(call handoff_files,dsv_top) $(HANDOFF)/dsv_top
+	mv $(HANDOFF)/dsv_slice/6_final.spef $(HANDOFF)/dsv_slice/dsv_slice.spef
+	mv $(HANDOFF)/dsv_top/6_final.spef $(HANDOFF)/dsv_top/dsv_top.spef
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
 
 # the project's own checks of the routed levels: chains traced and shifted, four-state reset, flat timing
 own-checks: scan-chains-top scan-shift-slice scan-shift-top scan-shift-fault reset-x reset-x-fault \

@@ -115,39 +115,47 @@ and their Liberty power, so 96 copies take about 14.9 W.
 Views handed off
 ================
 
-The Makefile builds every view from a clean checkout, once for the baseline
-and once for the ECO of the kit update. None has been built yet.
+``make handoff`` collects the views of the routed baseline into
+``build/handoff/baseline``, one folder a level, with their SHA-256 sums. The
+views of the ECO of the kit update are not built yet. The timing views are
+written from the routed layouts on extracted wires, one corner a session, so
+that each keeps its own clock-to-output, and without the clocks' driving
+cell, which a timing model would count into every arc. The constraints source
+the ``at_mean_arrival`` procedure of the sign-off installation
+(``/opt/signoff/sdc.tcl``), which gives the mean clock arrival at the port
+registers that the port budgets count from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 20 30 50
 
    * - view
-     - levels
+     - files
      - content
    * - GDS
-     - top, slice
+     - ``dsv_top.gds``, ``dsv_slice.gds``
      - the top merged with the slice's GDS at each of its four places
    * - LEF
-     - top, slice
+     - ``dsv_top.lef``, ``dsv_slice.lef``
      - abstract with pins and obstructions
    * - Liberty
-     - top, slice
-     - slow and fast corners, each written in a session of its own
+     - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
+     - SS, FF and TT timing models; the top's holds the slices through
+       their own views
    * - netlist
-     - top, slice
-     - final Verilog, with scan stitched
+     - ``dsv_top.v``, ``dsv_slice.v``
+     - final Verilog with scan stitched, without the physical-only cells
    * - SPEF
-     - top, slice
-     - extracted parasitics per corner
+     - ``dsv_top.spef``, ``dsv_slice.spef``
+     - the layout's extraction, which is the same at every corner on ASAP7
    * - SDC
-     - top, slice
-     - ``func`` and ``shift`` modes, with the scan ports in a second file
+     - ``NAME.func.sdc``, ``NAME.scan.sdc``, ``NAME.shift.sdc``
+     - each mode's own file followed by the scan ports' file
    * - pin order
-     - top
-     - the table above, as read by the layout
+     - ``pin_order.tcl``
+     - the pin placement as read by the layout, for each level
    * - ECO record
-     - top, slice
+     - not built yet
      - the changed instances per level and the figures before and after
 
 Neighbours

@@ -29,8 +29,9 @@ SIGNOFF PASS for the slice (run r46) and for the top with the slice as a
 hardened block (run r47), with their figures recorded in `runs/signoff.csv`.
 Those runs were made from a second checkout of the same commit, where the
 lock check has nothing to compare and is not applicable; CI runs it. The
-project's own checks pass on the same layouts. Not yet done: the kit-update
-ECO and the hand-off views. `signoff/pending` holds one project item, on the
+project's own checks pass on the same layouts. `make handoff` collects the
+hand-off views of both routed levels (see the integration notes). Not yet
+done: the kit-update ECO and its views. `signoff/pending` holds one project item, on the
 locked cell limits.
 
 | area | state |
@@ -44,7 +45,8 @@ locked cell limits.
 | layout | slice r32, top r44, both routed to GDS with no router violation |
 | whole sign-off | slice SIGNOFF PASS (r46), top SIGNOFF PASS (r47), figures recorded |
 | project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on r32 and r44, and each fails on its bad input |
-| kit-update ECO and hand-off views | not started |
+| hand-off views | baseline of both levels built by `make handoff` |
+| kit-update ECO | not started |
 
 ## Targets and results
 

@@ -21,6 +21,7 @@ LEVELS = ("dsv_slice", "dsv_top")
 SLICES = 4
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 FILL = ("FILLER", "DECAP")
+MACROS = ("fakeram", "dsv_slice")
 
 # the mission's size is about 109,000 cells as placed, judged with up to 10% over and no lower bound,
 # because logic is never added to reach a size; the split between slice and top is an estimate only
@@ -28,6 +29,7 @@ CELL_BUDGETS = {"dsv_slice": 24000, "dsv_top": 13000}
 BUDGET_MARGIN = 1.10
 
 IR_DROP_MAX = 3.0
+ECO_CHANGED_MAX = 0.06
 CHANNEL_MAX = check_floorplan.CHANNEL_MAX
 SLVT_SHARE_MAX = check_floorplan.SLVT_SHARE_MAX
 
@@ -233,9 +235,42 @@ def guarded(table, level, targets, limit, source, function, *arguments):
 
 
 def level_inputs(args, level):
-    folder = args.build / level / "final"
+    folder = args.build / f"{level}{args.suffix}" / "final"
     return {"def": folder / f"{level}.def", "netlist": folder / f"{level}.v",
             "report": args.build / "signoff" / args.run[level] / "report.json"}
+
+
+def check_eco(table, level, layout, start, start_source, source):
+    """Instances changed by the ECO against the layout it started from, outline, pins and macros."""
+    before = {c["name"]: c for c in start["components"] if not c["master"].startswith(PHYSICAL)}
+    after = {c["name"]: c for c in layout["components"] if not c["master"].startswith(PHYSICAL)}
+    if not before:
+        raise ValueError(f"{start_source} holds no cells")
+    added = len(after.keys() - before.keys())
+    removed = len(before.keys() - after.keys())
+    kept = before.keys() & after.keys()
+    resized = sum(1 for name in kept if before[name]["master"] != after[name]["master"])
+    moved = sum(1 for name in kept if before[name]["master"] == after[name]["master"]
+                and (before[name].get("x"), before[name].get("y"), before[name].get("orient"))
+                != (after[name].get("x"), after[name].get("y"), after[name].get("orient")))
+    changed = added + removed + resized + moved
+    table.add(level, "instances changed by the ECO", f"under {100 * ECO_CHANGED_MAX:.0f}% of {len(before):,}",
+              f"{100 * changed / len(before):.2f}% ({changed}: {added} added, {removed} removed, "
+              f"{resized} resized, {moved} moved)", changed < ECO_CHANGED_MAX * len(before), source)
+
+    table.add(level, "outline unchanged by the ECO", "die as at the start",
+              " x ".join(f"{value:.3f}" for value in layout["die"]), layout["die"] == start["die"], source)
+    shifted = sorted(name for name in start["pins"].keys() | layout["pins"].keys()
+                     if start["pins"].get(name) != layout["pins"].get(name))
+    table.add(level, "pins unchanged by the ECO", "every pin as at the start",
+              f"{len(shifted)} differ" + (f" ({', '.join(shifted[:3])})" if shifted else ""), not shifted, source)
+    macros = {c["name"]: c for c in start["components"] if c["master"].startswith(MACROS)}
+    placed = {c["name"]: c for c in layout["components"] if c["master"].startswith(MACROS)}
+    if not macros and not placed:
+        raise ValueError(f"neither {start_source} nor the ECO layout holds a macro")
+    shifted = sorted(name for name in macros.keys() | placed.keys() if macros.get(name) != placed.get(name))
+    table.add(level, "macros unchanged by the ECO", f"all {len(macros)} as at the start",
+              f"{len(shifted)} differ" + (f" ({', '.join(shifted[:3])})" if shifted else ""), not shifted, source)
 
 
 def main():
@@ -249,16 +284,19 @@ def main():
     parser.add_argument("--cell-budget", action="append", default=[], metavar="LEVEL=N",
                         help="placed cell budget of a level (the fault case lowers it)")
     parser.add_argument("--lef", action="append", default=[], help="more LEFs (the kit's cells and SRAMs are read)")
+    parser.add_argument("--eco", action="store_true",
+                        help="judge the ECO layouts (LEVEL_eco) and what they changed against the baseline's")
     parser.add_argument("--expect-fail", action="store_true", help="succeed only if every target fails")
     args = parser.parse_args()
     args.build = Path(os.path.abspath(args.build))
-    args.run = {level: level for level in LEVELS} | dict(item.split("=", 1) for item in args.run)
+    args.suffix = "_eco" if args.eco else ""
+    args.run = {level: level + args.suffix for level in LEVELS} | dict(item.split("=", 1) for item in args.run)
     args.pin_order = dict(item.split("=", 1) for item in args.pin_order)
     budgets = CELL_BUDGETS | {level: int(value) for level, value in (i.split("=", 1) for i in args.cell_budget)}
 
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
     lefs = sorted(kit.glob("asap7sc7p5t_28_*_1x_*.lef")) + [kit / "fakeram7_128x64.lef", kit / "fakeram_256x64.lef"]
-    lefs += [args.build / "dsv_slice" / "views" / "dsv_slice.lef"] + [Path(path) for path in args.lef]
+    lefs += [args.build / f"dsv_slice{args.suffix}" / "views" / "dsv_slice.lef"] + [Path(path) for path in args.lef]
     table = Table()
     sizes = guarded(table, "both", ["cell sizes"], "every LEF read", "LEF", floorplan.read_lef_sizes, lefs)
     if sizes is None:
@@ -281,6 +319,14 @@ def main():
             else:
                 guarded(table, level, ["outline and channels"], "1.6 to 1, 12 um", source,
                         check_outline, table, layout, sizes, source)
+
+            if args.eco:
+                start_def = args.build / level / "final" / f"{level}.def"
+                start = guarded(table, level, ["ECO start layout"], "DEF read", relative(start_def),
+                                check_floorplan.read_def, start_def)
+                if start is not None:
+                    guarded(table, level, ["instances changed by the ECO"], f"under {100 * ECO_CHANGED_MAX:.0f}%",
+                            source, check_eco, table, level, layout, start, relative(start_def), source)
 
             groups = guarded(table, level, ["pin sides", "pin order"], "the written pin order", source,
                              pin_groups, level, args, folder)

@@ -1,0 +1,5 @@
+source $::env(DSV_KIT_UPDATE)/setRC.tcl
+
+# the platform gives the power layers no resistance, which stops the drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

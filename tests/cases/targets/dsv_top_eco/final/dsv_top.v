@@ -1,0 +1,20 @@
+module dsv_top (req_valid, req_ready, apb_psel);
+ input req_valid;
+ output req_ready;
+ input apb_psel;
+ wire n1;
+ wire n2;
+ wire n3;
+ wire n4;
+
+ dsv_slice u_slice0 (.a(req_valid), .b(apb_psel));
+ dsv_slice u_slice1 (.a(req_valid), .b(apb_psel));
+ dsv_slice u_slice2 (.a(req_valid), .b(apb_psel));
+ dsv_slice u_slice3 (.a(req_valid), .b(apb_psel));
+ fakeram_256x64 u_meta_way0 (.clk(n4), .ce_in(req_valid));
+ INVxp33_ASAP7_75t_R u_inv (.A(req_valid), .Y(n1));
+ SDFHx1_ASAP7_75t_SL u_flop (.CLK(n4), .D(n1), .SE(apb_psel), .SI(n1), .QN(n2));
+ ICGx1_ASAP7_75t_SL u_gate (.CLK(req_valid), .ENA(n2), .SE(apb_psel), .GCLK(n4));
+ BUFx4_ASAP7_75t_R u_buf (.A(n2), .Y(n3));
+ INVx1_ASAP7_75t_L u_out (.A(n3), .Y(req_ready));
+endmodule

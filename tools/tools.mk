@@ -522,19 +522,27 @@ scan-shift-fault: scan-sim-fault
 # flat timing of the top with the four slices' routed netlists and parasitics, one corner a session
 # (setup at the slow corner, hold at the fast one), against the top timed on the slice's views
 FLAT_TIMING = $(BUILD)/flat_timing
-FLAT_TOP_SPEF = $(call results,dsv_top)/6_final.spef
-FLAT_SLICE_SPEF = $(call results,dsv_slice)/6_final.spef
+# FLAT_VARIANT=eco times the ECO layouts on the kit update's wires
+FLAT_VARIANT ?= base
+flat_eco = $(filter eco,$(FLAT_VARIANT))
+FLAT_TOP_SPEF = $(if $(flat_eco),$(call eco_results,dsv_top),$(call results,dsv_top))/6_final.spef
+FLAT_SLICE_SPEF = $(if $(flat_eco),$(call eco_results,dsv_slice),$(call results,dsv_slice))/6_final.spef
+FLAT_TOP_FINAL = $(if $(flat_eco),$(TOP_ECO)/final,$(TOP_FINAL))
+FLAT_SLICE_FINAL = $(if $(flat_eco),$(SLICE_ECO)/final,$(SLICE_FINAL))
+FLAT_SLICE_VIEWS = $(if $(flat_eco),$(SLICE_ECO_VIEWS),$(SLICE_VIEWS))
 
+FLAT_TOP_SDC = $(PROJECT_ROOT)/constraints/dsv_top.func.sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc
 flat_timing = FLAT_CORNER=$(1) FLAT_TOP=dsv_top FLAT_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" \
-  FLAT_SDC="$(PROJECT_ROOT)/constraints/dsv_top.func.sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc" \
+  FLAT_SDC="$(FLAT_TOP_SDC)" \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_MACROS="*/fakeram7_128x64" FLAT_UNANNOTATED_LIMIT=10 $(2) \
   $(LAYPNR) -threads 4 -exit $(PROJECT_ROOT)/flow/flat_timing.tcl
 
-flat_view_inputs = FLAT_LIBS="$(call dsv_corner_libs,$(2)) $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(SLICE_VIEWS)/dsv_slice_$(1).lib" \
-  FLAT_NETLISTS="$(TOP_FINAL)/dsv_top.v" FLAT_FIGURES=$(FLAT_TIMING)/views_$(1).figures
+flat_view_inputs = FLAT_LIBS="$(call dsv_corner_libs,$(2)) $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(FLAT_SLICE_VIEWS)/dsv_slice_$(1).lib" \
+  FLAT_NETLISTS="$(FLAT_TOP_FINAL)/dsv_top.v" FLAT_FIGURES=$(FLAT_TIMING)/views_$(1).figures
 
 flat_inputs = FLAT_LIBS="$(call dsv_corner_libs,$(2)) $(ASAP7_LIB_DIR)/fakeram7_128x64.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib" \
-  FLAT_NETLISTS="$(TOP_FINAL)/dsv_top.v $(SLICE_FINAL)/dsv_slice.v" FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+  FLAT_NETLISTS="$(FLAT_TOP_FINAL)/dsv_top.v $(FLAT_SLICE_FINAL)/dsv_slice.v" FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+  FLAT_SDC="$(FLAT_TOP_SDC) $(PROJECT_ROOT)/constraints/dsv_top.flat.sdc" \
   FLAT_FIGURES=$(FLAT_TIMING)/flat_$(1).figures FLAT_REFERENCE=$(FLAT_TIMING)/views_$(1).figures
 
 define flat_session
@@ -542,7 +550,10 @@ define flat_session
 	sed -n '/^unannotated nets/p; /^port delays/p; /^group  *check/,/^all /p; /flat against/,/^the views/p; /^flat timing:/p' $(FLAT_TIMING)/$(3).log
 endef
 
-.PHONY: flat-timing flat-timing-fault
+.PHONY: flat-timing flat-timing-fault flat-timing-eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk flat-timing FLAT_VARIANT=eco FLAT_TIMING=$(BUILD)/flat_timing_eco
+
 flat-timing:
 	mkdir -p $(FLAT_TIMING)
 	$(call flat_session,slow,$(call flat_view_inputs,slow,SS),views_slow)
@@ -604,3 +615,124 @@ $(TOP_VIEWS)/dsv_top.lef: $(TOP_FINAL)/dsv_top.def $(TOP_VIEWS)/views.sdc $(PROJ
 .PHONY: views-top
 views-top: route-top
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk $(TOP_VIEWS)/dsv_top.lef
+
+# kit update ECO of both levels, run on their signed-off databases: the repair on the new wire
+# values in one session, then the flow's fill, final report and GDS as the variant eco
+
+KIT_UPDATE = $(BUILD)/kit_update
+SLICE_ECO = $(BUILD)/dsv_slice_eco
+TOP_ECO = $(BUILD)/dsv_top_eco
+SLICE_ECO_VIEWS = $(SLICE_ECO)/views
+eco_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/eco
+config_value = $(shell sed -n 's/^export $(2) = //p' $(PROJECT_ROOT)/flow/$(1)/config.mk)
+
+$(KIT_UPDATE)/rcx_patterns.rules: $(PROJECT_ROOT)/flow/eco/kit_update.py
+	$(PYTHON) $< --platform $(ASAP7_DIR) --out $(@D)
+
+$(KIT_UPDATE)/setRC.tcl: $(KIT_UPDATE)/rcx_patterns.rules ;
+
+# an ECO is redone when the content of its inputs changes
+.PHONY: content-changed
+content-changed:
+
+define content_stamp
+	mkdir -p $(@D)
+	cat $(1) | sha256sum > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# $(1) level, $(2) layer RC, $(3) and $(4) macro libraries at the slow and fast corner, $(5) flow settings
+define eco_level
+	mkdir -p $(call eco_results,$(1)) $(BUILD)/$(1)_eco/final
+	cp $(call results,$(1))/5_1_grt.sdc $(call results,$(1))/5_route.sdc $(call eco_results,$(1))
+	$(call level_env,$(1)) ECO_SLOW_LIBS="$(call dsv_corner_libs,SS) $(3)" ECO_FAST_LIBS="$(call dsv_corner_libs,FF) $(4)" \
+	  ECO_START_ODB=$(call results,$(1))/6_final.odb ECO_SDC=$(BUILD)/$(1)/flow.sdc ECO_LAYER_RC=$(2) \
+	  ECO_RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules ECO_REPAIR_TCL=$(PROJECT_ROOT)/tools/eco_repair.tcl \
+	  ECO_ODB=$(call eco_results,$(1))/5_2_route.odb DONT_USE_CELLS="$(DSV_DONT_USE)" DSV_KIT_UPDATE=$(KIT_UPDATE) \
+	  DSV_ROUTED_HOLD_MARGIN=$(call config_value,$(1),DSV_ROUTED_HOLD_MARGIN) \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/eco/eco.tcl > $(BUILD)/$(1)_eco/eco.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)_eco/eco.log; exit 1)
+	grep -E "^eco:|^worst slack|^tns" $(BUILD)/$(1)_eco/eco.log
+	$(call orfs,$(1)) FLOW_VARIANT=eco LAYER_PARASITICS_FILE=$(2) RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
+	  DSV_KIT_UPDATE=$(KIT_UPDATE) $(5) do-5_3_fillcell do-5_route do-finish do-gds
+	$(PYTHON) $(PROJECT_ROOT)/flow/escape_def_names.py $(call eco_results,$(1))/6_final.def $(BUILD)/$(1)_eco/final/$(1).def
+	$(PYTHON) $(PROJECT_ROOT)/flow/gds_zero_dates.py $(call eco_results,$(1))/6_final.gds $(BUILD)/$(1)_eco/final/$(1).gds
+	cp $(call eco_results,$(1))/6_final.v $(BUILD)/$(1)_eco/final/$(1).v
+endef
+
+SLICE_ECO_INPUTS = $(SLICE_FINAL)/dsv_slice.def $(BUILD)/dsv_slice/flow.sdc $(KIT_UPDATE)/rcx_patterns.rules \
+  $(KIT_UPDATE)/setRC.tcl $(PROJECT_ROOT)/flow/eco/eco.tcl $(PROJECT_ROOT)/tools/eco_repair.tcl \
+  $(PROJECT_ROOT)/flow/dsv_slice/config.mk
+
+$(SLICE_ECO)/inputs.sha: content-changed $(SLICE_ECO_INPUTS)
+	$(call content_stamp,$(SLICE_ECO_INPUTS))
+
+$(SLICE_ECO)/final/dsv_slice.def: $(SLICE_ECO)/inputs.sha
+	$(call eco_level,dsv_slice,$(KIT_UPDATE)/setRC.tcl,$(SLICE_MACRO_LIBS),$(SLICE_MACRO_LIBS))
+
+# the ECO slice's views for the top, timed on the kit update's wires, one corner a session
+define eco_slice_view
+	DESIGN_NAME=dsv_slice VIEW_CORNER=$(1) VIEW_LIBS="$(call dsv_corner_libs,$(2)) $(SLICE_MACRO_LIBS)" \
+	  VIEW_ODB=$(call eco_results,dsv_slice)/6_final.odb VIEW_SDC=$(BUILD)/dsv_slice/flow.sdc VIEW_ROUTED=1 \
+	  VIEW_LIB=$(SLICE_ECO_VIEWS)/dsv_slice_$(1).lib $(3) PLATFORM_DIR=$(KIT_UPDATE) \
+	  $(LAYPNR) -exit $(PROJECT_ROOT)/flow/write_views.tcl > $(SLICE_ECO_VIEWS)/$(1).log 2>&1 \
+	  || (tail -20 $(SLICE_ECO_VIEWS)/$(1).log; exit 1)
+endef
+
+$(SLICE_ECO_VIEWS)/dsv_slice.lef: $(SLICE_ECO)/final/dsv_slice.def $(PROJECT_ROOT)/flow/write_views.tcl
+	mkdir -p $(SLICE_ECO_VIEWS)
+	$(call eco_slice_view,slow,SS,VIEW_LEF=$(SLICE_ECO_VIEWS)/dsv_slice.lef)
+	$(call eco_slice_view,fast,FF)
+	$(call eco_slice_view,typical,TT)
+
+TOP_ECO_INPUTS = $(TOP_FINAL)/dsv_top.def $(BUILD)/dsv_top/flow.sdc $(KIT_UPDATE)/rcx_patterns.rules \
+  $(KIT_UPDATE)/setRC.tcl $(PROJECT_ROOT)/flow/eco/eco.tcl $(PROJECT_ROOT)/tools/eco_repair.tcl \
+  $(PROJECT_ROOT)/flow/eco/dsv_top_layer_rc.tcl $(PROJECT_ROOT)/flow/dsv_top/config.mk $(PROJECT_ROOT)/tools/dsv_top.env \
+  $(SLICE_ECO_VIEWS)/dsv_slice.lef $(SLICE_ECO_VIEWS)/dsv_slice_slow.lib $(SLICE_ECO_VIEWS)/dsv_slice_fast.lib \
+  $(SLICE_ECO)/final/dsv_slice.gds
+
+$(SLICE_ECO_VIEWS)/dsv_slice_slow.lib $(SLICE_ECO_VIEWS)/dsv_slice_fast.lib: $(SLICE_ECO_VIEWS)/dsv_slice.lef ;
+$(SLICE_ECO)/final/dsv_slice.gds: $(SLICE_ECO)/final/dsv_slice.def ;
+
+$(TOP_ECO)/inputs.sha: content-changed $(TOP_ECO_INPUTS)
+	$(call content_stamp,$(TOP_ECO_INPUTS))
+
+TOP_ECO_SLOW_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(SLICE_ECO_VIEWS)/dsv_slice_slow.lib
+TOP_ECO_FAST_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(SLICE_ECO_VIEWS)/dsv_slice_fast.lib
+TOP_ECO_FLOW = SLICE_VIEWS=$(SLICE_ECO_VIEWS) ADDITIONAL_GDS=$(SLICE_ECO)/final/dsv_slice.gds
+
+$(TOP_ECO)/final/dsv_top.def: $(TOP_ECO)/inputs.sha
+	$(call eco_level,dsv_top,$(PROJECT_ROOT)/flow/eco/dsv_top_layer_rc.tcl,$(TOP_ECO_SLOW_LIBS),$(TOP_ECO_FAST_LIBS),$(TOP_ECO_FLOW))
+
+.PHONY: eco-slice eco-top
+eco-slice: route-slice
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk $(SLICE_ECO_VIEWS)/dsv_slice.lef
+
+eco-top: eco-slice route-top
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk $(TOP_ECO)/final/dsv_top.def
+
+# views of the ECO top for the chip, on the kit update's wires
+TOP_ECO_VIEWS = $(TOP_ECO)/views
+
+define eco_top_view
+	DESIGN_NAME=dsv_top VIEW_CORNER=$(1) VIEW_ROUTED=1 VIEW_ODB=$(call eco_results,dsv_top)/6_final.odb \
+	  VIEW_LIBS="$(call dsv_corner_libs,$(2)) $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(SLICE_ECO_VIEWS)/dsv_slice_$(1).lib" \
+	  VIEW_SDC=$(TOP_VIEWS)/views.sdc VIEW_LIB=$(TOP_ECO_VIEWS)/dsv_top_$(1).lib $(3) PLATFORM_DIR=$(KIT_UPDATE) \
+	  $(LAYPNR) -exit $(PROJECT_ROOT)/flow/write_views.tcl > $(TOP_ECO_VIEWS)/$(1).log 2>&1 \
+	  || (tail -20 $(TOP_ECO_VIEWS)/$(1).log; exit 1)
+endef
+
+$(TOP_ECO_VIEWS)/dsv_top.lef: $(TOP_ECO)/final/dsv_top.def $(TOP_VIEWS)/views.sdc $(PROJECT_ROOT)/flow/write_views.tcl
+	mkdir -p $(TOP_ECO_VIEWS)
+	$(call eco_top_view,slow,SS,VIEW_LEF=$(TOP_ECO_VIEWS)/dsv_top.lef)
+	$(call eco_top_view,fast,FF)
+	$(call eco_top_view,typical,TT)
+
+# the ECO levels' chains shifted through their final netlists
+.PHONY: views-top-eco scan-shift-eco
+views-top-eco: eco-top
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk $(TOP_ECO_VIEWS)/dsv_top.lef
+
+scan-shift-eco:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk scan-sim-slice scan-sim-top SCAN_SIM=$(BUILD)/scan_sim_eco \
+	  SCAN_SLICE_NETLIST=$(SLICE_ECO)/final/dsv_slice.v SCAN_TOP_NETLIST=$(TOP_ECO)/final/dsv_top.v

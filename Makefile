@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 NUM_CORES ?= 8
 
-.PHONY: all ci ci-function ci-layout ci-early signoff handoff targets targets-fault own-checks images model model-faults model-test clean
+.PHONY: all ci ci-function ci-layout ci-early signoff signoff-baseline signoff-eco eco handoff targets targets-fault \
+  targets-eco targets-fault-eco own-checks own-checks-eco images model model-faults model-test clean
 
 all: ci
 
@@ -15,47 +16,79 @@ ci-function: bench-four-state bench-four-state-fault
 	signoff run signoff/dsv_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice -j $(NUM_CORES)
 	signoff run signoff/dsv_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(NUM_CORES)
 
-ci-layout: place-slice equivalence-slice floorplan-check-slice scan-chains-slice scan-chains-cases scan-chains-fault targets-fault
+ci-layout: place-slice equivalence-slice floorplan-check-slice scan-chains-slice scan-chains-cases scan-chains-fault targets-fault \
+  targets-fault-eco
 
 # the slice is judged on its placed DEF, the top on its synthesized netlist
 ci-early: place-slice synth-top
 	signoff run signoff/dsv_slice.toml --early build/dsv_slice/global_place.def --out build/signoff/ci_slice_early -j $(NUM_CORES)
 	signoff run signoff/dsv_top.toml --early build/dsv_top/synth/dsv_top.v --out build/signoff/ci_top_early -j $(NUM_CORES)
 
-# whole sign-off of every level from the routed layouts
+# whole sign-off of every level from the routed layouts, the baseline and then the kit update's ECO;
 # every level is run and every check made even after a failure, and the target fails at the end;
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
-signoff: route-slice views-slice route-top
+signoff:
+	status=0; \
+	  $(MAKE) signoff-baseline || status=1; \
+	  $(MAKE) signoff-eco || status=1; \
+	  exit $$status
+
+signoff-baseline: route-slice views-slice route-top
 	status=0; \
 	  signoff run signoff/dsv_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	  signoff run signoff/dsv_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k targets own-checks || status=1; \
 	  exit $$status
 
-# hand-off of both routed levels: layout, abstract, timing views at each corner, netlist, parasitics,
-# constraints by mode and pin order, with their checksums
-HANDOFF = build/handoff/baseline
-handoff_files = build/$(1)/final/$(1).gds build/$(1)/final/$(1).v $(call results,$(1))/6_final.spef \
-  build/$(1)/views/$(1).lef $(foreach corner,slow fast typical,build/$(1)/views/$(1)_$(corner).lib) \
+# the kit update taken by ECO on the signed-off layouts of both levels
+eco: eco-top
+
+signoff-eco: eco-top
+	status=0; \
+	  signoff run signoff/dsv_slice_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/dsv_top_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k targets-eco own-checks-eco || status=1; \
+	  python3 flow/eco/eco_record.py -o build/eco/eco_record.rst || status=1; \
+	  exit $$status
+
+# hand-off of both routed levels before and after the ECO: layout, abstract, timing views at each
+# corner, netlist, parasitics, constraints by mode and pin order, with their checksums, and the ECO record
+HANDOFF = build/handoff
+handoff_files = $(2)/final/$(1).gds $(2)/final/$(1).v $(3)/6_final.spef $(2)/views/$(1).lef \
+  $(foreach corner,slow fast typical,$(2)/views/$(1)_$(corner).lib) \
   $(foreach mode,func scan shift,constraints/$(1).$(mode).sdc) build/$(1)/floorplan/pin_order.tcl
 
-handoff: route-slice views-slice route-top views-top
+define handoff_level
+	mkdir -p $(HANDOFF)/$(4)/$(1)
+	cp $(call handoff_files,$(1),$(2),$(3)) $(HANDOFF)/$(4)/$(1)
+	mv $(HANDOFF)/$(4)/$(1)/6_final.spef $(HANDOFF)/$(4)/$(1)/$(1).spef
+endef
+
+handoff: route-slice views-slice route-top views-top views-top-eco
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/dsv_slice $(HANDOFF)/dsv_top
-	cp $(call handoff_files,dsv_slice) $(HANDOFF)/dsv_slice
-	cp $(call handoff_files,dsv_top) $(HANDOFF)/dsv_top
-	mv $(HANDOFF)/dsv_slice/6_final.spef $(HANDOFF)/dsv_slice/dsv_slice.spef
-	mv $(HANDOFF)/dsv_top/6_final.spef $(HANDOFF)/dsv_top/dsv_top.spef
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
+	$(call handoff_level,dsv_slice,build/dsv_slice,$(call results,dsv_slice),baseline)
+	$(call handoff_level,dsv_top,build/dsv_top,$(call results,dsv_top),baseline)
+	$(call handoff_level,dsv_slice,build/dsv_slice_eco,$(call eco_results,dsv_slice),eco)
+	$(call handoff_level,dsv_top,build/dsv_top_eco,$(call eco_results,dsv_top),eco)
+	cp build/eco/eco_record.rst $(HANDOFF)/eco/
+	cd $(HANDOFF) && sha256sum */*/* eco/eco_record.rst > SHA256SUMS && cat SHA256SUMS
 
 # the project's own checks of the routed levels: chains traced and shifted, four-state reset, flat timing
 own-checks: scan-chains-top scan-shift-slice scan-shift-top scan-shift-fault reset-x reset-x-fault \
   flat-timing flat-timing-fault
 
+# the same on the ECO levels; the four-state reset simulation runs on the RTL, which the ECO keeps
+own-checks-eco: scan-shift-eco flat-timing-eco
+
 # targets that sign-off does not judge, from the routed levels and their last whole sign-off runs
 targets:
 	mkdir -p build/targets
 	python3 flow/check_targets.py --json build/targets/targets.json
+
+# the ECO levels, with what they changed against the baseline's layouts
+targets-eco:
+	mkdir -p build/targets
+	python3 flow/check_targets.py --eco --json build/targets/targets_eco.json
 
 # the same checks on small layouts that miss every target; passes only when each check fails
 targets-fault:
@@ -65,6 +98,14 @@ targets-fault:
 	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl \
 	  --cell-budget dsv_slice=2 --cell-budget dsv_top=2 \
 	  --expect-fail --json build/targets/fault.json
+
+targets-fault-eco:
+	mkdir -p build/targets
+	python3 flow/check_targets.py --eco --build tests/cases/targets \
+	  --pin-order dsv_slice=tests/cases/targets/dsv_slice/pin_order.tcl \
+	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl \
+	  --cell-budget dsv_slice=2 --cell-budget dsv_top=2 \
+	  --expect-fail --json build/targets/fault_eco.json
 
 # scan chains traced from the placed levels; the top reads the slice netlist that its views came from
 SCAN_PLACED_SLICE = $(if $(wildcard build/dsv_slice/final/dsv_slice.v),build/dsv_slice/final/dsv_slice.v,build/dsv_slice/global_place.v)

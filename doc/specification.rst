@@ -1004,6 +1004,38 @@ with 5% derates on cells and nets and 10% on the SRAMs. Every SRAM input keeps
 west of each SRAM. Each crossing between the clocks has a ``set_max_delay`` of
 1.0 ns and a ``set_false_path -hold`` with its reason in the constraints.
 
+Kit update
+----------
+
+After first sign-off the kit bans every xp33 cell in all Vt flavors and all
+SLVT flops and latches, and raises wire capacitance per unit length by 10% on
+M1 to M7 with resistance unchanged. ``flow/eco/kit_update.py`` applies the
+capacitance to copies of the kit's extraction rules and of the layer RC, and
+the ECO's sign-off configurations (``signoff/dsv_slice_eco.toml`` and
+``signoff/dsv_top_eco.toml``) extract with those rules at every corner.
+
+The banned cells have been on the list of unused cells since the first
+synthesis, and an integrated clock gate counts as a latch there, so neither
+signed-off level holds one. The ECO is therefore a timing ECO. It is a script
+on each level's signed-off database and leaves the RTL, the constraints and
+the scripts that build that database as they are:
+
+#. Banned instances are counted. An SLVT flop or latch would take the LVT cell
+   of the same footprint, and an xp33 cell would stop the ECO, because no
+   cell of its size replaces it.
+#. The fillers are taken out, and setup is repaired to 5 ps and hold to the
+   level's routed margin of 10 ps on the new extraction, with the router
+   mending what the repair moved.
+#. The flow lays the fillers again and writes the final views and GDS.
+
+The slice is done first and its views are written again on the new wires;
+the top runs on them and merges the ECO slice's GDS. The outlines, pins, pin
+order, macro placement and logic stay as they are, which the sign-off's
+``frozen`` check and the ECO's targets (``make targets-eco``) hold, and the
+instances that the ECO adds, removes, resizes or moves stay under 6% of each
+level's cells. The before and after figures of both levels are written to the
+ECO record (``make signoff-eco``).
+
 Budgets
 =======
 

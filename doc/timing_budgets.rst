@@ -145,6 +145,13 @@ so they are false paths there. Synthesis merges the bypass into the gates
 after it, and without the false path the timer traced the closed bypass into
 every register of the slices, 52.8 ps short of the bound in flat timing
 (run r36). Each pin has an input delay of 0 on the clock of its own domain.
+The false path to the slices ends on their ``core_rst_n`` pin, which is a
+hierarchical pin once the slices' netlists are read in flat timing. The timer
+then lets paths run through it into the slices' clock gates, and warns that no
+path can end there (STA-3440). Flat timing therefore reads the same exception
+written through that pin (``constraints/dsv_top.flat.sdc``). Without it the
+ECO's flat run failed by 6.5 ps from ``core_rst_n`` to a miss entry's clock
+gate enable in a slice.
 
 Margins in the layout
 ---------------------

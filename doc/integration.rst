@@ -110,14 +110,19 @@ The 96 copies
 
 Power per copy is 155.3 mW on the testbench's workload at the typical corner
 (sign-off run r47), of which 116.5 mW are the twenty banks' stated 3 mW each
-and their Liberty power, so 96 copies take about 14.9 W.
+and their Liberty power, so 96 copies take about 14.9 W. After the kit
+update's ECO it is 155.5 mW (run r53).
 
 Views handed off
 ================
 
-``make handoff`` collects the views of the routed baseline into
-``build/handoff/baseline``, one folder a level, with their SHA-256 sums. The
-views of the ECO of the kit update are not built yet. The timing views are
+``make handoff`` collects the views of both routed levels before the kit
+update's ECO into ``build/handoff/baseline`` and after it into
+``build/handoff/eco``, one folder a level, with their SHA-256 sums and the ECO
+record. The ECO views are timed and extracted on the kit update's wire
+capacitance. The ECO leaves the slice as it was, so its ECO layout and
+netlist equal the baseline's and only its timing views and parasitics
+differ. The timing views are
 written from the routed layouts on extracted wires, one corner a session, so
 that each keeps its own clock-to-output, and without the clocks' driving
 cell, which a timing model would count into every arc. The constraints source
@@ -155,8 +160,9 @@ registers that the port budgets count from.
      - ``pin_order.tcl``
      - the pin placement as read by the layout, for each level
    * - ECO record
-     - not built yet
-     - the changed instances per level and the figures before and after
+     - ``eco/eco_record.rst``
+     - each level's sign-off figures before and after the ECO, and the
+       instances that the ECO changed
 
 Neighbours
 ==========

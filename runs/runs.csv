@@ -66,3 +66,9 @@ r44,dsv_top,routed GDS with clock leaves of 24 registers,0.7,0,12.7,2259,0,44686
 r45,dsv_top,whole sign-off of r44 with --record (stopped),0.2,-,11.9,-,-,-,37816,r34_first_full_signoff.rst
 r46,dsv_slice,whole sign-off on the undated GDS (SIGNOFF PASS),30.9,-,11.0,-,0,-,19560,r34_first_full_signoff.rst
 r47,dsv_top,whole sign-off of r44 with --record (SIGNOFF PASS),0.2,-,11.9,-,0,-,37816,r34_first_full_signoff.rst
+r48,dsv_slice,whole sign-off by make signoff from a clean checkout of 0b9a4f8 (SIGNOFF PASS),30.9,-,11.0,-,0,-,19560,r48_release_and_kit_update_eco.rst
+r49,dsv_top,whole sign-off by make signoff from a clean checkout of 0b9a4f8 (SIGNOFF PASS),0.2,-,11.9,-,0,-,37816,r48_release_and_kit_update_eco.rst
+r50,dsv_slice,kit update ECO session (no cell changed),14.4,0,12.4,-,0,-,19560,r48_release_and_kit_update_eco.rst
+r51,dsv_top,kit update ECO session,11.7,0,14.1,-,0,-,38006,r48_release_and_kit_update_eco.rst
+r52,dsv_slice,whole sign-off of the ECO with --record (SIGNOFF PASS),23.6,-,11.8,-,0,-,19560,r48_release_and_kit_update_eco.rst
+r53,dsv_top,whole sign-off of the ECO with --record (SIGNOFF PASS),11.8,-,13.4,-,0,-,38006,r48_release_and_kit_update_eco.rst

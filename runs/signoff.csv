@@ -18,6 +18,25 @@ dsv_slice,setup_slack_ns,0.030935
 dsv_slice,synth_cells,15929
 dsv_slice,timed_endpoints,20954
 dsv_slice,wire_length_um,174595
+dsv_slice_eco,bench_cycles,10588
+dsv_slice_eco,bench_hit_latency_max_cycles,7
+dsv_slice_eco,bench_hit_quads_per_kcycle,1000
+dsv_slice_eco,bench_hit_quads_per_kcycle_under_refill,555
+dsv_slice_eco,bench_hit_window_end_ns,9477
+dsv_slice_eco,bench_hit_window_start_ns,6658
+dsv_slice_eco,bench_stencil_footprint_quads_per_kcycle,612
+dsv_slice_eco,cell_area_um2,3358.17
+dsv_slice_eco,core_area_um2,8859.01
+dsv_slice_eco,die_area_um2,9312.39
+dsv_slice_eco,excepted_endpoints,0
+dsv_slice_eco,exceptions,2
+dsv_slice_eco,hold_slack_ns,0.011831
+dsv_slice_eco,period_ns,1
+dsv_slice_eco,power_mw,32.1815
+dsv_slice_eco,setup_slack_ns,0.023573
+dsv_slice_eco,synth_cells,15929
+dsv_slice_eco,timed_endpoints,20954
+dsv_slice_eco,wire_length_um,174595
 dsv_top,bench_cycles,10588
 dsv_top,bench_hit_latency_max_cycles,7
 dsv_top,bench_hit_quads_per_kcycle,1000
@@ -38,3 +57,23 @@ dsv_top,setup_slack_ns,0.000233
 dsv_top,synth_cells,24809
 dsv_top,timed_endpoints,37371
 dsv_top,wire_length_um,499864
+dsv_top_eco,bench_cycles,10588
+dsv_top_eco,bench_hit_latency_max_cycles,7
+dsv_top_eco,bench_hit_quads_per_kcycle,1000
+dsv_top_eco,bench_hit_quads_per_kcycle_under_refill,555
+dsv_top_eco,bench_hit_window_end_ns,9477
+dsv_top_eco,bench_hit_window_start_ns,6658
+dsv_top_eco,bench_stencil_footprint_quads_per_kcycle,612
+dsv_top_eco,cell_area_um2,5958.22
+dsv_top_eco,core_area_um2,59837.8
+dsv_top_eco,die_area_um2,60928.9
+dsv_top_eco,excepted_endpoints,7404
+dsv_top_eco,exceptions,20
+dsv_top_eco,hold_slack_ns,0.013369
+dsv_top_eco,max_delays_ns,1
+dsv_top_eco,period_ns,1
+dsv_top_eco,power_mw,155.525
+dsv_top_eco,setup_slack_ns,0.011839
+dsv_top_eco,synth_cells,24809
+dsv_top_eco,timed_endpoints,37371
+dsv_top_eco,wire_length_um,500084

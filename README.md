@@ -24,15 +24,23 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 
 RTL freeze is declared at commit dba0749. Both levels are built by `make` from
 RTL to a routed GDS at the outlines of the freeze, with their scan chains
-stitched and no router violation. The sign-off command passes both levels:
-SIGNOFF PASS for the slice (run r46) and for the top with the slice as a
-hardened block (run r47), with their figures recorded in `runs/signoff.csv`.
-Those runs were made from a second checkout of the same commit, where the
-lock check has nothing to compare and is not applicable; CI runs it. The
-project's own checks pass on the same layouts. `make handoff` collects the
-hand-off views of both routed levels (see the integration notes). Not yet
-done: the kit-update ECO and its views. `signoff/pending` holds one project item, on the
-locked cell limits.
+stitched and no router violation, and the kit update is taken by ECO on those
+layouts. The sign-off command passes every level:
+
+- Baseline: SIGNOFF PASS for the slice and for the top with the slice as a
+  hardened block, in one `make signoff` from a clean checkout of commit
+  0b9a4f8 (runs r48 and r49, the lock check included), where the target
+  script and the project's own checks passed too. The figures equal those of
+  runs r46 and r47.
+- Kit-update ECO: SIGNOFF PASS for both ECO levels on the new extraction
+  rules (runs r52 and r53), with their targets, flat timing and scan shift
+  passing. The slice needed no change; the top changed 0.88% of its cells.
+
+`make handoff` collects the hand-off views of both levels before and after
+the ECO (see the integration notes). Open: the whole `make signoff` with the
+ECO included has not yet been run in one go from a clean checkout; its parts
+ran from this checkout's build. `signoff/pending` holds one project item, on
+the locked cell limits.
 
 | area | state |
 |---|---|
@@ -41,49 +49,53 @@ locked cell limits.
 | Murphi models | both pass; thirteen fault variants fail as they should |
 | RTL | frozen at dba0749, `OUTSTANDING_MISSES` = 12 |
 | testbench | twelve runs, passing in both simulators; coverage and mutants pass at both levels, in CI |
-| scan | 4 chains a slice and 17 at the top, stitched by location and reordered by clock leaf; traced and shifted through every chain |
+| scan | 4 chains a slice and 17 at the top, stitched by location and reordered by clock leaf; traced and shifted through every chain, before and after the ECO |
 | layout | slice r32, top r44, both routed to GDS with no router violation |
-| whole sign-off | slice SIGNOFF PASS (r46), top SIGNOFF PASS (r47), figures recorded |
-| project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on r32 and r44, and each fails on its bad input |
-| hand-off views | baseline of both levels built by `make handoff` |
-| kit-update ECO | not started |
+| whole sign-off | slice and top SIGNOFF PASS (r48, r49 from a clean checkout; r46, r47 recorded) |
+| kit-update ECO | slice r50 (no change), top r51; SIGNOFF PASS r52, r53, figures recorded |
+| project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on both layouts and their ECOs, and each fails on its bad input |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels before and after the ECO, and the ECO record, by `make handoff` |
 
 ## Targets and results
 
-The layouts are those of runs r32 (slice) and r44 (top), built from commit
-a75409d, whose RTL is that of the freeze. Timing is the sign-off command's,
-with extracted parasitics, 5% OCV and the uncertainty, the top counting the
-slices by their views; flat timing is the project's own run of both routed
-netlists and parasitics together. Targets that sign-off does not judge come
-from `make targets` and `make own-checks` on the same layouts.
+The baseline layouts are those of runs r32 (slice) and r44 (top), built from
+commit a75409d, whose RTL is that of the freeze, and rebuilt unchanged from
+commit 0b9a4f8 for runs r48 and r49. The ECO layouts are runs r50 and r51 of
+commit 6cb92e5. Timing is the sign-off command's, with extracted parasitics,
+5% OCV and the uncertainty, the top counting the slices by their views; flat
+timing is the project's own run of both routed netlists and parasitics
+together. Targets that sign-off does not judge come from `make targets`,
+`make targets-eco` and the own checks on the same layouts.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core_clk, slice | 1.0 GHz at SS | setup +30.9 ps at SS, hold +11.0 ps at FF, both modes | r46 |
-| core_clk, top | 1.0 GHz at SS | setup +0.2 ps at SS, hold +11.9 ps at FF, both modes | r47 |
-| core_clk, flat | 1.0 GHz at SS | setup +0.6 ps (across the slice boundary), +22.7 ps inside a slice; hold +12.6 ps | r44, flat timing |
-| setup and hold uncertainty | 30 ps, 8 ps | in the constraints of both levels; the sign-off sdc check passes | r46, r47 |
-| port budgets | req 450, ret 500, rfr 400, rfq 450 ps, APB 4 ns | constrained from the mean clock arrival; the sign-off constrained check passes | r47 |
-| hit rate | 1,000 quads per 1,000 cycles | 1,000, also within one tile | bench, test=workload |
-| hit latency | at most 9 cycles | 7 | bench, test=workload |
-| SLVT share | at most 28% of cells | slice 0.6%, top 3.2% | r32, r44 |
-| banned cells of the kit update | none (xp33, SLVT flops and latches) | none at either level | r32, r44 |
-| slice utilization | 54% at RTL freeze | 53.8% synthesized with scan flops, 58.8% routed | r32 |
-| slice outline | from 54% | 149.958 x 62.10 um | r32 |
-| top outline | 1.6:1, long side north | 312.12 x 195.21 um (1.599:1) | r44 |
-| channels | at most 12 um | 10.03 um between columns, 10.26 um between rows, 10.28 um to the metadata SRAMs | r44 |
-| cells as placed | about 109,000 | 116,056: 19,560 a slice and 37,816 of the top's own | r32, r44 |
-| scan | full scan, chains within one domain | 4 x 1,232 a slice; 16 chains of 1,745 or 1,746 and one of 78 at the top; 10 synchronizer flops off the chains | r32, r44 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | as set; the sign-off routing check passes at both levels | r46, r47 |
-| power | | slice 32.2 mW (29.1 of it the banks' stated 3 mW each); top 155.3 mW with the slices at their own runs' power | r46, r47 |
-| static IR drop | 0.5% slice, 2.5% top, 3% together | slice 0.40%; top 1.56% (VDD) and 1.58% (VSS) with the slices' power, 1.98% together | r46, r47 |
-| kit-update ECO | every target, under 6% changed cells | not started | |
+| target | limit | baseline | run | after the ECO | run |
+|---|---|---|---|---|---|
+| core_clk, slice | 1.0 GHz at SS | setup +30.9 ps at SS, hold +11.0 ps at FF, both modes | r48 | setup +23.6 ps, hold +11.8 ps | r52 |
+| core_clk, top | 1.0 GHz at SS | setup +0.2 ps at SS, hold +11.9 ps at FF, both modes | r49 | setup +11.8 ps, hold +13.4 ps | r53 |
+| core_clk, flat | 1.0 GHz at SS | setup +0.6 ps (across the slice boundary), +22.7 ps inside a slice; hold +12.6 ps | r44, flat timing | setup +11.3 ps across the boundary, +14.0 ps inside a slice; hold +14.1 ps | r51, flat timing |
+| setup and hold uncertainty | 30 ps, 8 ps | in the constraints of both levels; the sign-off sdc check passes | r48, r49 | the same constraints | r52, r53 |
+| port budgets | req 450, ret 500, rfr 400, rfq 450 ps, APB 4 ns | constrained from the mean clock arrival; the sign-off constrained check passes | r49 | the same | r53 |
+| hit rate | 1,000 quads per 1,000 cycles | 1,000, also within one tile | bench, test=workload | the RTL is unchanged | |
+| hit latency | at most 9 cycles | 7 | bench, test=workload | the RTL is unchanged | |
+| SLVT share | at most 28% of cells | slice 0.6%, top 3.2% | r32, r44 | slice 0.6%, top 3.2% | r50, r51 |
+| banned cells of the kit update | none (xp33, SLVT flops and latches) | none at either level | r32, r44 | none at either level | r50, r51 |
+| changed instances | under 6% a level | | | slice 0 (0%), top 331 of 37,822 (0.88%: 190 added, 133 resized, 8 moved) | r50, r51 |
+| outline, pins, macro placement | unchanged by the ECO | | | unchanged at both levels (targets and sign-off's frozen check) | r52, r53 |
+| slice utilization | 54% at RTL freeze | 53.8% synthesized with scan flops, 58.8% routed | r32 | the same layout | r50 |
+| slice outline | from 54% | 149.958 x 62.10 um | r32 | unchanged | r50 |
+| top outline | 1.6:1, long side north | 312.12 x 195.21 um (1.599:1) | r44 | unchanged | r51 |
+| channels | at most 12 um | 10.03 um between columns, 10.26 um between rows, 10.28 um to the metadata SRAMs | r44 | unchanged | r51 |
+| cells as placed | about 109,000 | 116,056: 19,560 a slice and 37,816 of the top's own | r32, r44 | 116,246 (38,006 at the top) | r50, r51 |
+| scan | full scan, chains within one domain | 4 x 1,232 a slice; 16 chains of 1,745 or 1,746 and one of 78 at the top; 10 synchronizer flops off the chains | r32, r44 | the same chains, shifted | r50, r51 |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | as set; the sign-off routing check passes at both levels | r48, r49 | the same | r52, r53 |
+| power | | slice 32.2 mW (29.1 of it the banks' stated 3 mW each); top 155.3 mW with the slices at their own runs' power | r48, r49 | slice 32.2 mW, top 155.5 mW | r52, r53 |
+| static IR drop | 0.5% slice, 2.5% top, 3% together | slice 0.40%; top 1.56% (VDD) and 1.58% (VSS) with the slices' power, 1.98% together | r48, r49 | slice 0.40%, top 1.58%, 1.98% together | r52, r53 |
 
-The top's setup slack is thin. Its worst path, in flat timing and on the
-views alike, runs from the request queue's head through the tile key's adder
-(`u_distributor`) into the far slices' request buffers; the RTL forms the key
-after the head register, so the path carries the adder and the wire to the
-far slice row in one cycle.
+Before the ECO the top's setup slack was thin. Its worst path, in flat
+timing and on the views alike, runs from the request queue's head through the
+tile key's adder (`u_distributor`) into the far slices' request buffers; the
+RTL forms the key after the head register, so the path carries the adder and
+the wire to the far slice row in one cycle. The kit update's wire capacitance
+made it fail by 22 ps, and the ECO's repair of that path left 11.8 ps.
 
 The split of cells differs from the plan's estimate of 24,000 a slice and
 13,000 at the top: a slice holds 4,928 registers and the top 8,304 of its own.
@@ -111,10 +123,12 @@ sign-off of both levels, and the fault runs of the target and chain scripts.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole sign-off of the slice and then of the top, and then the project's own
 checks (`make targets own-checks`: targets, chain trace, scan shift,
-four-state reset and flat timing, each with its fault run). It runs outside CI.
-Its stages have each been run from this checkout's build, and CI builds the
-slice's views from a clean clone, but the whole of `make signoff` has not yet
-been run in one go from a clean checkout.
+four-state reset and flat timing, each with its fault run). It then takes the
+kit update by ECO on both levels (`make eco`), signs off the ECO levels and
+runs their targets, flat timing and scan shift, and writes the ECO record
+(`make signoff-eco`). It runs outside CI. `make handoff` then collects the
+views. The baseline half ran in one go from a clean checkout of 0b9a4f8 in 69
+minutes on eight threads.
 `make model` runs the Murphi models and `make model-test` the reference
 model's tests.
 

@@ -335,6 +335,10 @@ r47), and the top's workload on its final netlist for power. The project's own s
        traced length with the traced inversion (4 chains of 1,232; 16 of
        1,745 or 1,746 and one of 78).
      - a slice with one flop cut out of chain 2, which must fail on chain 2
+   * - ``make scan-shift-eco``
+     - The same shift through the netlists of the kit update's ECO, whose
+       repair added and resized buffers on the top (run r51).
+     - the slice fault run above
 
 The reset bench holds the RTL's assertions off for the first 5 ns, because
 their ``disable iff`` reads the synchronized core reset, which is unknown

@@ -1,4 +1,4 @@
-Runs r48 to r53: sign-off from a clean checkout, and the kit update's ECO
+Runs r48 to r57: sign-off from a clean checkout, and the kit update's ECO
 =========================================================================
 
 Baseline from a clean checkout (r48, r49)
@@ -144,5 +144,25 @@ ECO levels through every chain and their flat timing. The top's setup slack
 rose from +0.2 ps to +11.8 ps. The repair aimed at 5 ps on the router's
 extraction and ended at 11.7 ps there.
 
-What was not run: the whole ``make signoff`` with the ECO included, from a
-clean checkout, at the time of this record.
+The whole flow from a clean checkout (r54 to r57)
+-------------------------------------------------
+
+``make signoff`` and then ``make handoff`` ran from a clean clone of commit
+a3133f9 with an empty ``HOME`` and eight threads, the ECO included, in 123 and
+4 minutes. Every level passed, the record check against the rows of runs r48,
+r49, r52 and r53 included, and both target scripts and all own checks
+passed. The ECO record (``runs/eco_record.rst``) and the hand-off checksums
+equal those of the runs above.
+
+.. code-block:: text
+
+   SIGNOFF PASS dsv_slice: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, goals, faults
+   SIGNOFF PASS dsv_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+   faults
+   PASS targets: 0 of 23 missed or not measured
+   SIGNOFF PASS dsv_slice_eco: 29 passed; not applicable: antenna, rebuilt,
+   levels, goals, faults
+   SIGNOFF PASS dsv_top_eco: 31 passed; not applicable: antenna, rebuilt,
+   faults
+   PASS targets: 0 of 31 missed or not measured

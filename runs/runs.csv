@@ -72,3 +72,7 @@ r50,dsv_slice,kit update ECO session (no cell changed),14.4,0,12.4,-,0,-,19560,r
 r51,dsv_top,kit update ECO session,11.7,0,14.1,-,0,-,38006,r48_release_and_kit_update_eco.rst
 r52,dsv_slice,whole sign-off of the ECO with --record (SIGNOFF PASS),23.6,-,11.8,-,0,-,19560,r48_release_and_kit_update_eco.rst
 r53,dsv_top,whole sign-off of the ECO with --record (SIGNOFF PASS),11.8,-,13.4,-,0,-,38006,r48_release_and_kit_update_eco.rst
+r54,dsv_slice,whole sign-off by make signoff from a clean checkout of a3133f9 (SIGNOFF PASS),30.9,-,11.0,-,0,-,19560,r48_release_and_kit_update_eco.rst
+r55,dsv_top,whole sign-off by make signoff from a clean checkout of a3133f9 (SIGNOFF PASS),0.2,-,11.9,-,0,-,37816,r48_release_and_kit_update_eco.rst
+r56,dsv_slice,ECO and its whole sign-off in the same make signoff (SIGNOFF PASS),23.6,-,11.8,-,0,-,19560,r48_release_and_kit_update_eco.rst
+r57,dsv_top,ECO and its whole sign-off in the same make signoff (SIGNOFF PASS),11.8,-,13.4,-,0,-,38006,r48_release_and_kit_update_eco.rst

@@ -25,22 +25,21 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 RTL freeze is declared at commit dba0749. Both levels are built by `make` from
 RTL to a routed GDS at the outlines of the freeze, with their scan chains
 stitched and no router violation, and the kit update is taken by ECO on those
-layouts. The sign-off command passes every level:
+layouts. Bangka-DSV is signed off: one `make signoff` from a clean checkout of
+commit a3133f9 gave SIGNOFF PASS at every level, and the target scripts and
+the project's own checks passed.
 
 - Baseline: SIGNOFF PASS for the slice and for the top with the slice as a
-  hardened block, in one `make signoff` from a clean checkout of commit
-  0b9a4f8 (runs r48 and r49, the lock check included), where the target
-  script and the project's own checks passed too. The figures equal those of
-  runs r46 and r47.
+  hardened block (runs r54 and r55), with the same figures as runs r48 and
+  r49 of commit 0b9a4f8.
 - Kit-update ECO: SIGNOFF PASS for both ECO levels on the new extraction
-  rules (runs r52 and r53), with their targets, flat timing and scan shift
-  passing. The slice needed no change; the top changed 0.88% of its cells.
+  rules (runs r56 and r57, as r52 and r53), with their targets, flat timing
+  and scan shift passing. The slice needed no change; the top changed 0.88% of
+  its cells.
 
 `make handoff` collects the hand-off views of both levels before and after
-the ECO (see the integration notes). Open: the whole `make signoff` with the
-ECO included has not yet been run in one go from a clean checkout; its parts
-ran from this checkout's build. `signoff/pending` holds one project item, on
-the locked cell limits.
+the ECO, with the ECO record (`runs/eco_record.rst`; see the integration
+notes). `signoff/pending` holds one project item, on the locked cell limits.
 
 | area | state |
 |---|---|
@@ -51,8 +50,8 @@ the locked cell limits.
 | testbench | twelve runs, passing in both simulators; coverage and mutants pass at both levels, in CI |
 | scan | 4 chains a slice and 17 at the top, stitched by location and reordered by clock leaf; traced and shifted through every chain, before and after the ECO |
 | layout | slice r32, top r44, both routed to GDS with no router violation |
-| whole sign-off | slice and top SIGNOFF PASS (r48, r49 from a clean checkout; r46, r47 recorded) |
-| kit-update ECO | slice r50 (no change), top r51; SIGNOFF PASS r52, r53, figures recorded |
+| whole sign-off | slice and top SIGNOFF PASS (r54, r55 and r48, r49 from clean checkouts; r46, r47 recorded) |
+| kit-update ECO | slice r50 (no change), top r51; SIGNOFF PASS r52, r53 (recorded) and r56, r57 from a clean checkout |
 | project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on both layouts and their ECOs, and each fails on its bad input |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels before and after the ECO, and the ECO record, by `make handoff` |
 
@@ -61,7 +60,8 @@ the locked cell limits.
 The baseline layouts are those of runs r32 (slice) and r44 (top), built from
 commit a75409d, whose RTL is that of the freeze, and rebuilt unchanged from
 commit 0b9a4f8 for runs r48 and r49. The ECO layouts are runs r50 and r51 of
-commit 6cb92e5. Timing is the sign-off command's, with extracted parasitics,
+commit 6cb92e5. One `make signoff` from commit a3133f9 rebuilt all four and
+repeated every figure below (runs r54 to r57). Timing is the sign-off command's, with extracted parasitics,
 5% OCV and the uncertainty, the top counting the slices by their views; flat
 timing is the project's own run of both routed netlists and parasitics
 together. Targets that sign-off does not judge come from `make targets`,
@@ -126,9 +126,9 @@ checks (`make targets own-checks`: targets, chain trace, scan shift,
 four-state reset and flat timing, each with its fault run). It then takes the
 kit update by ECO on both levels (`make eco`), signs off the ECO levels and
 runs their targets, flat timing and scan shift, and writes the ECO record
-(`make signoff-eco`). It runs outside CI. `make handoff` then collects the
-views. The baseline half ran in one go from a clean checkout of 0b9a4f8 in 69
-minutes on eight threads.
+(`make signoff-eco`). It runs outside CI, and took 123 minutes on eight
+threads from a clean checkout of a3133f9. `make handoff` then collects the
+views.
 `make model` runs the Murphi models and `make model-test` the reference
 model's tests.
 

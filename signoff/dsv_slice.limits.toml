@@ -26,3 +26,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze by 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9313

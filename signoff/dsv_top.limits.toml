@@ -74,3 +74,8 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_max_cycles"
 max = 9
+
+# outline fixed at RTL freeze: 1.6:1 over the slice array and the band
+[[goal]]
+figure = "die_area_um2"
+max = 60929

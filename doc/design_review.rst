@@ -145,7 +145,10 @@ Results of those runs are kept with the runs.
        since only M6 crosses them.
      - moderate
      - The metadata SRAMs stand at the east end of the band.
-     - global route of the top with no overflow in the band
+     - open: the top's global route (r44) leaves 8 overflowed gcells in the
+       band and the channel under it, and 726 in the row channel between the
+       east slices; the detailed router clears them (run record Run r44: where
+       the top's global route overflows)
    * - S1
      - A depth-only clear of a D24S8 tile fills depth alone. A later stencil
        miss either returns a stencil never read from memory, or fetches raw

@@ -1045,6 +1045,17 @@ synthesized counts are lower. The budgets of the plan are about 24,000 placed
 cells a slice (about 21,000 synthesized), 13,000 at the top (11,000) and
 109,000 for the block (95,000).
 
+The size bars in the limits, 48,000 cells for the slice and 26,000 for the
+top, are twice these estimates, since synthesis settings alone move the count
+by half. As built, the planned size of each level is corrected to what the
+layouts give: the slice 15,929 cells synthesized (4,928 registers) and 19,560
+placed (run r32), the top 24,809 synthesized and 37,816 placed of its own
+(run r44), and the block 116,056 placed. The top's share is larger than the
+plan's because it holds 8,304 registers of its own, for the request and
+return queues, the miss FIFOs and outstanding table that grow with
+``OUTSTANDING_MISSES``, and the refill arbiter, and because its trunk
+repeaters and port buffers fall at placement.
+
 ``OUTSTANDING_MISSES`` was chosen from the first synthesis of both levels at 8
 and at 12, the ends of the accepted range (run record Run r03: cell counts
 against the sizing parameter). The parameter can not bring both levels to

@@ -39,7 +39,43 @@ the project's own checks passed.
 
 `make handoff` collects the hand-off views of both levels before and after
 the ECO, with the ECO record (`runs/eco_record.rst`; see the integration
-notes). `signoff/pending` holds one project item, on the locked cell limits.
+notes).
+
+Release 1.0 is in preparation and not yet made. The locked limits now hold
+each level's outline fixed at RTL freeze as a goal on its die area (9,313 um2
+for the slice, 60,929 um2 for the top), and the project's copies equal them.
+One `make signoff` at commit fdeb42f, in the working build (not a clean
+checkout), gave SIGNOFF PASS at dsv_slice, dsv_top, dsv_slice_eco and
+dsv_top_eco with those goals in force (die areas 9,312.4 and 60,928.9 um2),
+every target and own check passing, and the figures of the table below and
+of the ECO record unchanged. The release run from a clean checkout has not
+been made.
+
+### Open items
+
+None of these misses a target of the requirements.
+
+- Thin margin: the top's setup slack at SS before the ECO is +0.2 ps (r49,
+  repeated by r55), on the path from the request queue's head through the
+  tile key's adder into the far slices' request buffers; the kit update's
+  wires broke it by 22 ps, and the ECO's repair left +11.8 ps (r53, r57).
+- Global-route overflow: the top's global route (r44) ends with 2,259
+  overflowed gcell edges, 726 of 764 congested gcells in the row channel
+  between the east slices and 8 in the band; the detailed router clears
+  them. The design review's case R17 stays open (run record Run r44: where
+  the top's global route overflows).
+- Structure: the reset ports' false paths to every register's data pin in
+  both modes stand in for the scan-mode bypass that synthesis merged into
+  the gates after it (sign-off's crossing entry on `core_rst_n`); a later
+  release keeps the bypass as its own cell.
+- Estimates: setup at SS and hold at FF of every path that starts or ends at
+  a bank or metadata SRAM, the SRAMs' power and the IR drop computed from it
+  rest on the SRAMs' typical-only Liberty view and a 10% derate. The figures
+  of the table below and of the ECO record are not yet marked as estimates.
+- Hand-off constraints: the SDC files that `make handoff` collects source the
+  sign-off installation's procedure file by absolute path, so a timer
+  without it can't read them. Resolved SDC files are not yet part of the
+  hand-off.
 
 | area | state |
 |---|---|
@@ -99,6 +135,9 @@ made it fail by 22 ps, and the ECO's repair of that path left 11.8 ps.
 
 The split of cells differs from the plan's estimate of 24,000 a slice and
 13,000 at the top: a slice holds 4,928 registers and the top 8,304 of its own.
+The locked cell ceilings (48,000 and 26,000) are the specification's size
+bar, twice each level's estimate; the counts are compared with the estimates
+here.
 
 ## Limits of the design
 

@@ -31,6 +31,27 @@ Common terms
    * - reset inputs in functional mode
      - false path
 
+SRAMs with a typical view only
+------------------------------
+
+The five banks of each slice (``fakeram7_128x64``) and the two metadata SRAMs
+of the top (``fakeram_256x64``) come with one Liberty view, at the typical
+corner. The slow and fast sessions read that same view, so every setup check
+at SS and hold check at FF on a path that starts or ends at one of them would
+otherwise see typical macro timing. The constraints take twice the cells'
+derate on those instances, 0.90 early and 1.10 late, which is what the
+sign-off command asks of an instance with only a typical view, and which
+widens the macros' clock-to-output and pin checks against the cells' 5% OCV.
+
+The derate does not cover the macros' real spread between corners, which no
+view gives: their clock-to-output, setup and hold at SS and FF, their pin
+capacitance and slew tables at those corners, their leakage at SS, and any
+change of their internal power with voltage and temperature. The SRAMs'
+power and the static IR drop computed from it count the typical view's
+figures. Every slack, power and IR figure that rests on these macros is
+therefore an estimate until corner views exist, and the README's target
+table and the ECO record mark it so.
+
 Top ports
 ---------
 

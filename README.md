@@ -71,7 +71,8 @@ None of these misses a target of the requirements.
 - Estimates: setup at SS and hold at FF of every path that starts or ends at
   a bank or metadata SRAM, the SRAMs' power and the IR drop computed from it
   rest on the SRAMs' typical-only Liberty view and a 10% derate. The figures
-  of the table below and of the ECO record are not yet marked as estimates.
+  of the table below and of the ECO record are marked as estimates; the
+  run records' figures are not yet marked.
 - Hand-off constraints: the SDC files that `make handoff` collects source the
   sign-off installation's procedure file by absolute path, so a timer
   without it can't read them. Resolved SDC files are not yet part of the
@@ -105,9 +106,9 @@ together. Targets that sign-off does not judge come from `make targets`,
 
 | target | limit | baseline | run | after the ECO | run |
 |---|---|---|---|---|---|
-| core_clk, slice | 1.0 GHz at SS | setup +30.9 ps at SS, hold +11.0 ps at FF, both modes | r48 | setup +23.6 ps, hold +11.8 ps | r52 |
-| core_clk, top | 1.0 GHz at SS | setup +0.2 ps at SS, hold +11.9 ps at FF, both modes | r49 | setup +11.8 ps, hold +13.4 ps | r53 |
-| core_clk, flat | 1.0 GHz at SS | setup +0.6 ps (across the slice boundary), +22.7 ps inside a slice; hold +12.6 ps | r44, flat timing | setup +11.3 ps across the boundary, +14.0 ps inside a slice; hold +14.1 ps | r51, flat timing |
+| core_clk, slice (estimate) | 1.0 GHz at SS | setup +30.9 ps at SS, hold +11.0 ps at FF, both modes | r48 | setup +23.6 ps, hold +11.8 ps | r52 |
+| core_clk, top (estimate) | 1.0 GHz at SS | setup +0.2 ps at SS, hold +11.9 ps at FF, both modes | r49 | setup +11.8 ps, hold +13.4 ps | r53 |
+| core_clk, flat (estimate) | 1.0 GHz at SS | setup +0.6 ps (across the slice boundary), +22.7 ps inside a slice; hold +12.6 ps | r44, flat timing | setup +11.3 ps across the boundary, +14.0 ps inside a slice; hold +14.1 ps | r51, flat timing |
 | setup and hold uncertainty | 30 ps, 8 ps | in the constraints of both levels; the sign-off sdc check passes | r48, r49 | the same constraints | r52, r53 |
 | port budgets | req 450, ret 500, rfr 400, rfq 450 ps, APB 4 ns | constrained from the mean clock arrival; the sign-off constrained check passes | r49 | the same | r53 |
 | hit rate | 1,000 quads per 1,000 cycles | 1,000, also within one tile | bench, test=workload | the RTL is unchanged | |
@@ -123,8 +124,14 @@ together. Targets that sign-off does not judge come from `make targets`,
 | cells as placed | about 109,000 | 116,056: 19,560 a slice and 37,816 of the top's own | r32, r44 | 116,246 (38,006 at the top) | r50, r51 |
 | scan | full scan, chains within one domain | 4 x 1,232 a slice; 16 chains of 1,745 or 1,746 and one of 78 at the top; 10 synchronizer flops off the chains | r32, r44 | the same chains, shifted | r50, r51 |
 | layers | slice M1-M6, top M1-M7, M8-M9 power | as set; the sign-off routing check passes at both levels | r48, r49 | the same | r52, r53 |
-| power | | slice 32.2 mW (29.1 of it the banks' stated 3 mW each); top 155.3 mW with the slices at their own runs' power | r48, r49 | slice 32.2 mW, top 155.5 mW | r52, r53 |
-| static IR drop | 0.5% slice, 2.5% top, 3% together | slice 0.40%; top 1.56% (VDD) and 1.58% (VSS) with the slices' power, 1.98% together | r48, r49 | slice 0.40%, top 1.58%, 1.98% together | r52, r53 |
+| power (estimate) | | slice 32.2 mW (29.1 of it the banks' stated 3 mW each); top 155.3 mW with the slices at their own runs' power | r48, r49 | slice 32.2 mW, top 155.5 mW | r52, r53 |
+| static IR drop (estimate) | 0.5% slice, 2.5% top, 3% together | slice 0.40%; top 1.56% (VDD) and 1.58% (VSS) with the slices' power, 1.98% together | r48, r49 | slice 0.40%, top 1.58%, 1.98% together | r52, r53 |
+
+Rows marked (estimate) rest in part on the SRAMs' typical-only Liberty view:
+setup at SS and hold at FF of every path that starts or ends at a bank or
+metadata SRAM carry a 10% derate in place of corner views, and the power and
+the IR drop count the SRAMs' typical power (timing budgets, section SRAMs
+with a typical view only). The ECO record marks the same figures.
 
 Before the ECO the top's setup slack was thin. Its worst path, in flat
 timing and on the views alike, runs from the request queue's head through the

@@ -1,6 +1,12 @@
 Run r05: first placement of the top
 ===================================
 
+Estimates: setup at SS, hold at FF, power and IR drop figures in this record
+include the bank and metadata SRAMs, which have a typical Liberty view only.
+Their paths carry a 10% derate in place of corner views and their power is
+the typical view's, so those figures are estimates (Timing budgets, section
+SRAMs with a typical view only).
+
 The first top placement, on the slice views of r04, ended global placement at
 -57.3 ps and detailed placement at -45.9 ps worst slack (SS, ideal clocks, 5%
 derates, 30 ps uncertainty).

@@ -1,6 +1,12 @@
 Run r07: the scan enable in the functional mode
 ===============================================
 
+Estimates: setup at SS, hold at FF, power and IR drop figures in this record
+include the bank and metadata SRAMs, which have a typical Liberty view only.
+Their paths carry a 10% derate in place of corner views and their power is
+the typical view's, so those figures are estimates (Timing budgets, section
+SRAMs with a typical view only).
+
 Run r06 placed the top at +38.6 ps with ``scan_en`` and ``scan_mode`` free in
 the functional mode and arriving 100 ps after the clock. The next change gave
 the two reset inputs an input delay of 0 on their own clocks, because

@@ -1,6 +1,12 @@
 Run r08: the top without timing-driven placement
 ================================================
 
+Estimates: setup at SS, hold at FF, power and IR drop figures in this record
+include the bank and metadata SRAMs, which have a typical Liberty view only.
+Their paths carry a 10% derate in place of corner views and their power is
+the typical view's, so those figures are estimates (Timing budgets, section
+SRAMs with a typical view only).
+
 Timing-driven global placement of the top added 9,288 buffers (+20.9% of the
 placed cell area), which takes the top from 22,630 synthesized cells
 to 32,395 placed. To see whether they were needed, the top was placed once

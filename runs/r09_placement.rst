@@ -1,6 +1,12 @@
 Runs r09 to r11: both levels placed on the derived floorplan
 ============================================================
 
+Estimates: setup at SS, hold at FF, power and IR drop figures in this record
+include the bank and metadata SRAMs, which have a typical Liberty view only.
+Their paths carry a 10% derate in place of corner views and their power is
+the typical view's, so those figures are estimates (Timing budgets, section
+SRAMs with a typical view only).
+
 These runs take the RTL as it stood when they were made, with
 ``OUTSTANDING_MISSES`` at 8, through synthesis, floorplan, scan flop swap,
 power grid, global placement, detailed placement and one round of timing

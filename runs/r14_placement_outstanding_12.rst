@@ -1,6 +1,12 @@
 Runs r14 and r15: both levels with twelve outstanding misses
 ============================================================
 
+Estimates: setup at SS, hold at FF, power and IR drop figures in this record
+include the bank and metadata SRAMs, which have a typical Liberty view only.
+Their paths carry a 10% derate in place of corner views and their power is
+the typical view's, so those figures are estimates (Timing budgets, section
+SRAMs with a typical view only).
+
 The RTL owners set ``OUTSTANDING_MISSES`` to 12 (r03 gave the counts). Both
 levels were rebuilt from synthesis with the same scripts and settings as r09
 and r10, and ``flow/floorplan.py`` derived the slice outline again from the new

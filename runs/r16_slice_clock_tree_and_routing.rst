@@ -1,6 +1,12 @@
 Runs r16 to r18: the slice through clock tree, routing and GDS
 ===============================================================
 
+Estimates: setup at SS, hold at FF, power and IR drop figures in this record
+include the bank and metadata SRAMs, which have a typical Liberty view only.
+Their paths carry a 10% derate in place of corner views and their power is
+the typical view's, so those figures are estimates (Timing budgets, section
+SRAMs with a typical view only).
+
 These runs take the placed slice of r14 (same netlist and floorplan) through
 clock tree synthesis, global and detailed routing, filler cells and the GDS
 merge, with ``make route-slice``. Each stage's database is kept under the

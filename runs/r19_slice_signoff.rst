@@ -1,6 +1,12 @@
 Runs r19, r20 and r27: whole sign-off of the routed slice
 =========================================================
 
+Estimates: setup at SS, hold at FF, power and IR drop figures in this record
+include the bank and metadata SRAMs, which have a typical Liberty view only.
+Their paths carry a 10% derate in place of corner views and their power is
+the typical view's, so those figures are estimates (Timing budgets, section
+SRAMs with a typical view only).
+
 All three runs are ``signoff run signoff/dsv_slice.toml --out
 build/signoff/full_slice -j 8`` on the routed slice of r18, in both modes
 (``func``, ``shift``) and at SS, TT and FF. Each took 16 to 18 minutes. The

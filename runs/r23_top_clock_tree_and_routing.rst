@@ -1,6 +1,12 @@
 Runs r23 and r24: the top through clock tree, routing and GDS
 =============================================================
 
+Estimates: setup at SS, hold at FF, power and IR drop figures in this record
+include the bank and metadata SRAMs, which have a typical Liberty view only.
+Their paths carry a 10% derate in place of corner views and their power is
+the typical view's, so those figures are estimates (Timing budgets, section
+SRAMs with a typical view only).
+
 These runs take the top from synthesis to GDS with ``make route-top``, on the
 views of the routed slice of r18 (``make views-slice``). Because the views
 changed, synthesis, the floorplan and placement of the top ran again; the

@@ -1,6 +1,12 @@
 Runs r28 to r33: scan chains, the top's closure and the round-robin fault
 =========================================================================
 
+Estimates: setup at SS, hold at FF, power and IR drop figures in this record
+include the bank and metadata SRAMs, which have a typical Liberty view only.
+Their paths carry a 10% derate in place of corner views and their power is
+the typical view's, so those figures are estimates (Timing budgets, section
+SRAMs with a typical view only).
+
 These runs took both levels from unstitched scan to routed layouts with every
 chain in place, at the outlines of RTL freeze. Each level was built with
 ``make route-slice views-slice route-top`` on eight threads. The slice takes

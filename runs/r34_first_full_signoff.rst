@@ -1,6 +1,12 @@
 Runs r34 to r47: whole sign-off of both levels at RTL freeze
 ============================================================
 
+Estimates: setup at SS, hold at FF, power and IR drop figures in this record
+include the bank and metadata SRAMs, which have a typical Liberty view only.
+Their paths carry a 10% derate in place of corner views and their power is
+the typical view's, so those figures are estimates (Timing budgets, section
+SRAMs with a typical view only).
+
 The whole sign-off (``signoff run signoff/NAME.toml -j 6``, both modes, the
 SS, TT and FF corners) ran on the slice of run r32 and on the tops of runs r33
 and r36. Each slice run took about 25 minutes and each top run about 30.

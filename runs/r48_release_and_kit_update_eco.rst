@@ -1,6 +1,12 @@
 Runs r48 to r57: sign-off from a clean checkout, and the kit update's ECO
 =========================================================================
 
+Estimates: setup at SS, hold at FF, power and IR drop figures in this record
+include the bank and metadata SRAMs, which have a typical Liberty view only.
+Their paths carry a 10% derate in place of corner views and their power is
+the typical view's, so those figures are estimates (Timing budgets, section
+SRAMs with a typical view only).
+
 Baseline from a clean checkout (r48, r49)
 -----------------------------------------
 

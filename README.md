@@ -71,8 +71,9 @@ None of these misses a target of the requirements.
 - Estimates: setup at SS and hold at FF of every path that starts or ends at
   a bank or metadata SRAM, the SRAMs' power and the IR drop computed from it
   rest on the SRAMs' typical-only Liberty view and a 10% derate. The figures
-  of the table below and of the ECO record are marked as estimates; the
-  run records' figures are not yet marked.
+  of the table below, of the ECO record and of the run records are marked
+  as estimates; the slack columns of the runs table (`runs/runs.csv`,
+  `wns_ps` and `hold_ps`) count the same paths and are estimates alike.
 - Hand-off constraints: the SDC files that `make handoff` collects source the
   sign-off installation's procedure file by absolute path, so a timer
   without it can't read them. Resolved SDC files are not yet part of the
@@ -131,7 +132,8 @@ Rows marked (estimate) rest in part on the SRAMs' typical-only Liberty view:
 setup at SS and hold at FF of every path that starts or ends at a bank or
 metadata SRAM carry a 10% derate in place of corner views, and the power and
 the IR drop count the SRAMs' typical power (timing budgets, section SRAMs
-with a typical view only). The ECO record marks the same figures.
+with a typical view only). The ECO record and the run records mark the same
+figures.
 
 Before the ECO the top's setup slack was thin. Its worst path, in flat
 timing and on the views alike, runs from the request queue's head through the

@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 NUM_CORES ?= 8
 
-.PHONY: all ci ci-function ci-layout ci-early signoff signoff-baseline signoff-eco eco handoff targets targets-fault \
+.PHONY: all ci ci-function ci-layout ci-early congestion congestion-fault signoff signoff-baseline signoff-eco eco handoff targets targets-fault \
   targets-eco targets-fault-eco own-checks own-checks-eco images model model-faults model-test clean
 
 all: ci
@@ -156,6 +156,34 @@ images: picture-slice picture-top picture-routed-slice picture-routed-top
 	cp build/dsv_top/placed.png doc/images/dsv_top_placed.png
 	cp build/dsv_slice/routed.png doc/images/dsv_slice_routed.png
 	cp build/dsv_top/routed.png doc/images/dsv_top_routed.png
+
+# where the top's global route overflows: the router's congestion markers, counted by floorplan
+# region and drawn over the floorplan (by a Python that has the klayout module)
+PYTHON_EXE ?= python3
+TOP_CONGESTION = build/dsv_top/flow/reports/asap7/dsv_top/base/congestion.rpt
+congestion_inputs = --def build/dsv_top/placed.def
+congestion_picture = $(PYTHON_EXE) flow/congestion_picture.py $(1) --def $(2) \
+  --lef build/dsv_slice/views/dsv_slice.lef --lef $(ASAP7_DIR)/lef/fakeram_256x64.lef --png $(3)
+
+congestion: route-top
+	mkdir -p build/congestion
+	python3 flow/congestion_regions.py $(TOP_CONGESTION) --def build/dsv_top/placed.def > build/congestion/regions.txt
+	cat build/congestion/regions.txt
+	$(call congestion_picture,$(TOP_CONGESTION),build/dsv_top/placed.def,build/congestion/dsv_top_congestion.png)
+
+# both scripts must stop on a report without markers and on a floorplan without four slices
+congestion-fault: route-top
+	mkdir -p build/congestion/fault
+	: > build/congestion/fault/empty.rpt
+	grep -v "^ *- u_slice3 " build/dsv_top/placed.def > build/congestion/fault/three_slices.def
+	for case in "build/congestion/fault/empty.rpt build/dsv_top/placed.def" \
+	            "$(TOP_CONGESTION) build/congestion/fault/three_slices.def"; do \
+	  set -- $$case; \
+	  if python3 flow/congestion_regions.py $$1 --def $$2; then echo "congestion-fault: regions passed on $$1 $$2"; exit 1; fi; \
+	  if $(call congestion_picture,$$1,$$2,build/congestion/fault/picture.png); then \
+	    echo "congestion-fault: picture passed on $$1 $$2"; exit 1; fi; \
+	done
+	@echo "congestion-fault: both scripts stopped on each bad input"
 
 model-test:
 	/usr/bin/python3 -m pytest -q model

@@ -146,8 +146,8 @@ Results of those runs are kept with the runs.
      - moderate
      - The metadata SRAMs stand at the east end of the band.
      - open: the top's global route (r44) leaves 8 overflowed gcells in the
-       band and the channel under it, and 726 in the row channel between the
-       east slices; the detailed router clears them (run record Run r44: where
+       band (x 120 to 131 um, away from the SRAMs at its east end), and 726
+       in the row channel between the east slices, at its west mouth; the detailed router clears them (run record Run r44: where
        the top's global route overflows)
    * - S1
      - A depth-only clear of a D24S8 tile fills depth alone. A later stencil

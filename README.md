@@ -60,9 +60,10 @@ None of these misses a target of the requirements.
   tile key's adder into the far slices' request buffers; the kit update's
   wires broke it by 22 ps, and the ECO's repair left +11.8 ps (r53, r57).
 - Global-route overflow: the top's global route (r44) ends with 2,259
-  overflowed gcell edges, 726 of 764 congested gcells in the row channel
-  between the east slices and 8 in the band; the detailed router clears
-  them. The design review's case R17 stays open (run record Run r44: where
+  overflowed gcell edges, 726 of 764 congested gcells at the west mouth of
+  the row channel between the east slices and 8 in the band (x 120 to
+  131 um, away from the metadata SRAMs); the detailed router clears them.
+  `make congestion` counts and draws them. The design review's case R17 stays open (run record Run r44: where
   the top's global route overflows).
 - Structure: the reset ports' false paths to every register's data pin in
   both modes stand in for the scan-mode bypass that synthesis merged into

@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 NUM_CORES ?= 8
 
-.PHONY: all ci ci-function ci-layout ci-early congestion congestion-fault signoff signoff-baseline signoff-eco eco handoff targets targets-fault \
+.PHONY: all ci ci-function ci-layout ci-early congestion congestion-fault resolved-sdc resolved-sdc-fault signoff signoff-baseline signoff-eco eco handoff targets targets-fault \
   targets-eco targets-fault-eco own-checks own-checks-eco images model model-faults model-test clean
 
 all: ci
@@ -52,26 +52,47 @@ signoff-eco: eco-top
 	  exit $$status
 
 # hand-off of both routed levels before and after the ECO: layout, abstract, timing views at each
-# corner, netlist, parasitics, constraints by mode and pin order, with their checksums, and the ECO record
+# corner, netlist, the sign-off extraction, constraints by mode (as written and resolved at each
+# corner) and pin order, with their checksums, and the ECO record
 HANDOFF = build/handoff
-handoff_files = $(2)/final/$(1).gds $(2)/final/$(1).v $(3)/6_final.spef $(2)/views/$(1).lef \
+RESOLVED_SDC = build/resolved_sdc
+handoff_files = $(2)/final/$(1).gds $(2)/final/$(1).v $(2)/views/$(1).lef \
   $(foreach corner,slow fast typical,$(2)/views/$(1)_$(corner).lib) \
-  $(foreach mode,func scan shift,constraints/$(1).$(mode).sdc) build/$(1)/floorplan/pin_order.tcl
+  $(foreach mode,func scan shift,constraints/$(1).$(mode).sdc) build/$(1)/floorplan/pin_order.tcl \
+  $(foreach mode,func shift,$(foreach corner,SS FF TT,$(RESOLVED_SDC)/$(4)/$(1).$(mode).$(corner).sdc))
 
+# sign-off extracts once for all three corners (one rule set on ASAP7); a level whose corners
+# differed would need one file a corner, so the copy stops there
 define handoff_level
 	mkdir -p $(HANDOFF)/$(4)/$(1)
-	cp $(call handoff_files,$(1),$(2),$(3)) $(HANDOFF)/$(4)/$(1)
-	mv $(HANDOFF)/$(4)/$(1)/6_final.spef $(HANDOFF)/$(4)/$(1)/$(1).spef
+	cp $(call handoff_files,$(1),$(2),$(3),$(4)) $(HANDOFF)/$(4)/$(1)
+	cmp build/signoff/$(3)/parasitics/SS.spef build/signoff/$(3)/parasitics/FF.spef
+	cmp build/signoff/$(3)/parasitics/SS.spef build/signoff/$(3)/parasitics/TT.spef
+	cp build/signoff/$(3)/parasitics/SS.spef $(HANDOFF)/$(4)/$(1)/$(1).spef
 endef
 
-handoff: route-slice views-slice route-top views-top views-top-eco
+handoff: route-slice views-slice route-top views-top views-top-eco resolved-sdc
 	rm -rf $(HANDOFF)
-	$(call handoff_level,dsv_slice,build/dsv_slice,$(call results,dsv_slice),baseline)
-	$(call handoff_level,dsv_top,build/dsv_top,$(call results,dsv_top),baseline)
-	$(call handoff_level,dsv_slice,build/dsv_slice_eco,$(call eco_results,dsv_slice),eco)
-	$(call handoff_level,dsv_top,build/dsv_top_eco,$(call eco_results,dsv_top),eco)
+	$(call handoff_level,dsv_slice,build/dsv_slice,dsv_slice,baseline)
+	$(call handoff_level,dsv_top,build/dsv_top,dsv_top,baseline)
+	$(call handoff_level,dsv_slice,build/dsv_slice_eco,dsv_slice_eco,eco)
+	$(call handoff_level,dsv_top,build/dsv_top_eco,dsv_top_eco,eco)
 	cp build/eco/eco_record.rst $(HANDOFF)/eco/
 	cd $(HANDOFF) && sha256sum */*/* eco/eco_record.rst > SHA256SUMS && cat SHA256SUMS
+
+# the constraints resolved for an integrator's timer, for each layout, mode and corner, from the
+# routed netlists and the last whole sign-off runs' extraction; each is read back into a fresh
+# timer session that sources no file and must give sign-off's worst setup and hold slack
+resolved_sdc = python3 flow/resolved_sdc.py $(1) --out $(RESOLVED_SDC) --platform $(ASAP7_DIR) --jobs $(NUM_CORES)
+
+resolved-sdc:
+	$(call resolved_sdc,write)
+	$(call resolved_sdc,check) > $(RESOLVED_SDC)/check.txt; status=$$?; cat $(RESOLVED_SDC)/check.txt; exit $$status
+	$(MAKE) --no-print-directory resolved-sdc-fault
+
+# the unresolved SDC must fail to load, and a file compared with another mode's figures must differ
+resolved-sdc-fault:
+	$(call resolved_sdc,fault) > $(RESOLVED_SDC)/fault.txt; status=$$?; cat $(RESOLVED_SDC)/fault.txt; exit $$status
 
 # the project's own checks of the routed levels: chains traced and shifted, four-state reset, flat timing
 own-checks: scan-chains-top scan-shift-slice scan-shift-top scan-shift-fault reset-x reset-x-fault \

@@ -78,7 +78,8 @@ handoff: route-slice views-slice route-top views-top views-top-eco resolved-sdc
 	$(call handoff_level,dsv_slice,build/dsv_slice_eco,dsv_slice_eco,eco)
 	$(call handoff_level,dsv_top,build/dsv_top_eco,dsv_top_eco,eco)
 	cp build/eco/eco_record.rst $(HANDOFF)/eco/
-	cd $(HANDOFF) && sha256sum */*/* eco/eco_record.rst > SHA256SUMS && cat SHA256SUMS
+	cp $(RESOLVED_SDC)/check.txt $(HANDOFF)/resolved_sdc_check.txt
+	cd $(HANDOFF) && sha256sum */*/* eco/eco_record.rst resolved_sdc_check.txt > SHA256SUMS && cat SHA256SUMS
 
 # the constraints resolved for an integrator's timer, for each layout, mode and corner, from the
 # routed netlists and the last whole sign-off runs' extraction; each is read back into a fresh

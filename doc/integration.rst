@@ -125,10 +125,38 @@ netlist equal the baseline's and only its timing views and parasitics
 differ. The timing views are
 written from the routed layouts on extracted wires, one corner a session, so
 that each keeps its own clock-to-output, and without the clocks' driving
-cell, which a timing model would count into every arc. The constraints source
-the ``at_mean_arrival`` procedure of the sign-off installation
-(``/opt/signoff/sdc.tcl``), which gives the mean clock arrival at the port
-registers that the port budgets count from.
+cell, which a timing model would count into every arc.
+
+The project's constraints (``NAME.func.sdc``, ``NAME.scan.sdc``,
+``NAME.shift.sdc``) source the ``at_mean_arrival`` procedure of the sign-off
+installation (``/opt/signoff/sdc.tcl``), which gives the mean clock arrival at
+the port registers that the port budgets count from. An integrator's timer has
+neither, so it reads the resolved files instead: ``NAME.MODE.CORNER.sdc``, for
+the modes ``func`` and ``shift`` (each with the scan ports' file folded in)
+and the corners ``SS``, ``FF`` and ``TT``. Each was written by OpenROAD from
+the routed netlist and the sign-off extraction after the mode's files were
+read, with the clocks propagated, and gives each port delay as a plain number
+(ps) with ``-reference_pin`` on the register clock pin that it counts from.
+That register is chosen at each corner, so each corner has its own file.
+
+To time a level as sign-off did, read at one corner the cells' Liberty and
+the SRAMs' (and, for the top, the slice's ``dsv_slice_slow.lib``,
+``_fast.lib`` or ``_typical.lib`` from the slice's folder of the same
+variant, since sign-off times the top on the slice's views), the netlist
+``NAME.v``, the resolved file of the mode and corner, and then ``NAME.spef``.
+``make resolved-sdc`` does exactly that in a fresh OpenSTA session that
+refuses to source any file, for every layout, mode and corner, and requires
+sign-off's worst setup and hold slack; the unresolved functional SDC fails
+that load at its first line (``make resolved-sdc-fault``).
+
+One trap of the kit's Liberty: the clock gate ``ICGx*`` passes its clock only
+``when : "(ENA) + (!ENA * SE)"``, which OpenSTA takes as a case on the arc. With
+``SE`` held at 1, as the shift mode holds ``scan_en``, no rising edge then
+passes the gate, and the registers behind it go untimed (the slice's worst
+shift setup read +9,038 ps in place of +5,735 ps). Sign-off times them, and so
+does the check above, on a copy of each sequential library with that condition
+taken off the gate's arcs (``flow/resolved_sdc.py`` writes it under
+``build/resolved_sdc/liberty``). Time the levels with such a copy too.
 
 .. list-table::
    :header-rows: 1
@@ -152,10 +180,17 @@ registers that the port budgets count from.
      - final Verilog with scan stitched, without the physical-only cells
    * - SPEF
      - ``dsv_top.spef``, ``dsv_slice.spef``
-     - the layout's extraction, which is the same at every corner on ASAP7
-   * - SDC
+     - the sign-off extraction, which is the same at every corner on ASAP7
+       (``make handoff`` stops if the corners' files differ); the top's
+       holds the top's own nets, with the slices as macros
+   * - SDC, resolved
+     - ``NAME.func.SS.sdc`` to ``NAME.shift.TT.sdc``
+     - the files an integrator reads: one a mode and corner, plain numbers
+       against a reference register
+   * - SDC, as written
      - ``NAME.func.sdc``, ``NAME.scan.sdc``, ``NAME.shift.sdc``
-     - each mode's own file followed by the scan ports' file
+     - each mode's own file followed by the scan ports' file; they need the
+       sign-off installation's procedure file and load nowhere else
    * - pin order
      - ``pin_order.tcl``
      - the pin placement as read by the layout, for each level

@@ -3,7 +3,7 @@
 # setup and hold slack (ps) at the corner, for flow/resolved_sdc.py to compare with sign-off's.
 #
 # RESOLVED_LIBS      Liberty files of the corner, cells first and macros last
-# RESOLVED_NETLISTS  the level's routed netlist first, then the slice's for the top
+# RESOLVED_NETLISTS  the level's routed netlist (the top reads its slices by their views)
 # RESOLVED_TOP       the level's module
 # RESOLVED_SPEF      the sign-off extraction of the level
 # RESOLVED_SDC       the one SDC file to read

@@ -31,19 +31,32 @@ TOLERANCE_PS = 0.01
 
 
 def layouts(build):
-    """(variant, level, module, netlists, sign-off output) of each layout that is handed off."""
+    """(variant, level, netlists, slice views, sign-off output) of each layout that is handed off.
+
+    Sign-off times the top on the slices' views (LEF and Liberty of each corner), as a macro, so the
+    top is read here the same way."""
     def level(variant, name, slice_dir, top_dir):
-        slice_v = f"{build}/{slice_dir}/final/dsv_slice.v"
         if name == "dsv_slice":
-            netlists = [slice_v]
+            netlists, views = [f"{build}/{slice_dir}/final/dsv_slice.v"], None
         else:
-            netlists = [f"{build}/{top_dir}/final/dsv_top.v", slice_v]
+            netlists, views = [f"{build}/{top_dir}/final/dsv_top.v"], f"{build}/{slice_dir}/views"
         config = name + ("_eco" if variant == "eco" else "")
-        return variant, name, netlists, f"{build}/signoff/{config}"
+        return variant, name, netlists, views, f"{build}/signoff/{config}"
     return [level("baseline", "dsv_slice", "dsv_slice", None),
             level("baseline", "dsv_top", "dsv_slice", "dsv_top"),
             level("eco", "dsv_slice", "dsv_slice_eco", None),
             level("eco", "dsv_top", "dsv_slice_eco", "dsv_top_eco")]
+
+
+VIEW_CORNER = {"SS": "slow", "FF": "fast", "TT": "typical"}
+
+
+def view_libs(views, corner):
+    return [f"{views}/dsv_slice_{VIEW_CORNER[corner]}.lib"] if views else []
+
+
+def view_lefs(views):
+    return [f"{views}/dsv_slice.lef"] if views else []
 
 
 # The kit's clock gate (ICGx*) passes the clock only "when (ENA) + (!ENA * SE)". OpenSTA takes that
@@ -142,19 +155,19 @@ def figure(figures, check, mode, corner):
 
 
 def jobs(args):
-    for variant, level, netlists, signoff_dir in layouts(args.build):
+    for variant, level, netlists, views, signoff_dir in layouts(args.build):
         if args.layout and f"{variant}/{level}" not in args.layout:
             continue
         for mode in MODES:
             for corner in CORNERS:
-                yield variant, level, netlists, signoff_dir, mode, corner
+                yield variant, level, netlists, views, signoff_dir, mode, corner
 
 
-def write_one(args, variant, level, netlists, signoff_dir, mode, corner):
+def write_one(args, variant, level, netlists, views, signoff_dir, mode, corner):
     out = resolved_path(args.out, variant, level, mode, corner)
     os.makedirs(os.path.dirname(out), exist_ok=True)
-    env = {"RESOLVED_LEFS": " ".join(lefs(args.platform)),
-           "RESOLVED_LIBS": " ".join(corner_libs(args.platform, corner, args.out)),
+    env = {"RESOLVED_LEFS": " ".join(lefs(args.platform) + view_lefs(views)),
+           "RESOLVED_LIBS": " ".join(corner_libs(args.platform, corner, args.out) + view_libs(views, corner)),
            "RESOLVED_NETLISTS": " ".join(netlists), "RESOLVED_TOP": level,
            "RESOLVED_SPEF": f"{signoff_dir}/parasitics/{corner}.spef",
            "RESOLVED_SDC": " ".join(sdc_files(args.root, level, mode)), "RESOLVED_OUT": out}
@@ -166,13 +179,13 @@ def write_one(args, variant, level, netlists, signoff_dir, mode, corner):
         f"{variant:8} {level:9} {mode:5} {corner}  NOT WRITTEN (exit {code}; see {out[:-4]}.write.log)"
 
 
-def check_one(args, variant, level, netlists, signoff_dir, mode, corner, sdc=None, against_mode=None):
+def check_one(args, variant, level, netlists, views, signoff_dir, mode, corner, sdc=None, against_mode=None):
     sdc = sdc or resolved_path(args.out, variant, level, mode, corner)
     against_mode = against_mode or mode
     log = sdc[:-4] + ".check.log" if sdc.startswith(args.out) else \
         f"{args.out}/fault/{variant}.{level}.{mode}.{corner}.check.log"
     os.makedirs(os.path.dirname(log), exist_ok=True)
-    env = {"RESOLVED_LIBS": " ".join(corner_libs(args.platform, corner, args.out)),
+    env = {"RESOLVED_LIBS": " ".join(corner_libs(args.platform, corner, args.out) + view_libs(views, corner)),
            "RESOLVED_NETLISTS": " ".join(netlists), "RESOLVED_TOP": level,
            "RESOLVED_SPEF": f"{signoff_dir}/parasitics/{corner}.spef", "RESOLVED_SDC": sdc}
     code, text = run_sta(f"{args.root}/flow/check_resolved_sdc.tcl", env, log, args.timeout)
@@ -217,7 +230,7 @@ def main():
 
     if args.action == "fault":
         corner_libs(args.platform, "SS", args.out)
-        variant, level, netlists, signoff_dir = layouts(args.build)[0]
+        variant, level, netlists, views, signoff_dir = layouts(args.build)[0]
         cases = [("the unresolved functional SDC", dict(sdc=f"{args.root}/constraints/{level}.func.sdc"),
                   "sources /opt/signoff/sdc.tcl"),
                  ("the resolved shift-mode file against the functional mode's figures",
@@ -226,7 +239,7 @@ def main():
         failed = 0
         for what, extra, expected in cases:
             mode = "shift" if "shift" in os.path.basename(extra["sdc"]) else "func"
-            ok, line = check_one(args, variant, level, netlists, signoff_dir, mode, "SS", **extra)
+            ok, line = check_one(args, variant, level, netlists, views, signoff_dir, mode, "SS", **extra)
             print(f"{what}: {line}")
             if ok or expected not in line:
                 print(f"resolved sdc fault: {what} passed the check, or failed for another reason")

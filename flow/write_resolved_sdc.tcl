@@ -5,7 +5,7 @@
 #
 # RESOLVED_LEFS      technology, cell and macro LEFs
 # RESOLVED_LIBS      Liberty files of the corner, cells first and macros last
-# RESOLVED_NETLISTS  the level's routed netlist first, then the slice's for the top (linked flat)
+# RESOLVED_NETLISTS  the level's routed netlist (the top reads its slices by their views)
 # RESOLVED_TOP       the level's module
 # RESOLVED_SPEF      the sign-off extraction of the level at the corner
 # RESOLVED_SDC       the mode's SDC files, in the order that sign-off reads them

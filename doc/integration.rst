@@ -152,8 +152,9 @@ that load at its first line (``make resolved-sdc-fault``).
 One trap of the kit's Liberty: the clock gate ``ICGx*`` passes its clock only
 ``when : "(ENA) + (!ENA * SE)"``, which OpenSTA takes as a case on the arc. With
 ``SE`` held at 1, as the shift mode holds ``scan_en``, no rising edge then
-passes the gate, and the registers behind it go untimed (the slice's worst
-shift setup read +9,038 ps in place of +5,735 ps). Sign-off times them, and so
+passes the gate, and the registers behind it go untimed (read so on the build
+of commit 40b59db, the baseline slice's worst setup in shift mode at SS was
++9,038 ps in place of sign-off's +5,735 ps). Sign-off times them, and so
 does the check above, on a copy of each sequential library with that condition
 taken off the gate's arcs (``flow/resolved_sdc.py`` writes it under
 ``build/resolved_sdc/liberty``). Time the levels with such a copy too.

@@ -39,7 +39,12 @@ the project's own checks passed.
 
 `make handoff` collects the hand-off views of both levels before and after
 the ECO, with the ECO record (`runs/eco_record.rst`; see the integration
-notes).
+notes). Its constraints include, for each layout, mode and corner, a
+resolved SDC with plain port delays against a reference register, which
+loads into a timer without the sign-off installation: `make resolved-sdc`
+writes each one and reads it back into a fresh OpenSTA session that
+sources no file, where each gives sign-off's worst setup and hold slack,
+and the unresolved SDC fails that load.
 
 Release 1.0 is in preparation and not yet made. The locked limits now hold
 each level's outline fixed at RTL freeze as a goal on its die area (9,313 um2
@@ -63,8 +68,8 @@ None of these misses a target of the requirements.
   overflowed gcell edges, 726 of 764 congested gcells at the west mouth of
   the row channel between the east slices and 8 in the band (x 120 to
   131 um, away from the metadata SRAMs); the detailed router clears them.
-  `make congestion` counts and draws them. The design review's case R17 stays open (run record Run r44: where
-  the top's global route overflows).
+  `make congestion` counts and draws them. The design review's case R17
+  stays open (run record Run r44: where the top's global route overflows).
 - Structure: the reset ports' false paths to every register's data pin in
   both modes stand in for the scan-mode bypass that synthesis merged into
   the gates after it (sign-off's crossing entry on `core_rst_n`); a later
@@ -75,10 +80,6 @@ None of these misses a target of the requirements.
   of the table below, of the ECO record and of the run records are marked
   as estimates; the slack columns of the runs table (`runs/runs.csv`,
   `wns_ps` and `hold_ps`) count the same paths and are estimates alike.
-- Hand-off constraints: the SDC files that `make handoff` collects source the
-  sign-off installation's procedure file by absolute path, so a timer
-  without it can't read them. Resolved SDC files are not yet part of the
-  hand-off.
 
 | area | state |
 |---|---|
@@ -92,7 +93,7 @@ None of these misses a target of the requirements.
 | whole sign-off | slice and top SIGNOFF PASS (r54, r55 and r48, r49 from clean checkouts; r46, r47 recorded) |
 | kit-update ECO | slice r50 (no change), top r51; SIGNOFF PASS r52, r53 (recorded) and r56, r57 from a clean checkout |
 | project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on both layouts and their ECOs, and each fails on its bad input |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels before and after the ECO, and the ECO record, by `make handoff` |
+| hand-off views | GDS, LEF, Liberty, netlist, the sign-off extraction, SDC (as written, and resolved for each mode and corner) and pin order of both levels before and after the ECO, and the ECO record, by `make handoff` |
 
 ## Targets and results
 

@@ -178,12 +178,16 @@ kit update by ECO on both levels (`make eco`), signs off the ECO levels and
 runs their targets, flat timing and scan shift, and writes the ECO record
 (`make signoff-eco`). It runs outside CI, and took 123 minutes on eight
 threads from a clean checkout of a3133f9. `make handoff` then collects the
-views.
+views, after `make resolved-sdc` has written the resolved constraints and
+checked each against its sign-off run (with `make resolved-sdc-fault`).
+`make congestion` counts and draws the top's global-route congestion, and
+`make congestion-fault` feeds its two scripts bad inputs.
 `make model` runs the Murphi models and `make model-test` the reference
 model's tests.
 
 The project needs the installed `signoff` command, which is its sign-off,
-OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout,
-Python 3 with pytest and, for `make model`, the Debian package rumur. The
+OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, OpenSTA (`sta`, for
+the check of the resolved constraints), Verilator, KLayout and its Python
+module (`PYTHON_EXE`, for the congestion picture), Python 3 with pytest and, for `make model`, the Debian package rumur. The
 synthesis, place-and-route, simulation and equivalence tools, their versions
 and which step each runs are listed in [tools/README.rst](tools/README.rst).

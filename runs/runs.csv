@@ -76,3 +76,7 @@ r54,dsv_slice,whole sign-off by make signoff from a clean checkout of a3133f9 (S
 r55,dsv_top,whole sign-off by make signoff from a clean checkout of a3133f9 (SIGNOFF PASS),0.2,-,11.9,-,0,-,37816,r48_release_and_kit_update_eco.rst
 r56,dsv_slice,ECO and its whole sign-off in the same make signoff (SIGNOFF PASS),23.6,-,11.8,-,0,-,19560,r48_release_and_kit_update_eco.rst
 r57,dsv_top,ECO and its whole sign-off in the same make signoff (SIGNOFF PASS),11.8,-,13.4,-,0,-,38006,r48_release_and_kit_update_eco.rst
+r58,dsv_slice,release 1.0: whole sign-off by make signoff from a clean checkout of cae059a (SIGNOFF PASS),30.9,-,11.0,-,0,-,19560,r58_release_1_0.rst
+r59,dsv_top,release 1.0: whole sign-off by make signoff from a clean checkout of cae059a (SIGNOFF PASS),0.2,-,11.9,-,0,-,37816,r58_release_1_0.rst
+r60,dsv_slice,release 1.0: ECO and its whole sign-off in the same make signoff (SIGNOFF PASS),23.6,-,11.8,-,0,-,19560,r58_release_1_0.rst
+r61,dsv_top,release 1.0: ECO and its whole sign-off in the same make signoff (SIGNOFF PASS),11.8,-,13.4,-,0,-,38006,r58_release_1_0.rst

@@ -25,17 +25,24 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 RTL freeze is declared at commit dba0749. Both levels are built by `make` from
 RTL to a routed GDS at the outlines of the freeze, with their scan chains
 stitched and no router violation, and the kit update is taken by ECO on those
-layouts. Bangka-DSV is signed off: one `make signoff` from a clean checkout of
-commit a3133f9 gave SIGNOFF PASS at every level, and the target scripts and
-the project's own checks passed.
+layouts. This is release 1.0 of Bangka-DSV, made from commit cae059a, the
+release commit. One `make signoff` from a clean clone of it, with an empty
+`HOME`, eight threads and the locked outline goals in force (at most 9,313 um2
+for the slice and 60,929 um2 for the top; die areas 9,312.4 and 60,928.9
+um2), gave SIGNOFF PASS at every level, and the target scripts and the
+project's own checks passed; `make handoff` followed (runs r58 to r61, run
+record Runs r58 to r61: release 1.0 from a clean checkout). The release
+changes no design input against commit a3133f9 (runs r54 to r57), so the
+released layouts are those, and every figure below is repeated by the
+release run.
 
 - Baseline: SIGNOFF PASS for the slice and for the top with the slice as a
-  hardened block (runs r54 and r55), with the same figures as runs r48 and
-  r49 of commit 0b9a4f8.
+  hardened block (runs r58 and r59), with the same figures as runs r48, r49,
+  r54 and r55.
 - Kit-update ECO: SIGNOFF PASS for both ECO levels on the new extraction
-  rules (runs r56 and r57, as r52 and r53), with their targets, flat timing
-  and scan shift passing. The slice needed no change; the top changed 0.88% of
-  its cells.
+  rules (runs r60 and r61, as r52, r53, r56 and r57), with their targets,
+  flat timing and scan shift passing. The slice needed no change; the top
+  changed 0.88% of its cells.
 
 `make handoff` collects the hand-off views of both levels before and after
 the ECO, with the ECO record (`runs/eco_record.rst`; see the integration
@@ -45,16 +52,6 @@ loads into a timer without the sign-off installation: `make resolved-sdc`
 writes each one and reads it back into a fresh OpenSTA session that
 sources no file, where each gives sign-off's worst setup and hold slack,
 and the unresolved SDC fails that load.
-
-Release 1.0 is in preparation and not yet made. The locked limits now hold
-each level's outline fixed at RTL freeze as a goal on its die area (9,313 um2
-for the slice, 60,929 um2 for the top), and the project's copies equal them.
-One `make signoff` at commit fdeb42f, in the working build (not a clean
-checkout), gave SIGNOFF PASS at dsv_slice, dsv_top, dsv_slice_eco and
-dsv_top_eco with those goals in force (die areas 9,312.4 and 60,928.9 um2),
-every target and own check passing, and the figures of the table below and
-of the ECO record unchanged. The release run from a clean checkout has not
-been made.
 
 ### Open items
 
@@ -90,8 +87,8 @@ None of these misses a target of the requirements.
 | testbench | twelve runs, passing in both simulators; coverage and mutants pass at both levels, in CI |
 | scan | 4 chains a slice and 17 at the top, stitched by location and reordered by clock leaf; traced and shifted through every chain, before and after the ECO |
 | layout | slice r32, top r44, both routed to GDS with no router violation |
-| whole sign-off | slice and top SIGNOFF PASS (r54, r55 and r48, r49 from clean checkouts; r46, r47 recorded) |
-| kit-update ECO | slice r50 (no change), top r51; SIGNOFF PASS r52, r53 (recorded) and r56, r57 from a clean checkout |
+| whole sign-off | slice and top SIGNOFF PASS (r58, r59 for release 1.0; r54, r55 and r48, r49 from clean checkouts; r46, r47 recorded) |
+| kit-update ECO | slice r50 (no change), top r51; SIGNOFF PASS r52, r53 (recorded), r56, r57 from a clean checkout and r60, r61 for release 1.0 |
 | project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on both layouts and their ECOs, and each fails on its bad input |
 | hand-off views | GDS, LEF, Liberty, netlist, the sign-off extraction, SDC (as written, and resolved for each mode and corner) and pin order of both levels before and after the ECO, and the ECO record, by `make handoff` |
 
@@ -101,7 +98,8 @@ The baseline layouts are those of runs r32 (slice) and r44 (top), built from
 commit a75409d, whose RTL is that of the freeze, and rebuilt unchanged from
 commit 0b9a4f8 for runs r48 and r49. The ECO layouts are runs r50 and r51 of
 commit 6cb92e5. One `make signoff` from commit a3133f9 rebuilt all four and
-repeated every figure below (runs r54 to r57). Timing is the sign-off command's, with extracted parasitics,
+repeated every figure below (runs r54 to r57), and so did release 1.0's
+from commit cae059a (runs r58 to r61). Timing is the sign-off command's, with extracted parasitics,
 5% OCV and the uncertainty, the top counting the slices by their views; flat
 timing is the project's own run of both routed netlists and parasitics
 together. Targets that sign-off does not judge come from `make targets`,
@@ -177,7 +175,8 @@ four-state reset and flat timing, each with its fault run). It then takes the
 kit update by ECO on both levels (`make eco`), signs off the ECO levels and
 runs their targets, flat timing and scan shift, and writes the ECO record
 (`make signoff-eco`). It runs outside CI, and took 123 minutes on eight
-threads from a clean checkout of a3133f9. `make handoff` then collects the
+threads from a clean checkout of a3133f9 and 114 minutes from one of
+cae059a for release 1.0, where `make handoff` then took 12. `make handoff` then collects the
 views, after `make resolved-sdc` has written the resolved constraints and
 checked each against its sign-off run (with `make resolved-sdc-fault`).
 `make congestion` counts and draws the top's global-route congestion, and

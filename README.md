@@ -176,9 +176,10 @@ kit update by ECO on both levels (`make eco`), signs off the ECO levels and
 runs their targets, flat timing and scan shift, and writes the ECO record
 (`make signoff-eco`). It runs outside CI, and took 123 minutes on eight
 threads from a clean checkout of a3133f9 and 114 minutes from one of
-cae059a for release 1.0, where `make handoff` then took 12. `make handoff` then collects the
-views, after `make resolved-sdc` has written the resolved constraints and
-checked each against its sign-off run (with `make resolved-sdc-fault`).
+cae059a for release 1.0. `make handoff` then collects the views, after
+`make resolved-sdc` has written the resolved constraints and checked each
+against its sign-off run (with `make resolved-sdc-fault`); for release 1.0
+it took 12 minutes.
 `make congestion` counts and draws the top's global-route congestion, and
 `make congestion-fault` feeds its two scripts bad inputs.
 `make model` runs the Murphi models and `make model-test` the reference

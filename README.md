@@ -168,6 +168,9 @@ on both levels, the bench in the four-state simulator, synthesis and the
 layout flow of the slice through global placement with its floorplan and
 chain checks, the equivalence proof of that netlist against the RTL, the early
 sign-off of both levels, and the fault runs of the target and chain scripts.
+Through `.ci/run`, with an empty `HOME`, it passed in a clean clone of the
+release commit cae059a in 14 min 25 s and of commit ff90daa (the release
+record) in 15 min 54 s.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole sign-off of the slice and then of the top, and then the project's own
 checks (`make targets own-checks`: targets, chain trace, scan shift,

@@ -102,15 +102,21 @@ own-checks: scan-chains-top scan-shift-slice scan-shift-top scan-shift-fault res
 # the same on the ECO levels; the four-state reset simulation runs on the RTL, which the ECO keeps
 own-checks-eco: scan-shift-eco flat-timing-eco
 
-# targets that sign-off does not judge, from the routed levels and their last whole sign-off runs
+# targets that sign-off does not judge, from the routed levels, their last whole sign-off runs and flat
+# timing; TARGETS_BUILD names another build folder to judge
+TARGETS_BUILD ?= build
+# the constraints as the flat timing sessions are given them
+FLAT_SDC_FILES = $(patsubst FLAT_SDC=%,%,$(filter %.sdc,$(subst ",,$(call flat_inputs,slow,SS))))
+
 targets:
 	mkdir -p build/targets
-	python3 flow/check_targets.py --json build/targets/targets.json
+	python3 flow/check_targets.py --build $(TARGETS_BUILD) --flat-sdc $(FLAT_SDC_FILES) --json build/targets/targets.json
 
 # the ECO levels, with what they changed against the baseline's layouts
 targets-eco:
 	mkdir -p build/targets
-	python3 flow/check_targets.py --eco --json build/targets/targets_eco.json
+	python3 flow/check_targets.py --eco --build $(TARGETS_BUILD) --flat-sdc $(FLAT_SDC_FILES) \
+	  --json build/targets/targets_eco.json
 
 # the same checks on small layouts that miss every target; passes only when each check fails
 targets-fault:
@@ -119,6 +125,7 @@ targets-fault:
 	  --pin-order dsv_slice=tests/cases/targets/dsv_slice/pin_order.tcl \
 	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl \
 	  --cell-budget dsv_slice=2 --cell-budget dsv_top=2 \
+	  --configs tests/cases/targets/signoff --flat-sdc tests/cases/targets/constraints/dsv_top.flat.sdc \
 	  --expect-fail --json build/targets/fault.json
 
 targets-fault-eco:
@@ -127,6 +134,7 @@ targets-fault-eco:
 	  --pin-order dsv_slice=tests/cases/targets/dsv_slice/pin_order.tcl \
 	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl \
 	  --cell-budget dsv_slice=2 --cell-budget dsv_top=2 \
+	  --configs tests/cases/targets/signoff --flat-sdc tests/cases/targets/constraints/dsv_top.flat.sdc \
 	  --expect-fail --json build/targets/fault_eco.json
 
 # scan chains traced from the placed levels; the top reads the slice netlist that its views came from

@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""Measure the floorplan, cell and drop targets that sign-off does not judge, on the final layouts."""
+"""Measure the targets that sign-off does not judge on the final layouts: floorplan, cells, IR drop,
+slack margins, global-route overflow and reset false paths."""
 
 import argparse
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 from pathlib import Path
 
 FLOW = Path(__file__).resolve().parent
@@ -16,6 +19,7 @@ sys.path.insert(0, str(FLOW))
 
 import check_floorplan
 import floorplan
+import sdc_false_paths
 
 LEVELS = ("dsv_slice", "dsv_top")
 SLICES = 4
@@ -30,6 +34,16 @@ BUDGET_MARGIN = 1.10
 
 IR_DROP_MAX = 3.0
 ECO_CHANGED_MAX = 0.06
+
+# slack margins in ps over sign-off's bar of zero, before and after the ECO
+SETUP_MIN = {"dsv_slice": 25.0, "dsv_top": 25.0}
+SETUP_MIN_ECO = {"dsv_slice": 20.0, "dsv_top": 15.0}
+FLAT_SETUP_MIN = 20.0
+FLAT_SETUP_MIN_ECO = 10.0
+HOLD_MIN = 0.0
+HOLD_FIGURE = re.compile(r"hold_slack_(\w+)_FF_ns")
+OVERFLOW_MAX = 0
+
 CHANNEL_MAX = check_floorplan.CHANNEL_MAX
 SLVT_SHARE_MAX = check_floorplan.SLVT_SHARE_MAX
 
@@ -209,19 +223,115 @@ def check_cells(table, level, counts, sizes, budget, source):
     return total
 
 
-def read_drop(level, report, layout_path):
+def read_report(level, report, layout_path):
     data = json.loads(Path(report).read_text())
     digest = sha256(layout_path)
     named = [path for path, value in data.get("inputs", {}).items()
              if Path(path).name == Path(layout_path).name and value == digest]
     if data.get("top") != level or not named:
         raise ValueError(f"{relative(report)} is not a sign-off run of {level} on this layout")
+    return data
+
+
+def read_drop(data, report):
     drop = data.get("figures", {}).get("ir_drop_pct")
     if drop is None:
         check = data.get("checks", {}).get("ir", {})
         reason = "; ".join([check.get("status", "not run")] + [item.get("text", "") for item in check.get("items", [])])
         raise ValueError(f"no ir_drop_pct in {relative(report)} (ir {reason[:160]})")
     return drop
+
+
+def at_least(limit):
+    return f"at least {limit:+g} ps" if limit else "at least 0 ps"
+
+
+# a slack in ps from a whole run's figures, which sign-off gives in ns
+def slack_figure(data, report, name):
+    skipped = data.get("not_run") or []
+    if data.get("verdict") == "PARTIAL" or skipped:
+        raise ValueError(f"{relative(report)} is no whole sign-off run ({data.get('verdict')}, "
+                         f"{len(skipped)} checks not run)")
+    value = data.get("figures", {}).get(name)
+    if isinstance(value, bool) or not isinstance(value, (int, float)):
+        raise ValueError(f"no {name} in {relative(report)}")
+    return round(1000 * value, 3)
+
+
+def check_setup(table, level, data, report, limit):
+    slack = slack_figure(data, report, "setup_slack_func_SS_ns")
+    table.add(level, "setup slack, func at SS", at_least(limit), f"{slack:+.1f} ps", slack >= limit,
+              relative(report))
+
+
+def check_hold(table, level, data, report):
+    modes = [match.group(1) for match in map(HOLD_FIGURE.fullmatch, data.get("figures", {})) if match]
+    if "func" not in modes:
+        raise ValueError(f"no hold_slack_func_FF_ns in {relative(report)}")
+    slacks = {mode: slack_figure(data, report, f"hold_slack_{mode}_FF_ns") for mode in modes}
+    worst = min(slacks.values())
+    table.add(level, "hold slack at FF", at_least(HOLD_MIN),
+              f"{worst:+.1f} ps (" + ", ".join(f"{mode} {slack:+.1f}" for mode, slack in slacks.items()) + ")",
+              worst >= HOLD_MIN, relative(report))
+
+
+# one corner of the flat timing run, a Tcl dict with one dict of figures for each group of paths
+def read_flat(path, corner, check):
+    text = Path(path).read_text()
+    figures = dict(re.findall(r"(\S+) (\{[^{}]*\}|[^\s{}]+)", text))
+    if (figures.get("corner"), figures.get("check"), figures.get("flat")) != (corner, check, "1"):
+        raise ValueError(f"{relative(path)} is no flat {check} run at the {corner} corner")
+    paths = dict(re.findall(r"(\S+) (\S+)", figures.get("all", "").strip("{}")))
+    try:
+        return float(paths["worst"]), int(paths["endpoints"])
+    except (KeyError, ValueError):
+        raise ValueError(f"no worst slack of all paths in {relative(path)}") from None
+
+
+def check_flat(table, folder, corner, check, limit):
+    path = folder / f"flat_{corner}.figures"
+    worst, endpoints = read_flat(path, corner, check)
+    table.add("block", f"flat {check} slack, every path", at_least(limit),
+              f"{worst:+.1f} ps ({endpoints:,} endpoints)", worst >= limit, relative(path))
+
+
+# the total overflow of the global router's final congestion report, in its log
+def read_overflow(log):
+    lines = Path(log).read_text().splitlines()
+    starts = [index for index, line in enumerate(lines) if "Final congestion report" in line]
+    if not starts:
+        raise ValueError(f"no final congestion report in {relative(log)}")
+    for line in lines[starts[-1]:]:
+        words = line.split()
+        if words[:1] == ["Total"]:
+            if not words[-1].isdigit():
+                raise ValueError(f"unread total of {relative(log)}: {line.strip()}")
+            return int(words[-1])
+    raise ValueError(f"no total in the final congestion report of {relative(log)}")
+
+
+def check_overflow(table, log):
+    overflow = read_overflow(log)
+    table.add("dsv_top", "global-route overflow", f"at most {OVERFLOW_MAX}",
+              f"{overflow:,} (total of the final congestion report)", overflow <= OVERFLOW_MAX, relative(log))
+
+
+def mode_constraints(config):
+    modes = tomllib.loads(Path(config).read_text()).get("mode", [])
+    files = {mode.get("name"): [ROOT / path for path in mode.get("sdc", [])] for mode in modes}
+    if not files or not all(files.values()):
+        raise ValueError(f"{relative(config)} names no constraints for some mode")
+    return files
+
+
+def check_reset_paths(table, level, target, groups, source):
+    found = []
+    for files in groups.values():
+        found += [hit for hit in sdc_false_paths.reset_false_paths(files, ROOT) if hit not in found]
+    named = {relative(path) for files in groups.values() for path in files}
+    measured = (f"{len(found)} ({', '.join(f'{relative(path)}:{line}' for path, line in found[:4])}"
+                f"{', ...' if len(found) > 4 else ''})" if found else f"none in {len(named)} files")
+    table.add(level, target, "none but -hold", measured, not found, source)
 
 
 def guarded(table, level, targets, limit, source, function, *arguments):
@@ -286,6 +396,10 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="more LEFs (the kit's cells and SRAMs are read)")
     parser.add_argument("--eco", action="store_true",
                         help="judge the ECO layouts (LEVEL_eco) and what they changed against the baseline's")
+    parser.add_argument("--configs", type=Path, default=ROOT / "signoff",
+                        help="folder of the sign-off configurations, which name each mode's constraints")
+    parser.add_argument("--flat-sdc", nargs="+", default=[], type=Path, metavar="FILE",
+                        help="constraints that flat timing reads")
     parser.add_argument("--expect-fail", action="store_true", help="succeed only if every target fails")
     args = parser.parse_args()
     args.build = Path(os.path.abspath(args.build))
@@ -345,12 +459,18 @@ def main():
                   f"{total:,} ({SLICES} x {totals['dsv_slice']:,} + {totals['dsv_top']:,})",
                   total <= budget * BUDGET_MARGIN, "both netlists")
 
-    drops, verdicts = {}, {}
+    runs, drops, verdicts = {}, {}, {}
+    setup_min = SETUP_MIN_ECO if args.eco else SETUP_MIN
     for level, files in inputs.items():
-        drop = guarded(table, level, ["IR drop"], f"at most {IR_DROP_MAX:g}% added", relative(files["report"]),
-                       read_drop, level, files["report"], files["def"])
-        if drop is not None:
-            drops[level] = drop
+        source = relative(files["report"])
+        data = guarded(table, level, ["IR drop", "setup slack, func at SS", "hold slack at FF"],
+                       "sign-off run of this layout", source, read_report, level, files["report"], files["def"])
+        if data is not None:
+            runs[level] = data
+            drop = guarded(table, level, ["IR drop"], f"at most {IR_DROP_MAX:g}% added", source,
+                           read_drop, data, files["report"])
+            if drop is not None:
+                drops[level] = drop
         try:
             verdicts[level] = json.loads(files["report"].read_text()).get("verdict")
         except (OSError, ValueError, AttributeError):
@@ -363,6 +483,40 @@ def main():
     elif drops:
         table.error("block", "IR drop, slice and top added", f"at most {IR_DROP_MAX:g}%",
                     "not measured: only " + ", ".join(f"{level} {drop:.2f}%" for level, drop in drops.items()), reports)
+
+    # slack margins of each level and of flat timing
+    for level, data in runs.items():
+        source = relative(inputs[level]["report"])
+        guarded(table, level, ["setup slack, func at SS"], at_least(setup_min[level]), source,
+                check_setup, table, level, data, inputs[level]["report"], setup_min[level])
+        guarded(table, level, ["hold slack at FF"], at_least(HOLD_MIN), source,
+                check_hold, table, level, data, inputs[level]["report"])
+    flat = args.build / f"flat_timing{args.suffix}"
+    flat_min = FLAT_SETUP_MIN_ECO if args.eco else FLAT_SETUP_MIN
+    guarded(table, "block", ["flat setup slack, every path"], at_least(flat_min), relative(flat),
+            check_flat, table, flat, "slow", "setup", flat_min)
+    guarded(table, "block", ["flat hold slack, every path"], at_least(HOLD_MIN), relative(flat),
+            check_flat, table, flat, "fast", "hold", HOLD_MIN)
+
+    # the ECO reroutes only the nets it changes, so the top's own global route is judged once
+    if not args.eco:
+        log = args.build / "dsv_top" / "flow" / "logs" / "asap7" / "dsv_top" / "base" / "5_1_grt.log"
+        guarded(table, "dsv_top", ["global-route overflow"], f"at most {OVERFLOW_MAX}", relative(log),
+                check_overflow, table, log)
+
+    config = args.configs / f"{args.run['dsv_top']}.toml"
+    groups = guarded(table, "dsv_top", ["reset false paths, every mode"], "none but -hold", relative(config),
+                     mode_constraints, config)
+    if groups is not None:
+        guarded(table, "dsv_top", ["reset false paths, every mode"], "none but -hold", relative(config),
+                check_reset_paths, table, "dsv_top", "reset false paths, every mode", groups, relative(config))
+    if args.flat_sdc:
+        guarded(table, "block", ["reset false paths, flat timing"], "none but -hold", "flat timing constraints",
+                check_reset_paths, table, "block", "reset false paths, flat timing", {"flat": args.flat_sdc},
+                " ".join(relative(path) for path in args.flat_sdc))
+    else:
+        table.error("block", "reset false paths, flat timing", "none but -hold",
+                    "not measured: no constraints named with --flat-sdc", "flat timing constraints")
 
     width = {key: max(len(key), *(len(str(row[key])) for row in table.rows)) for key in ("level", "target", "limit")}
     for row in table.rows:

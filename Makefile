@@ -33,11 +33,12 @@ signoff:
 	  $(MAKE) signoff-eco || status=1; \
 	  exit $$status
 
+# the targets read the flat timing figures, so the own checks run first
 signoff-baseline: route-slice views-slice route-top
 	status=0; \
 	  signoff run signoff/dsv_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	  signoff run signoff/dsv_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k targets own-checks || status=1; \
+	  $(MAKE) -k own-checks targets || status=1; \
 	  exit $$status
 
 # the kit update taken by ECO on the signed-off layouts of both levels
@@ -47,7 +48,7 @@ signoff-eco: eco-top
 	status=0; \
 	  signoff run signoff/dsv_slice_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	  signoff run signoff/dsv_top_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k targets-eco own-checks-eco || status=1; \
+	  $(MAKE) -k own-checks-eco targets-eco || status=1; \
 	  python3 flow/eco/eco_record.py -o build/eco/eco_record.rst || status=1; \
 	  exit $$status
 

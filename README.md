@@ -172,9 +172,10 @@ Through `.ci/run`, with an empty `HOME`, it passed in a clean clone of the
 release commit cae059a in 14 min 25 s and of commit ff90daa (the release
 record) in 15 min 54 s.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
-whole sign-off of the slice and then of the top, and then the project's own
-checks (`make targets own-checks`: targets, chain trace, scan shift,
-four-state reset and flat timing, each with its fault run). It then takes the
+whole sign-off of the slice and then of the top, then the project's own
+checks (chain trace, scan shift, four-state reset and flat timing, each with
+its fault run) and last the targets, which read the flat timing figures
+(`make own-checks targets`). It then takes the
 kit update by ECO on both levels (`make eco`), signs off the ECO levels and
 runs their targets, flat timing and scan shift, and writes the ECO record
 (`make signoff-eco`). It runs outside CI, and took 123 minutes on eight

@@ -57,12 +57,13 @@ Units
    * - unit
      - function
    * - input skid
-     - Two entries. Captures the request at the north pins. ``req_ready`` is
-       driven from a flop.
+     - Two entries. Captures the request at the north pins together with the
+       format, stencil flag and depth base of its view's descriptor.
+       ``req_ready`` is driven from a flop.
    * - distributor
-     - Reads the descriptor of the request's view, forms the tile address and
-       key, and sends the request to slice ``tile[1:0]`` against that slice's
-       request credits.
+     - Forms the tile key from the head's stored depth base and tile, and
+       sends the request to slice ``tile[1:0]`` against that slice's request
+       credits.
    * - metadata cache
      - Two ways of ``dsv_sram_256x64`` with valid bits in flops. Holds the
        4-bit metadata entry of every cached tile.
@@ -177,10 +178,10 @@ Hit pipeline
      - work
    * - 0
      - top input skid
-     - request handshake at the north pins
+     - request handshake at the north pins, descriptor read
    * - 1
      - slice request buffer
-     - descriptor read, tile address and key, slice select, trunk to the slice
+     - tile key, slice select against the credits, trunk to the slice
    * - 2
      - lookup register
      - 16-way tag compare on the buffer head
@@ -205,9 +206,12 @@ sustained on such hits, also when every quad goes to one slice.
 
 Both directions of the slice boundary run on credits sized for the registered
 round trip. A request credit is used in stage 1, the head leaves the buffer at
-the end of stage 2, ``sreq_credit`` pulses in the next cycle and the top uses
-the credit in the cycle it arrives. The loop is 2 cycles, so the four entries
-leave two for stalls of the buffer head. A return credit is taken in stage 3,
+the end of stage 2, ``sreq_credit`` pulses in the next cycle and the top's
+counter takes it at the end of that cycle, so the credit is used again one
+cycle later. The loop is 3 cycles, so the four entries leave one for stalls of
+the buffer head. The top does not use a credit in the cycle it arrives,
+because ``sreq_valid`` and the skid's pop would then wait on a wire from the
+far slices. A return credit is taken in stage 3,
 the entry leaves the top's buffer into the output register at the end of stage
 6, and the credit is usable in the slice 2 cycles later. The loop is 5
 cycles, which the five return entries cover at one return per cycle. The top's
@@ -617,7 +621,28 @@ invalidate and the clear after an APB reset share one drain. The drain closes
 arbiter is idle and no id is outstanding at the L1, allows a few cycles for the
 registered idle flags, acts, and reopens the port. A commit copies all five
 staging words into the descriptor at once, so every request sees the whole
-old or the whole new descriptor. Clear values belong to the surface. Every
+old or the whole new descriptor.
+
+The skid reads the descriptor of a request's view in the cycle in which the
+request is accepted, and stores its format, stencil flag and depth base with
+the request. The distributor forms the key from those stored values. They are
+the descriptor as left by the last drain that acted, with its commit or its
+clear after an APB reset (the clear wins when both are pending). A drain acts
+only after the skid has been empty for five cycles in a row, and ``req_ready``
+is low from the second cycle of the drain until after the act. A request
+accepted in the drain's first cycle fills the skid and restarts that count, so
+no accepted request waits in the skid while a descriptor changes, and a
+request leaves the skid with the values that a read at its departure would
+give.
+
+The refill arbiter does not use the stored values. For a miss it reads the
+descriptor of the miss's view from the registers. It gets the values of the
+request's acceptance because the drain also waits until every slice and the
+arbiter are idle and no id is outstanding at the L1, so no miss is open while
+a descriptor changes. A drain that waited for the skid alone would break the
+ordering rule for misses.
+
+Clear values belong to the surface. Every
 view of one surface must hold the same format and clear values, and software
 must invalidate after changing them or the surface's contents.
 
@@ -945,7 +970,7 @@ under its pins.
    * - request in
      - 450 ps
      - 520 ps
-     - about 90 ps (pin buffer, short wire, setup)
+     - about 250 ps (pin buffer, descriptor read by view, setup)
    * - return out
      - 500 ps
      - 470 ps
@@ -965,8 +990,10 @@ channel (about 81 um from the band to a far slice's north edge, plus the run
 inside the band). The slice is constrained with an input delay of 600 ps and an output
 delay of 500 ps on every data port, which leaves it 370 ps from pin to its
 first register and 470 ps from its last register to the pin. The larger share
-goes to the top on the request side because stage 1 also reads the descriptor
-and adds the tile offset before the trunk.
+goes to the top on the request side because stage 1 also adds the tile offset
+to the stored depth base before the trunk. The descriptor read by view is done
+on the port side of the skid, where the 450 ps external delay leaves room for
+it and not for the add as well.
 
 The trunk itself is small. 100 um of M7 is 1.25 kohm and 14.7 fF (16.2 fF after
 the kit update) with the platform's RC, about 7 ps of distributed delay. At
@@ -1131,8 +1158,8 @@ counts against the sizing parameter).
 
    * - unit
      - flops
-   * - input skid (2 x 68 bits, reserved bits not stored)
-     - 140
+   * - input skid (2 x 94 bits with the stored descriptor fields, reserved bits not stored)
+     - 190
    * - distributor and request launch (4 x 93)
      - 390
    * - descriptors (8 x 98) and staging

@@ -94,13 +94,15 @@ Every data port of the slice is registered inside it, and a register of the top
 launches or captures it in the same cycle. After the 30 ps of uncertainty the
 cycle leaves 970 ps to share between the two levels.
 
-On the input side the top's path starts at a register in the band, reads the
-descriptor and adds the tile offset (stage 1 of the hit pipeline), and then
+On the input side the top's path starts at the skid's head register in the
+band, which holds the depth base read from the descriptor on acceptance, adds
+the tile offset (stage 1 of the hit pipeline), and then
 crosses up to 100 um of M7 and a channel to a far slice's north edge. The
 trunk alone is small: with the platform's RC, 100 um of M7 is 1.25 kohm and
 14.7 fF, about 9 ps of distributed delay, and a flop's clock-to-output (about
-60 ps for ``SDFHx1`` at SS) and two buffers take about 150 ps. The descriptor
-read and the add take most of the rest, so the top gets 600 ps. The slice keeps
+60 ps for ``SDFHx1`` at SS) and two buffers take about 150 ps. The add takes
+most of the rest, so the top gets 600 ps. Release 1.0 also read the descriptor
+by view on this path, which left it 0.2 ps (run r49). The slice keeps
 370 ps from the pin to its first register. Its placed view asks for 75 to
 140 ps of setup at ``sreq_data``, 70 to 130 ps at ``sbeat_data`` and about
 300 ps at ``core_rst_n``, which fans out to every synchronous reset.

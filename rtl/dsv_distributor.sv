@@ -11,9 +11,9 @@ module dsv_distributor
   input  logic [3:0][5:0]              head_offset,
   input  logic [3:0]                   head_mask,
   output logic                         head_pop,
-  input  logic [VIEWS-1:0][1:0]        descriptor_format,
-  input  logic [VIEWS-1:0]             descriptor_stencil,
-  input  logic [VIEWS-1:0][22:0]       descriptor_depth_base,
+  input  format_t                      head_format,
+  input  logic                         head_stencil,
+  input  logic [22:0]                  head_depth_base,
   input  logic [SLICES-1:0]            sreq_credit,
   output logic [SLICES-1:0]            sreq_valid,
   output slice_request_t               sreq_data
@@ -24,29 +24,28 @@ module dsv_distributor
   logic [SLICES-1:0][CREDIT_BITS-1:0] credit_count;
   logic [SLICES-1:0]      credit_available;
   logic [1:0]             slice;
-  format_t                format;
   logic [KEY_BITS-1:0]    tile_offset;
 
-  // descriptor read and tile key
-  assign format = format_t'(descriptor_format[head_view]);
-  assign tile_offset = (format == FMT_D32F_S8X24) ? {head_tile[TILE_BITS-2:0], 1'b0} : head_tile;
+  // tile key from the descriptor fields stored with the request
+  assign tile_offset = (head_format == FMT_D32F_S8X24) ? {head_tile[TILE_BITS-2:0], 1'b0} : head_tile;
   assign slice = head_tile[1:0];
 
   always_comb begin
     sreq_data.tag = head_tag;
     sreq_data.view = head_view;
     sreq_data.tile = head_tile;
-    sreq_data.key = {descriptor_depth_base[head_view], 1'b0} + tile_offset;
-    sreq_data.format = format;
-    sreq_data.stencil = descriptor_stencil[head_view];
+    sreq_data.key = {head_depth_base, 1'b0} + tile_offset;
+    sreq_data.format = head_format;
+    sreq_data.stencil = head_stencil;
     sreq_data.offset = head_offset;
     sreq_data.mask = head_mask;
   end
 
-  // slice select against request credits
+  // slice select against request credits; a credit is used from the cycle after it arrives,
+  // so the valid and the skid's pop never wait on the wire from a far slice
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      credit_available[s] = (credit_count[s] != '0) | sreq_credit[s];
+      credit_available[s] = credit_count[s] != '0;
       sreq_valid[s] = head_valid & (slice == 2'(s)) & credit_available[s];
     end
   end
@@ -65,7 +64,7 @@ module dsv_distributor
 
   for (genvar s = 0; s < SLICES; s++) begin : g_credit_check
     credit_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_clear_n)
-      !(sreq_credit[s] && !sreq_valid[s] && credit_count[s] == CREDIT_BITS'(SLICE_REQUEST_ENTRIES)));
+      !(sreq_credit[s] && credit_count[s] == CREDIT_BITS'(SLICE_REQUEST_ENTRIES)));
     credit_range: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_clear_n)
       credit_count[s] <= CREDIT_BITS'(SLICE_REQUEST_ENTRIES));
   end

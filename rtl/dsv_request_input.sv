@@ -10,18 +10,24 @@ module dsv_request_input
   // verilator lint_off UNUSEDSIGNAL
   input  logic [127:0]                req_data,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [VIEWS-1:0][1:0]       descriptor_format,
+  input  logic [VIEWS-1:0]            descriptor_stencil,
+  input  logic [VIEWS-1:0][22:0]      descriptor_depth_base,
   output logic                        head_valid,
   output logic [TAG_BITS-1:0]         head_tag,
   output logic [2:0]                  head_view,
   output logic [TILE_BITS-1:0]        head_tile,
   output logic [3:0][5:0]             head_offset,
   output logic [3:0]                  head_mask,
+  output format_t                     head_format,
+  output logic                        head_stencil,
+  output logic [22:0]                 head_depth_base,
   input  logic                        head_pop,
   output logic                        empty,
   output logic                        accepted
 );
 
-  localparam int FIELD_BITS = 4 + 24 + TILE_BITS + 3 + TAG_BITS;
+  localparam int FIELD_BITS = 23 + 1 + 2 + 4 + 24 + TILE_BITS + 3 + TAG_BITS;
 
   logic [FIELD_BITS-1:0] incoming;
   logic [FIELD_BITS-1:0] head;
@@ -31,9 +37,17 @@ module dsv_request_input
   logic                  head_load;
   logic [1:0]            count;
   logic [1:0]            count_next;
+  logic [2:0]            view;
+  logic [1:0]            head_format_code;
+
+  // the descriptor is read on acceptance, so the distributor's key add starts from a register
+  assign view = req_data[REQ_VIEW_LSB +: 3];
 
   // reserved request bits are not stored
-  assign incoming = {req_data[REQ_MASK_LSB +: 4],
+  assign incoming = {descriptor_depth_base[view],
+                     descriptor_stencil[view],
+                     descriptor_format[view],
+                     req_data[REQ_MASK_LSB +: 4],
                      req_data[REQ_OFFSET_LSB +: 24],
                      req_data[REQ_TILE_LSB +: TILE_BITS],
                      req_data[REQ_VIEW_LSB +: 3],
@@ -71,7 +85,8 @@ module dsv_request_input
     end
   end
 
-  assign {head_mask, head_offset, head_tile, head_view, head_tag} = head;
+  assign {head_depth_base, head_stencil, head_format_code, head_mask, head_offset, head_tile, head_view, head_tag} = head;
+  assign head_format = format_t'(head_format_code);
   assign empty = ~head_valid;
   assign accepted = push;
 

@@ -80,6 +80,9 @@ module dsv_top
   logic [TILE_BITS-1:0]  head_tile;
   logic [3:0][5:0]       head_offset;
   logic [3:0]            head_mask;
+  format_t               head_format;
+  logic                  head_stencil;
+  logic [22:0]           head_depth_base;
   logic                  head_pop;
   logic                  skid_empty;
   logic                  quad_accepted;
@@ -96,22 +99,28 @@ module dsv_top
   logic [SLICES-1:0]      sreq_credit;
 
   dsv_request_input u_request_input (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
-    .core_clear_n (core_clear_n),
-    .open         (open),
-    .req_valid    (req_valid),
-    .req_ready    (req_ready),
-    .req_data     (req_data),
-    .head_valid   (head_valid),
-    .head_tag     (head_tag),
-    .head_view    (head_view),
-    .head_tile    (head_tile),
-    .head_offset  (head_offset),
-    .head_mask    (head_mask),
-    .head_pop     (head_pop),
-    .empty        (skid_empty),
-    .accepted     (quad_accepted)
+    .core_clk              (core_clk),
+    .core_rst_n            (core_reset_n),
+    .core_clear_n          (core_clear_n),
+    .open                  (open),
+    .req_valid             (req_valid),
+    .req_ready             (req_ready),
+    .req_data              (req_data),
+    .descriptor_format     (descriptor_format),
+    .descriptor_stencil    (descriptor_stencil),
+    .descriptor_depth_base (descriptor_depth_base),
+    .head_valid            (head_valid),
+    .head_tag              (head_tag),
+    .head_view             (head_view),
+    .head_tile             (head_tile),
+    .head_offset           (head_offset),
+    .head_mask             (head_mask),
+    .head_format           (head_format),
+    .head_stencil          (head_stencil),
+    .head_depth_base       (head_depth_base),
+    .head_pop              (head_pop),
+    .empty                 (skid_empty),
+    .accepted              (quad_accepted)
   );
 
   dsv_distributor u_distributor (
@@ -125,9 +134,9 @@ module dsv_top
     .head_offset           (head_offset),
     .head_mask             (head_mask),
     .head_pop              (head_pop),
-    .descriptor_format     (descriptor_format),
-    .descriptor_stencil    (descriptor_stencil),
-    .descriptor_depth_base (descriptor_depth_base),
+    .head_format           (head_format),
+    .head_stencil          (head_stencil),
+    .head_depth_base       (head_depth_base),
     .sreq_credit           (sreq_credit),
     .sreq_valid            (sreq_valid),
     .sreq_data             (sreq_data)

@@ -1,7 +1,13 @@
 # the repair after routing swapped flops to barred flavours, since the routing step does not bar them
 set_dont_use $::env(DONT_USE_CELLS)
 
+# setup margin where the level asks for one
+set setup_margin 0
+if {[info exists ::env(DSV_ROUTED_SETUP_MARGIN)]} {
+  set setup_margin $::env(DSV_ROUTED_SETUP_MARGIN)
+}
+
 # hold and setup again on extracted wires, since the margin given at global route shrinks once the
 # wires are extracted; the router mends what the repair moved
-repair_routed_timing -hold_margin $::env(DSV_ROUTED_HOLD_MARGIN) \
+repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(DSV_ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]

@@ -71,8 +71,12 @@ export PRE_CTS_TCL = $(DSV_ROOT)/flow/release_macro_clocks.tcl
 export POST_CTS_TCL = $(DSV_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
-# after routing, hold is repaired again on extracted wires up to this margin
+# setup is repaired to a margin, because the flow's repair stops at zero and left the top 0.7 ps
+# (run r44), while the kit update's wires take about 22 ps off the paths to the far slices (run r51)
+export SETUP_SLACK_MARGIN = 40
+# after routing, hold and setup are repaired again on extracted wires up to these margins
 export DSV_ROUTED_HOLD_MARGIN = 10
+export DSV_ROUTED_SETUP_MARGIN = 30
 
 # the flow's own metrics reports are left out, since each kept stage is reported after it
 export SKIP_REPORT_METRICS = 1

@@ -43,6 +43,7 @@
       "rtl/dsv_request_input.sv",
       "rtl/dsv_reset_sync.sv",
       "rtl/dsv_return_merge.sv",
+      "rtl/dsv_scan_mux.sv",
       "rtl/dsv_sram_256x64.sv",
       "rtl/dsv_sync.sv",
       "rtl/dsv_top.sv",

@@ -20,6 +20,7 @@
     "rtl/dsv_request_input.sv",
     "rtl/dsv_reset_sync.sv",
     "rtl/dsv_return_merge.sv",
+    "rtl/dsv_scan_mux.sv",
     "rtl/dsv_slice.sv",
     "rtl/dsv_slice_datapath.sv",
     "rtl/dsv_sram_128x64.sv",

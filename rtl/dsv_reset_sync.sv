@@ -32,7 +32,19 @@ module dsv_reset_sync (
     fourth_stage <= third_stage;
   end
 
-  assign rst_async_n = scan_mode ? rst_n : second_stage;
-  assign rst_sync_n = scan_mode ? rst_n : fourth_stage;
+  // scan-mode bypass of both outputs
+  dsv_scan_mux u_async_bypass (
+    .scan_mode (scan_mode),
+    .functional(second_stage),
+    .bypass    (rst_n),
+    .selected  (rst_async_n)
+  );
+
+  dsv_scan_mux u_sync_bypass (
+    .scan_mode (scan_mode),
+    .functional(fourth_stage),
+    .bypass    (rst_n),
+    .selected  (rst_sync_n)
+  );
 
 endmodule

@@ -21,6 +21,20 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 }
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 
+# the reset synchronizers' scan-mode bypasses stay as their kit cells, so that case analysis on
+# scan_mode stops the reset pins at the AO22; a bypass whose output nothing reads is left to go
+set scan_mux_cells {}
+foreach cell [get_cells -hierarchical -filter "ref_name == AO22x1_ASAP7_75t_L || ref_name == INVx1_ASAP7_75t_L"] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength [get_fanout -from $output -endpoints_only]] > 0} {
+    lappend scan_mux_cells $cell
+  }
+}
+if {[llength $scan_mux_cells] > 0} {
+  set_dont_touch $scan_mux_cells
+}
+puts "scan mux cells kept: [llength $scan_mux_cells]"
+
 foreach sdc $::env(SYNTH_SDC) {
   read_sdc -read_dir /opt/signoff $sdc
 }

@@ -542,7 +542,6 @@ flat_view_inputs = FLAT_LIBS="$(call dsv_corner_libs,$(2)) $(ASAP7_LIB_DIR)/fake
 
 flat_inputs = FLAT_LIBS="$(call dsv_corner_libs,$(2)) $(ASAP7_LIB_DIR)/fakeram7_128x64.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib" \
   FLAT_NETLISTS="$(FLAT_TOP_FINAL)/dsv_top.v $(FLAT_SLICE_FINAL)/dsv_slice.v" FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
-  FLAT_SDC="$(FLAT_TOP_SDC) $(PROJECT_ROOT)/constraints/dsv_top.flat.sdc" \
   FLAT_FIGURES=$(FLAT_TIMING)/flat_$(1).figures FLAT_REFERENCE=$(FLAT_TIMING)/views_$(1).figures
 
 define flat_session
@@ -582,6 +581,40 @@ flat-timing-fault:
 	cp $(SLICE_FINAL)/dsv_slice.v $(FLAT_FAULT)/dsv_slice.v
 	$(call flat_fault,newer_slice,FLAT_NETLISTS="$(TOP_FINAL)/dsv_top.v $(FLAT_FAULT)/dsv_slice.v",.*dsv_slice.v is newer than)
 	@echo "flat-timing-fault: every bad input stopped the flat run"
+
+# paths from the reset pins of the top in each mode at the slow corner, one session a mode, on the
+# synthesized netlist unless RESET_PATHS_NETLIST names another (a routed one with RESET_PATHS_SPEF); the
+# functional mode passes only when every path ends at a synchronizer's asynchronous clear and none passes
+# a bypass cell
+RESET_PATHS = $(BUILD)/reset_paths
+RESET_PATHS_NETLIST ?= $(TOP_SYNTH)/dsv_top.v
+RESET_PATHS_SPEF ?=
+reset_paths = RESET_LIBS="$(dsv_ss_libs) $(TOP_MACRO_LIBS)" RESET_NETLIST=$(1) RESET_SPEF=$(RESET_PATHS_SPEF) RESET_TOP=dsv_top \
+  RESET_PORTS="core_rst_n apb_rst_n" RESET_MODE=$(2) RESET_EXPECT=$(3) RESET_REPORT=$(4).paths \
+  RESET_SDC="$(PROJECT_ROOT)/constraints/dsv_top.$(2).sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc" \
+  $(LAYPNR) -threads 4 -exit $(PROJECT_ROOT)/flow/reset_paths.tcl > $(4).log 2>&1
+
+.PHONY: reset-paths reset-paths-fault
+reset-paths: $(RESET_PATHS_NETLIST)
+	mkdir -p $(RESET_PATHS)
+	$(call reset_paths,$<,func,clear_only,$(RESET_PATHS)/func); status=$$?; \
+	  sed -n '/^reset paths/,$$p' $(RESET_PATHS)/func.log; exit $$status
+	$(call reset_paths,$<,shift,any,$(RESET_PATHS)/shift); status=$$?; \
+	  sed -n '/^reset paths/,$$p' $(RESET_PATHS)/shift.log; exit $$status
+
+# the same netlist with each bypass cell's select tied to 1, so the reset pins pass the bypass in
+# functional mode; passes only when the functional check fails on it
+$(RESET_PATHS)/fault/dsv_top.v: $(RESET_PATHS_NETLIST)
+	mkdir -p $(@D)
+	awk '/_bypass\.u_mux / { mux = 1 } mux && /\.A2\(scan_mode\)/ { sub(/scan_mode/, "1'"'"'b1"); tied++ } \
+	  /\);/ { mux = 0 } { print } END { if (tied == 0) exit 1 }' $< > $@.new
+	mv $@.new $@
+
+reset-paths-fault: $(RESET_PATHS)/fault/dsv_top.v
+	if $(call reset_paths,$<,func,clear_only,$(RESET_PATHS)/fault/func); then \
+	  echo "reset-paths-fault: the tied bypass passed, but must fail"; exit 1; fi
+	grep -E "^FAIL: .*(passes the bypass|no asynchronous clear)" $(RESET_PATHS)/fault/func.log
+	@echo "reset-paths-fault: the tied bypass failed the functional check, as it must"
 
 # tool-neutral names for the main Makefile
 .PHONY: equivalence-slice

@@ -19,8 +19,9 @@ ci-function: bench-four-state bench-four-state-fault
 ci-layout: place-slice equivalence-slice floorplan-check-slice scan-chains-slice scan-chains-cases scan-chains-fault targets-fault \
   targets-fault-eco
 
-# the slice is judged on its placed DEF, the top on its synthesized netlist
-ci-early: place-slice synth-top
+# the slice is judged on its placed DEF, the top on its synthesized netlist, whose reset paths are
+# listed first
+ci-early: place-slice synth-top reset-paths reset-paths-fault
 	signoff run signoff/dsv_slice.toml --early build/dsv_slice/global_place.def --out build/signoff/ci_slice_early -j $(NUM_CORES)
 	signoff run signoff/dsv_top.toml --early build/dsv_top/synth/dsv_top.v --out build/signoff/ci_top_early -j $(NUM_CORES)
 

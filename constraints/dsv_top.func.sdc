@@ -76,14 +76,8 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
-# the resets assert asynchronously at the synchronizers, so they have no clock at the pin; they are
-# bounded to one core period there and have no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+# with scan_mode at 0 the bypass cells pass the synchronizers' own stages, so the reset pins reach logic
+# only through the synchronizers' asynchronous clear. The assertion is bounded to one core period there
+# and has no removal check
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
-
-# past the synchronizers the pins reach logic only through their asynchronous clear, which is not
-# timed, because the scan-mode bypass is closed here. Synthesis merged the bypass into the gates after
-# it, whose pin input the timer still traced into every register of the slices (52.8 ps short in flat
-# timing, run r36), so paths from the pins to data inputs and to the slices' reset are false here
-set_false_path -from [get_ports {core_rst_n apb_rst_n}] -to [get_pins -of_objects [all_registers] -filter "name == D"]
-set_false_path -from [get_ports core_rst_n] -to [get_pins u_slice*/core_rst_n]

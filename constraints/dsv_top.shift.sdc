@@ -60,9 +60,15 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {apb_psel apb_penable apb_pwri
 set_output_delay {*}$apb_outside -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# resets, each on the clock of its own domain
-set_input_delay 0 {*}$core_outside [get_ports core_rst_n]
-set_input_delay 0 {*}$apb_outside [get_ports apb_rst_n]
+# resets, each on the clock of its own domain. scan_mode holds the synchronizers' asynchronous clear high,
+# so the pins reach no asynchronous pin here. Through the open bypass they reach data inputs and the
+# slices' reset, which are timed for setup and hold like those of any other input. The core reset arrives
+# as the scan enable does, at 10% of the period. The APB reset's paths into the core domain take the bound
+# between the clocks below, which also counts its input delay, so it arrives at 1% of the period
+set_input_delay {*}$core_outside -max 1000 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside -max 100 [get_ports apb_rst_n]
+set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
 
 # apb to core: the bridge's request level enters a two-flop synchronizer, and the held write, address
 # and data words are read by the core only after that synchronizer has seen the request, so they are
@@ -75,13 +81,3 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # the same way
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
-
-# the resets assert asynchronously at the synchronizers and, in scan mode, pass them straight to the
-# registers, so they have no clock at the pin; they are bounded to one core period and have no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
-
-# while scan_en holds every flop on its scan input, the core reset's paths through the open bypass
-# to data inputs and to the slices' reset load nothing, so they are false in this mode
-set_false_path -from [get_ports core_rst_n] -to [get_pins -of_objects [all_registers] -filter "name == D"]
-set_false_path -from [get_ports core_rst_n] -to [get_pins u_slice*/core_rst_n]

@@ -83,7 +83,10 @@ L1's port to this block, because the block relies on both being reset with
 it.
 
 For test, ``scan_en`` and ``scan_mode`` are 0 in functional use and 1 in
-shift, with both clocks at 10 ns. Chains 0 to 15 run on ``core_clk`` and hold
+shift, with both clocks at 10 ns. In shift the reset pins pass the
+synchronizers to the registers and are timed against the shift clock like
+the other inputs, ``core_rst_n`` arriving within 10% of the period after the
+clock edge and ``apb_rst_n`` within 1%. Chains 0 to 15 run on ``core_clk`` and hold
 1,745 or 1,746 flops each, 1,232 of a slice's and then 513 or 514 of the
 top's. Chain 16 runs on ``apb_clk`` and holds 78 flops. Every flop inverts
 along a chain, so the chains of odd length (all core chains but 7 and 15)

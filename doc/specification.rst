@@ -659,7 +659,10 @@ can let a short clock pulse load some bits of a register and not others, and
 setup analysis does not cover it. A descriptor survives a core reset, so a
 partly loaded descriptor would stay in use. Through the two plain flops every
 assertion reaches the synchronous logic as a timed path. In scan mode both
-outputs follow the reset pin.
+outputs follow the reset pin. The bypass of each output is a cell of its own
+(``dsv_scan_mux``, an AO22 and an inverter of the kit), which synthesis and
+layout keep, so that timing analysis with ``scan_mode`` at 0 stops the reset
+pin at that cell.
 
 The slices take the core reset's assertion at once and its release on the
 synchronous output. Every slice register is cleared by the core reset and

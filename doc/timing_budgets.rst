@@ -26,10 +26,14 @@ Common terms
      - 0.95 early, 1.05 late
    * - derate on the SRAMs, which have a typical view only
      - 0.90 early, 1.10 late
-   * - bound on each crossing, and on each reset input in shift mode
+   * - bound on each crossing
      - ``set_max_delay 1000 -ignore_clock_latency`` and no hold check
    * - reset inputs in functional mode
-     - false path
+     - the same bound to the synchronizers' asynchronous clear, and no hold
+       check
+   * - reset inputs in shift mode
+     - input delay of 10% of the period at ``core_rst_n`` and 1% at
+       ``apb_rst_n``, setup and hold checked
 
 SRAMs with a typical view only
 ------------------------------
@@ -157,22 +161,38 @@ and the held words beside it (address and write data toward the core, read
 word and error bit toward the APB side) are sampled only after that
 synchronizer has seen the level. Each direction is therefore bounded to one
 ``core_clk`` period with ``set_max_delay -ignore_clock_latency`` and has no
-hold check between the clocks. The reset inputs ``core_rst_n`` and
-``apb_rst_n`` assert the synchronizers asynchronously and, in scan mode, pass
-through them to the registers. In shift mode they are bounded the same way
-from the pins. In functional mode the bypass is closed and the pins reach
-logic only through the synchronizers' asynchronous clear, which is not timed,
-so they are false paths there. Synthesis merges the bypass into the gates
-after it, and without the false path the timer traced the closed bypass into
-every register of the slices, 52.8 ps short of the bound in flat timing
-(run r36). Each pin has an input delay of 0 on the clock of its own domain.
-The false path to the slices ends on their ``core_rst_n`` pin, which is a
-hierarchical pin once the slices' netlists are read in flat timing. The timer
-then lets paths run through it into the slices' clock gates, and warns that no
-path can end there (STA-3440). Flat timing therefore reads the same exception
-written through that pin (``constraints/dsv_top.flat.sdc``). Without it the
-ECO's flat run failed by 6.5 ps from ``core_rst_n`` to a miss entry's clock
-gate enable in a slice.
+hold check between the clocks.
+
+The reset inputs ``core_rst_n`` and ``apb_rst_n`` each have an input delay on
+the clock of their own domain. Each reset synchronizer clears its first two
+stages through an OR of the pin and ``scan_mode``, and passes the pin to both
+outputs in scan mode. The bypass of each output is a cell of its own
+(``dsv_scan_mux``: an ``AO22x1`` whose bypass pair takes the pin and
+``scan_mode``, and an ``INVx1`` for the other pair), which synthesis keeps, so
+that case analysis on ``scan_mode`` stops the pin at the AO22.
+
+In functional mode ``scan_mode`` is 0, and the pins reach only the
+asynchronous clear of the synchronizers' first two stages. Their input delay
+is 0, and the assertion is bounded there to one ``core_clk`` period with
+``set_max_delay -ignore_clock_latency``. Neither removal nor hold is checked.
+No exception covers a data input or the slices' ``core_rst_n``, because no
+path from a reset pin reaches them in this mode, in flat timing too.
+
+In shift mode ``scan_mode`` is 1, which holds the synchronizers' clear high,
+so no path from a reset pin ends at an asynchronous pin. Through the open
+bypass the pins reach the data inputs of the registers that they reset and
+the slices' ``core_rst_n``. These paths are timed against the shift clock
+like those of any other input, for setup and hold. ``core_rst_n`` arrives at
+10% of the period, as ``scan_en`` does. The APB reset's paths into the core
+domain, through ``u_apb_reset_core``, take the one-period bound between the
+clocks, which also counts the pin's input delay, so ``apb_rst_n`` arrives at
+1% of the period.
+
+``make reset-paths`` lists the end points and slack that the timer sees from
+each reset pin on the synthesized top in both modes. It fails when a
+functional path ends anywhere but at an asynchronous clear or passes a bypass
+cell, and ``make reset-paths-fault`` shows that it does so on a netlist whose
+bypass selects are tied to 1.
 
 Margins in the layout
 ---------------------

@@ -61,6 +61,18 @@ name = "scan_*"
 input_pct = [0, 10]
 output_pct = [0, 40]
 
+# in shift mode the reset pins pass the synchronizers' bypass and are timed like other inputs; the APB
+# reset's paths into the core domain share the one-period bound between the clocks with its input delay
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_pct = [0, 10]
+
+[[timing.port]]
+name = "apb_rst_n"
+modes = ["shift"]
+input_pct = [0, 1]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dsv_top.func.sdc", "constraints/dsv_top.scan.sdc"]
@@ -104,13 +116,13 @@ reason = "the bridge's request and acknowledge levels, each through a two-flop s
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_core.first_stage", "u_core_reset_core.second_stage"]
-reason = "the core reset pin, asserted asynchronously and released through its synchronizer"
+reason = "the core reset pin, asserted asynchronously and released through its synchronizer. With scan_mode at 0 the synchronizer's bypass cells pass its own stages, so the pin reaches nothing else"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
 to = ["u_apb_reset_apb.first_stage", "u_apb_reset_apb.second_stage", "u_apb_reset_core.first_stage", "u_apb_reset_core.second_stage"]
-reason = "the APB reset pin, asserted asynchronously and released through a synchronizer in each domain"
+reason = "the APB reset pin, asserted asynchronously and released through a synchronizer in each domain. With scan_mode at 0 the synchronizers' bypass cells pass their own stages, so the pin reaches nothing else"
 
 [[crossing]]
 scheme = "qualified"
@@ -123,8 +135,3 @@ scheme = "qualified"
 from = ["u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.held_write_data"]
 to = ["u_apb_bridge.access_write", "u_apb_bridge.access_address", "u_apb_bridge.access_write_data"]
 reason = "the APB side holds the transfer while its request is high, and the core loads it only on the synchronized request"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-reason = "In functional mode the core reset pin reaches logic only through its synchronizer. Its first two stages clear asynchronously and drive the port handshake flops and the slices, whose registers reset synchronously and hold no state across a reset. Everything else takes the reset two edges later. Synthesis merged the scan-mode bypass muxes with the gates after them, and the pin's input of those gates is not sensitized while scan_mode is 0, as the equivalence check in that mode proves."

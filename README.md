@@ -67,10 +67,12 @@ None of these misses a target of the requirements.
   131 um, away from the metadata SRAMs); the detailed router clears them.
   `make congestion` counts and draws them. The design review's case R17
   stays open (run record Run r44: where the top's global route overflows).
-- Structure: the reset ports' false paths to every register's data pin in
-  both modes stand in for the scan-mode bypass that synthesis merged into
-  the gates after it (sign-off's crossing entry on `core_rst_n`); a later
-  release keeps the bypass as its own cell.
+- Structure: release 1.0 carries false paths from the reset ports to every
+  register's data pin in both modes, which stand in for the scan-mode bypass
+  that synthesis merged into the gates after it. The bypass is now a cell of
+  its own, which synthesis keeps, and the false paths are gone (timing
+  budgets, section Crossings and resets). The released layouts predate this
+  change, and no whole sign-off has been run on it.
 - Estimates: setup at SS and hold at FF of every path that starts or ends at
   a bank or metadata SRAM, the SRAMs' power and the IR drop computed from it
   rest on the SRAMs' typical-only Liberty view and a 10% derate. The figures
@@ -166,8 +168,10 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 on both levels, the bench in the four-state simulator, synthesis and the
 layout flow of the slice through global placement with its floorplan and
-chain checks, the equivalence proof of that netlist against the RTL, the early
-sign-off of both levels, and the fault runs of the target and chain scripts.
+chain checks, the equivalence proof of that netlist against the RTL, the paths
+that the timer sees from the top's reset pins in both modes (`make
+reset-paths`, with its fault run), the early sign-off of both levels, and the
+fault runs of the target and chain scripts.
 Through `.ci/run`, with an empty `HOME`, it passed in a clean clone of the
 release commit cae059a in 14 min 25 s and of commit ff90daa (the release
 record) in 15 min 54 s.

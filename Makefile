@@ -108,7 +108,7 @@ own-checks-eco: scan-shift-eco flat-timing-eco
 # timing; TARGETS_BUILD names another build folder to judge
 TARGETS_BUILD ?= build
 # the constraints as the flat timing sessions are given them
-FLAT_SDC_FILES = $(patsubst FLAT_SDC=%,%,$(filter %.sdc,$(subst ",,$(call flat_inputs,slow,SS))))
+FLAT_SDC_FILES = $(FLAT_TOP_SDC)
 
 targets:
 	mkdir -p build/targets

@@ -253,9 +253,11 @@ Coverage and mutants
 
 All runs together reach the sign-off command's 90% of lines and of branches
 at both levels, with no exclusion, and the coverage check runs in CI. The
-mutant check passed at both levels. At the top every drawn mutant was caught,
-after 26 that change only a RAM's idle pins, unused reads or scan mode were
-set aside by the check's own rule and redrawn. At the slice six survived in
+mutant check passed at both levels. At the top in release 1.0 every drawn
+mutant was caught, after 26 that change only a RAM's idle pins, unused reads
+or scan mode were set aside by the check's own rule and redrawn. On the RTL of
+release 1.1 one drawn mutant survives at the top (the last row of the table
+below). At the slice six survived in
 run r34, within the bars. One of them (slot 10 left out of the slots named by
 queued requests) is caught since by the last part of ``+test=same_tile``: a
 copy of the RTL with that change applied by hand fails it, and so does the
@@ -299,6 +301,15 @@ specification leaves free.
        that request leaves only in the completion cycle that frees the
        entry, so an empty queue, replay register included, already implies an
        empty table.
+   * - a D32F_S8X24 tile's key formed without the doubled tile offset
+       (``dsv_distributor``)
+     - The key is only compared for equality in the tag array. Without the
+       doubling, the tiles of one surface still get distinct keys inside the
+       key range of that surface's own memory, so no two tiles of surfaces
+       that the specification allows (no two formats on one memory region)
+       share a key, and no output changes. The refill arbiter forms the
+       refill address again from the descriptor and the tile. The same logic was
+       there in release 1.0, where the draw did not pick it.
    * - the pairing register loaded on every even beat (``dsv_fill_path``)
      - It is read only at beat 2b+1 of a raw D32F_S8X24 fill, and beat 2b of
        the same fill loaded it. The L1 never interleaves requests and the top

@@ -72,6 +72,46 @@ class Table:
                           "status": "error", "source": source})
 
 
+def target_key(level, target):
+    words = "".join(character if character.isalnum() else " " for character in target.lower()).split()
+    return f"{level}:targets:{'_'.join(words)}"
+
+
+def read_pending(path):
+    pending = {}
+    if not path.exists():
+        return pending
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        if ":targets:" in key:
+            if not reason.strip():
+                raise ValueError(f"{relative(path)}: row {key} gives no reason")
+            pending[key] = reason.strip()
+    return pending
+
+
+# a missed target listed in the pending file stays open and is printed with its reason; a listed
+# target that is met fails, so that its row is removed
+def apply_pending(table, pending, source):
+    for row in table.rows:
+        key = target_key(row["level"], row["target"])
+        if key not in pending:
+            continue
+        if row["status"] == "fail":
+            row["status"] = "open"
+            row["measured"] = f"{row['measured']}; pending: {pending.pop(key)}"
+        elif row["status"] == "pass":
+            row["status"] = "fail"
+            row["measured"] = f"{row['measured']}; met, but still listed as pending in {source}"
+            pending.pop(key)
+    for key in pending:
+        level, _, target = key.split(":", 2)
+        table.error(level, target, "a measured target", f"listed as pending in {source}, but no such target", source)
+
+
 class Collect(check_floorplan.Report):
     def __init__(self):
         super().__init__()
@@ -400,6 +440,8 @@ def main():
                         help="folder of the sign-off configurations, which name each mode's constraints")
     parser.add_argument("--flat-sdc", nargs="+", default=[], type=Path, metavar="FILE",
                         help="constraints that flat timing reads")
+    parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending",
+                        help="open items; rows keyed LEVEL:targets:NAME keep a missed target open")
     parser.add_argument("--expect-fail", action="store_true", help="succeed only if every target fails")
     args = parser.parse_args()
     args.build = Path(os.path.abspath(args.build))
@@ -518,6 +560,11 @@ def main():
         table.error("block", "reset false paths, flat timing", "none but -hold",
                     "not measured: no constraints named with --flat-sdc", "flat timing constraints")
 
+    if not args.expect_fail:
+        guarded(table, "both", ["pending list"], "readable", relative(args.pending), apply_pending, table,
+                guarded(table, "both", ["pending list"], "readable", relative(args.pending), read_pending,
+                        args.pending) or {}, relative(args.pending))
+
     width = {key: max(len(key), *(len(str(row[key])) for row in table.rows)) for key in ("level", "target", "limit")}
     for row in table.rows:
         print(f"{row['status'].upper():5}  {row['level']:{width['level']}}  {row['target']:{width['target']}}  "
@@ -535,14 +582,16 @@ def main():
     args.json.parent.mkdir(parents=True, exist_ok=True)
     args.json.write_text(json.dumps(record, indent=2) + "\n")
 
-    missed = [row for row in table.rows if row["status"] not in ("pass", "info")]
+    missed = [row for row in table.rows if row["status"] not in ("pass", "info", "open")]
+    still_open = [row for row in table.rows if row["status"] == "open"]
     if args.expect_fail:
         held = [row for row in table.rows if row["status"] not in ("fail", "info")]
         for row in held:
             print(f"not seen to fail: {row['level']} {row['target']} ({row['status']})")
         print(f"{'FAIL' if held else 'PASS'} fault case: {len(table.rows) - len(held)} of {len(table.rows)} targets failed or informative")
         sys.exit(1 if held else 0)
-    print(f"{'FAIL' if missed else 'PASS'} targets: {len(missed)} of {len(table.rows)} missed or not measured")
+    print(f"{'FAIL' if missed else 'PASS'} targets: {len(missed)} of {len(table.rows)} missed or not measured"
+          f"{f', {len(still_open)} open as pending' if still_open else ''}")
     sys.exit(1 if missed else 0)
 
 

@@ -180,30 +180,36 @@ images: picture-slice picture-top picture-routed-slice picture-routed-top
 	cp build/dsv_top/routed.png doc/images/dsv_top_routed.png
 
 # where the top's global route overflows: the router's congestion markers, counted by floorplan
-# region and drawn over the floorplan (by a Python that has the klayout module)
+# region and drawn over the floorplan (by a Python that has the klayout module); a route without
+# markers passes when the router's own final total is 0
 PYTHON_EXE ?= python3
 TOP_CONGESTION = build/dsv_top/flow/reports/asap7/dsv_top/base/congestion.rpt
-congestion_inputs = --def build/dsv_top/placed.def
-congestion_picture = $(PYTHON_EXE) flow/congestion_picture.py $(1) --def $(2) \
-  --lef build/dsv_slice/views/dsv_slice.lef --lef $(ASAP7_DIR)/lef/fakeram_256x64.lef --png $(3)
+TOP_GRT_LOG = build/dsv_top/flow/logs/asap7/dsv_top/base/5_1_grt.log
+congestion_picture = $(PYTHON_EXE) flow/congestion_picture.py $(1) --def $(2) --log $(3) \
+  --lef build/dsv_slice/views/dsv_slice.lef --lef $(ASAP7_DIR)/lef/fakeram_256x64.lef --png $(4)
 
 congestion: route-top
 	mkdir -p build/congestion
-	python3 flow/congestion_regions.py $(TOP_CONGESTION) --def build/dsv_top/placed.def > build/congestion/regions.txt
+	python3 flow/congestion_regions.py $(TOP_CONGESTION) --def build/dsv_top/placed.def --log $(TOP_GRT_LOG) \
+	  > build/congestion/regions.txt
 	cat build/congestion/regions.txt
-	$(call congestion_picture,$(TOP_CONGESTION),build/dsv_top/placed.def,build/congestion/dsv_top_congestion.png)
+	$(call congestion_picture,$(TOP_CONGESTION),build/dsv_top/placed.def,$(TOP_GRT_LOG),build/congestion/dsv_top_congestion.png)
 
-# both scripts must stop on a report without markers and on a floorplan without four slices
+# both scripts must stop on a report without markers from a route that overflowed, on a log without
+# the final total and on a floorplan without four slices
 congestion-fault: route-top
 	mkdir -p build/congestion/fault
 	: > build/congestion/fault/empty.rpt
+	sed -E 's#^(Total .*/ *)[0-9]+ *$$#\17#' $(TOP_GRT_LOG) > build/congestion/fault/overflow.log
+	grep -v "^Total" $(TOP_GRT_LOG) > build/congestion/fault/no_total.log
 	grep -v "^ *- u_slice3 " build/dsv_top/placed.def > build/congestion/fault/three_slices.def
-	for case in "build/congestion/fault/empty.rpt build/dsv_top/placed.def" \
-	            "$(TOP_CONGESTION) build/congestion/fault/three_slices.def"; do \
+	for case in "build/congestion/fault/empty.rpt build/dsv_top/placed.def build/congestion/fault/overflow.log" \
+	            "$(TOP_CONGESTION) build/dsv_top/placed.def build/congestion/fault/no_total.log" \
+	            "$(TOP_CONGESTION) build/congestion/fault/three_slices.def $(TOP_GRT_LOG)"; do \
 	  set -- $$case; \
-	  if python3 flow/congestion_regions.py $$1 --def $$2; then echo "congestion-fault: regions passed on $$1 $$2"; exit 1; fi; \
-	  if $(call congestion_picture,$$1,$$2,build/congestion/fault/picture.png); then \
-	    echo "congestion-fault: picture passed on $$1 $$2"; exit 1; fi; \
+	  if python3 flow/congestion_regions.py $$1 --def $$2 --log $$3; then echo "congestion-fault: regions passed on $$*"; exit 1; fi; \
+	  if $(call congestion_picture,$$1,$$2,$$3,build/congestion/fault/picture.png); then \
+	    echo "congestion-fault: picture passed on $$*"; exit 1; fi; \
 	done
 	@echo "congestion-fault: both scripts stopped on each bad input"
 

@@ -2,13 +2,16 @@
 """Draw the global router's congestion markers of the top over its floorplan.
 
 Reads the top's DEF (die, slices and metadata SRAMs), the LEFs that give the
-sizes of the slice and of the SRAM, and the congestion report that the flow
-writes at global route. Draws the die, each slice and SRAM as an outline and
-each overflowed gcell as a filled box, with KLayout, into a PNG. Fails on a
-report with no marker it can parse, or a DEF without four slices.
+sizes of the slice and of the SRAM, the congestion report that the flow
+writes at global route and the global router's log. Draws the die, each slice
+and SRAM as an outline and each overflowed gcell as a filled box, with
+KLayout, into a PNG. Fails on a DEF without four slices, on a log without the
+final congestion total, and on a missing or empty report unless that total
+is 0, since the router writes no report for a route without overflow.
 Run with a Python that has the klayout module.
 """
 import argparse
+import os
 import re
 import sys
 
@@ -40,7 +43,13 @@ def main():
     ap.add_argument("--def", dest="def_file", required=True)
     ap.add_argument("--lef", action="append", required=True)
     ap.add_argument("--png", required=True)
+    ap.add_argument("--log", required=True)
     args = ap.parse_args()
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$",
+                        open(args.log).read(), re.M)
+    if not totals:
+        sys.exit(f"congestion_picture: no final congestion total in {args.log}")
+    total = int(totals[-1])
 
     sizes = lef_sizes(args.lef)
     dbu, die, blocks = 1000, None, []
@@ -58,9 +67,11 @@ def main():
     if die is None or len(slices) != 4:
         sys.exit(f"congestion_picture: {args.def_file} gives no die or {len(slices)} slices, not 4")
 
-    markers = [tuple(float(v) for v in m.groups()[3:]) for m in MARKER.finditer(open(args.report).read())]
-    if not markers:
-        sys.exit(f"congestion_picture: no congestion marker parsed in {args.report}")
+    text = open(args.report).read() if os.path.exists(args.report) else ""
+    markers = [tuple(float(v) for v in m.groups()[3:]) for m in MARKER.finditer(text)]
+    if bool(markers) != bool(total):
+        sys.exit(f"congestion_picture: {len(markers)} markers parsed in {args.report}, "
+                 f"{total} overflowed edges in {args.log}")
 
     ly = db.Layout()
     ly.dbu = 0.001

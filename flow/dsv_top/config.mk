@@ -33,11 +33,13 @@ export IO_PLACER_V = $(PIN_LAYERS_V)
 export PRE_FLOORPLAN_TCL = $(DSV_ROOT)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(DSV_ROOT)/flow/scan_swap.tcl
 
-# slices in a 2x2 array under the band, metadata SRAMs at its east end, a keep-out of 2 um around each
+# slices in a 2x2 array under the band, metadata SRAMs at its east end, a keep-out of 2 um around each;
+# the channels hold no cell and lose their taps
 export MACRO_PLACEMENT_TCL = $(DSV_ROOT)/flow/dsv_top/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(DSV_ROOT)/flow/dsv_top/taps.tcl
 
 # power grid
 export PDN_TCL = $(DSV_ROOT)/flow/dsv_top/pdn.tcl

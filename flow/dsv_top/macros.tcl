@@ -15,8 +15,9 @@ foreach way [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
-# soft blockages keep the top's logic out of the channels between the slices, whose mouths
-# overflowed in global routing once the placer had filled them; buffers may still go there
+# no cell stands in the channels between the slices. Buffers that the repairs had put there tied the
+# far slices' buses to the row channel, whose west mouth then overflowed; the wires to the south
+# slices now come down over the north ones on M7 and drop into the channel above their pins
 set block [ord::get_db_block]
 set left_edges {}
 set right_edges {}
@@ -37,7 +38,6 @@ set row_bottom [lindex [lsort -integer $upper_edges] 0]
 set row_top [lindex [lsort -integer $lower_edges] end]
 set slices_top [lindex [lsort -integer $upper_edges] end]
 
-set column [odb::dbBlockage_create $block $column_left [$core yMin] $column_right $slices_top]
-$column setSoft
-set row [odb::dbBlockage_create $block [$core xMin] $row_bottom [$core xMax] $row_top]
-$row setSoft
+odb::dbBlockage_create $block $column_left [$core yMin] $column_right $slices_top
+odb::dbBlockage_create $block [$core xMin] $row_bottom [$core xMax] $row_top
+

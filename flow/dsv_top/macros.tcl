@@ -41,3 +41,25 @@ set slices_top [lindex [lsort -integer $upper_edges] end]
 odb::dbBlockage_create $block $column_left [$core yMin] $column_right $slices_top
 odb::dbBlockage_create $block [$core xMin] $row_bottom [$core xMax] $row_top
 
+# nets into both south slices and neither north one run along the row channel between them, where no
+# buffer may stand, so the repairs leave them unbuffered; the band keeps its tracks for the others
+set south_y [lindex [lsort -integer $lower_edges] 0]
+set row_channel_nets 0
+foreach net [$block getNets] {
+  set south 0
+  set north 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "dsv_slice"} continue
+    if {[[$inst getBBox] yMin] == $south_y} {
+      incr south
+    } else {
+      incr north
+    }
+  }
+  if {$south == 2 && $north == 0} {
+    $net setDoNotTouch 1
+    incr row_channel_nets
+  }
+}
+puts "nets kept in the row channel: $row_channel_nets"

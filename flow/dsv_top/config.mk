@@ -33,12 +33,13 @@ export IO_PLACER_V = $(PIN_LAYERS_V)
 export PRE_FLOORPLAN_TCL = $(DSV_ROOT)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(DSV_ROOT)/flow/scan_swap.tcl
 
-# slices in a 2x2 array under the band, metadata SRAMs at its east end, a keep-out of 2 um around each;
-# the channels hold no cell and lose their taps
+# slices in a 2x2 array under the band, metadata SRAMs at its east end, a keep-out of 2 um beside each.
+# Rows start 16.2 um above and below the macros, which leaves a strip without cells along the band's
+# south edge for the slices' buses; the channels hold no cell and lose their taps
 export MACRO_PLACEMENT_TCL = $(DSV_ROOT)/flow/dsv_top/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+export MACRO_ROWS_HALO_Y = 16.2
 export POST_TAPCELL_TCL = $(DSV_ROOT)/flow/dsv_top/taps.tcl
 
 # power grid

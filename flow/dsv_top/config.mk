@@ -45,8 +45,9 @@ export POST_TAPCELL_TCL = $(DSV_ROOT)/flow/dsv_top/taps.tcl
 # power grid
 export PDN_TCL = $(DSV_ROOT)/flow/dsv_top/pdn.tcl
 
-# placement, then one round of timing repair
-export PLACE_DENSITY = 0.62
+# placement, then one round of timing repair. The band's cells fill 47% of its rows; at a target of
+# 0.62 the return merge packed to 0.73 under the band's busiest columns
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

@@ -85,6 +85,7 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(DSV_ROOT)/flow/dsv_top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DSV_ROOT)/flow/dsv_top/congestion_report.tcl
 export ADDITIONAL_GDS = $(DSV_BUILD)/../dsv_slice/final/dsv_slice.gds
 
 # the repair at global routing buffered 2,568 long wires into the channels and the reroute then

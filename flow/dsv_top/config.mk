@@ -33,14 +33,16 @@ export IO_PLACER_V = $(PIN_LAYERS_V)
 export PRE_FLOORPLAN_TCL = $(DSV_ROOT)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(DSV_ROOT)/flow/scan_swap.tcl
 
-# slices in a 2x2 array under the band, metadata SRAMs at its east end, a keep-out of 2 um beside each.
-# Rows start 16.2 um above and below the macros, which leaves a strip without cells along the band's
-# south edge for the slices' buses; the channels hold no cell and lose their taps
+# slices in a 2x2 array under the band, metadata SRAMs at its east end, a keep-out of 2 um around each.
+# The channels hold no cell but the repeaters of the row channel's nets, in a bay of two rows, and a
+# strip of 16.2 um without rows along the band's south edge carries the slices' buses
 export MACRO_PLACEMENT_TCL = $(DSV_ROOT)/flow/dsv_top/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 16.2
-export POST_TAPCELL_TCL = $(DSV_ROOT)/flow/dsv_top/taps.tcl
+export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(DSV_ROOT)/flow/dsv_top/channels.tcl
+export DSV_STRIP = 16.2
+export DSV_BAY_ROWS = 2
 
 # power grid
 export PDN_TCL = $(DSV_ROOT)/flow/dsv_top/pdn.tcl

@@ -361,10 +361,14 @@ picture-routed-slice: $(SLICE_FINAL)/dsv_slice.def
 	PICTURE_LEFS="$(picture_lefs)" PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/dsv_slice/routed.png PICTURE_RESOLUTION=0.2 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/picture.tcl > $(BUILD)/dsv_slice/picture_routed.log 2>&1
 
+# the routed top shows its signal wires over the outlines of the band's cells, the slices and the
+# metadata SRAMs, without the supply grid, the cells' pins and the blocks' obstructions
+TOP_PICTURE_HIDE = Nets/Power Nets/Ground Misc/Instances/Pins Misc/Instances/Blockages {Instances/Physical/Fill cell}
+
 picture-routed-top: $(TOP_FINAL)/dsv_top.def
 	PICTURE_LEFS="$(picture_lefs) $(SLICE_VIEWS)/dsv_slice.lef" PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/dsv_top/routed.png \
-	  PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/flow/picture.tcl \
-	  > $(BUILD)/dsv_top/picture_routed.log 2>&1
+	  PICTURE_RESOLUTION=0.25 PICTURE_HIDE="$(TOP_PICTURE_HIDE)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit \
+	  $(PROJECT_ROOT)/flow/picture.tcl > $(BUILD)/dsv_top/picture_routed.log 2>&1
 
 # four-state reset simulation of the top from an unknown start, and its fault run, which holds
 # core_rst_n unknown and passes only when the simulation fails

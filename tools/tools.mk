@@ -687,6 +687,7 @@ define eco_level
 	  ECO_RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules ECO_REPAIR_TCL=$(PROJECT_ROOT)/tools/eco_repair.tcl \
 	  ECO_ODB=$(call eco_results,$(1))/5_2_route.odb DONT_USE_CELLS="$(DSV_DONT_USE)" DSV_KIT_UPDATE=$(KIT_UPDATE) \
 	  DSV_ROUTED_HOLD_MARGIN=$(call config_value,$(1),DSV_ROUTED_HOLD_MARGIN) \
+	  DSV_ECO_SETUP_MARGIN=$(call config_value,$(1),DSV_ECO_SETUP_MARGIN) \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/eco/eco.tcl > $(BUILD)/$(1)_eco/eco.log 2>&1 \
 	  || (tail -30 $(BUILD)/$(1)_eco/eco.log; exit 1)
 	grep -E "^eco:|^worst slack|^tns" $(BUILD)/$(1)_eco/eco.log

@@ -83,6 +83,8 @@ export SETUP_SLACK_MARGIN = 40
 # after routing, hold and setup are repaired again on extracted wires up to these margins
 export DSV_ROUTED_HOLD_MARGIN = 10
 export DSV_ROUTED_SETUP_MARGIN = 30
+# the kit update's ECO repairs setup to this margin, since its wires took 46 ps off the routed top
+export DSV_ECO_SETUP_MARGIN = 25
 
 # the flow's own metrics reports are left out, since each kept stage is reported after it
 export SKIP_REPORT_METRICS = 1

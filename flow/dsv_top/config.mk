@@ -33,23 +33,17 @@ export IO_PLACER_V = $(PIN_LAYERS_V)
 export PRE_FLOORPLAN_TCL = $(DSV_ROOT)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(DSV_ROOT)/flow/scan_swap.tcl
 
-# slices in a 2x2 array under the band, metadata SRAMs at its east end, a keep-out of 2 um around each.
-# The channels hold no cell but the repeaters of the row channel's nets, in a bay of two rows, and a
-# strip of 16.2 um without rows along the band's south edge carries the slices' buses
+# slices in a 2x2 array under the band, metadata SRAMs at its east end, a keep-out of 2 um around each
 export MACRO_PLACEMENT_TCL = $(DSV_ROOT)/flow/dsv_top/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export POST_TAPCELL_TCL = $(DSV_ROOT)/flow/dsv_top/channels.tcl
-export DSV_STRIP = 16.2
-export DSV_BAY_ROWS = 2
 
 # power grid
 export PDN_TCL = $(DSV_ROOT)/flow/dsv_top/pdn.tcl
 
-# placement, then one round of timing repair. The band's cells fill 47% of its rows; at a target of
-# 0.62 the return merge packed to 0.73 under the band's busiest columns
-export PLACE_DENSITY = 0.50
+# placement, then one round of timing repair
+export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
@@ -83,7 +77,7 @@ export SETUP_SLACK_MARGIN = 40
 # after routing, hold and setup are repaired again on extracted wires up to these margins
 export DSV_ROUTED_HOLD_MARGIN = 10
 export DSV_ROUTED_SETUP_MARGIN = 30
-# the kit update's ECO repairs setup to this margin, since its wires took 46 ps off the routed top
+# the kit update's ECO repairs setup to this margin, to keep the top 15 ps clear of the clock after it
 export DSV_ECO_SETUP_MARGIN = 25
 
 # the flow's own metrics reports are left out, since each kept stage is reported after it
@@ -92,8 +86,6 @@ export SKIP_REPORT_METRICS = 1
 # signal routing on M2 to M7, M8 and M9 for power; the slices' layout joins the top's in the GDS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export FASTROUTE_TCL = $(DSV_ROOT)/flow/dsv_top/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(DSV_ROOT)/flow/dsv_top/congestion_report.tcl
 export ADDITIONAL_GDS = $(DSV_BUILD)/../dsv_slice/final/dsv_slice.gds
 
 # the repair at global routing buffered 2,568 long wires into the channels and the reroute then

@@ -4,48 +4,15 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M7 pairs placed as far as they can stand from the slices' clock pins. The clock is routed on M4 and
-# up, and at a slice's edge only M7 reaches the M3 pin, so a pair over the pin leaves the clock no track
-set block [ord::get_db_block]
-set micron [expr {double([$block getDbUnitsPerMicron])}]
-set core_left [expr {[[$block getCoreArea] xMin] / $micron}]
-set m7_pitch 5.4
-set m7_pair [expr {2 * 0.544 + 0.48}]
-set clock_phases {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "dsv_slice"} continue
-  set box [[$inst findITerm core_clk] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron - $core_left}]
-  lappend clock_phases [expr {fmod($x, $m7_pitch)}]
-}
-set m7_offset 0
-set m7_clearance -1
-for {set step 0} {$step * 0.054 < $m7_pitch} {incr step} {
-  set offset [expr {$step * 0.054}]
-  set clearance $m7_pitch
-  foreach phase $clock_phases {
-    set along [expr {fmod($phase - $offset + $m7_pitch, $m7_pitch)}]
-    set gap [expr {$along <= $m7_pair ? 0 : min($along - $m7_pair, $m7_pitch - $along)}]
-    set clearance [expr {min($clearance, $gap)}]
-  }
-  if {$clearance > $m7_clearance} {
-    set m7_offset $offset
-    set m7_clearance $clearance
-  }
-}
-puts [format "M7 straps at offset %.3f um, %.3f um clear of the slices' clock pins" $m7_offset $m7_clearance]
-
 # rails and M5, M6 straps for the band and channels, M7 to reach the slices, M8 and M9 for power.
 # The slices' current enters through the M6-M7 vias, and M7 to M9 have 0.4 ohm a square: at a
-# 10.8 um M7 pitch and 21.6 um M8 and M9 pitches the drop at the slices came to 4.0% of the supply.
-# The M5 straps alternate VDD and VSS 5.4 um apart, because the via stacks from the rails take M4
-# tracks at every strap, and the band's east-west buses cross each strap column
+# 10.8 um M7 pitch and 21.6 um M8 and M9 pitches the drop at the slices came to 4.0% of the supply
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -74,7 +74,7 @@ class Table:
 
 def target_key(level, target):
     words = "".join(character if character.isalnum() else " " for character in target.lower()).split()
-    return f"{level}:targets:{'_'.join(words)}"
+    return f"targets:{level}:{'_'.join(words)}"
 
 
 def read_pending(path):
@@ -86,7 +86,7 @@ def read_pending(path):
         if not line or line.startswith("#"):
             continue
         key, _, reason = line.partition(" ")
-        if ":targets:" in key:
+        if key.startswith("targets:"):
             if not reason.strip():
                 raise ValueError(f"{relative(path)}: row {key} gives no reason")
             pending[key] = reason.strip()
@@ -108,7 +108,7 @@ def apply_pending(table, pending, source):
             row["measured"] = f"{row['measured']}; met, but still listed as pending in {source}"
             pending.pop(key)
     for key in pending:
-        level, _, target = key.split(":", 2)
+        _, level, target = key.split(":", 2)
         table.error(level, target, "a measured target", f"listed as pending in {source}, but no such target", source)
 
 
@@ -441,7 +441,7 @@ def main():
     parser.add_argument("--flat-sdc", nargs="+", default=[], type=Path, metavar="FILE",
                         help="constraints that flat timing reads")
     parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending",
-                        help="open items; rows keyed LEVEL:targets:NAME keep a missed target open")
+                        help="open items; rows keyed targets:LEVEL:NAME keep a missed target open")
     parser.add_argument("--expect-fail", action="store_true", help="succeed only if every target fails")
     args = parser.parse_args()
     args.build = Path(os.path.abspath(args.build))

@@ -4,7 +4,11 @@ Bangka-DSV design review
 
 The architecture plan was reviewed before design work by reviewers who had no
 part in it (R1 to R17), and a second review of the plan added six cases (S1
-to S6). Each was worked through a concrete failing case. The fix column gives
+to S6). The change of release 1.1 to the top's request path (the descriptor
+read moved ahead of the input skid, and request credits used from the cycle
+after they arrive) was reviewed before its RTL by a reviewer who had no part
+in it (T1 to T5). That review was given a plan that also moved the tile key's
+add ahead of the skid; T1 is why the add stayed behind it. Each was worked through a concrete failing case. The fix column gives
 the rule as it now stands in the Bangka-DSV specification. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
 Results of those runs are kept with the runs.
@@ -145,10 +149,14 @@ Results of those runs are kept with the runs.
        since only M6 crosses them.
      - moderate
      - The metadata SRAMs stand at the east end of the band.
-     - open: the top's global route (r44) leaves 8 overflowed gcells in the
-       band (x 120 to 131 um, away from the SRAMs at its east end), and 726
-       in the row channel between the east slices, at its west mouth; the detailed router clears them (run record Run r44: where
-       the top's global route overflows)
+     - open: release 1.1's top keeps the floorplan of release 1.0, whose
+       global route ends with 2,125 overflowed gcell edges (r82); the
+       detailed router clears them. Floorplans without cells in the
+       channels reached 0, 8 and 1 (runs r71, r83, r84 and r86) but left the
+       far slices' pins driving long wires with no room for a repeater, and
+       failed sign-off's slew check or the ECO's setup target (run records
+       Runs r62 to r78 and Runs r79 to r91). The item stands in the pending
+       list.
    * - S1
      - A depth-only clear of a D24S8 tile fills depth alone. A later stencil
        miss either returns a stencil never read from memory, or fetches raw
@@ -182,7 +190,7 @@ Results of those runs are kept with the runs.
        hides it.
      - serious
      - 4 request entries and 5 return entries, sized for registered round
-       trips of 2 and 5 cycles. Throughput is also measured with every quad
+       trips of 3 (2 before release 1.1) and 5 cycles. Throughput is also measured with every quad
        in one resident tile.
      - test=workload (one tile), test=backpressure
    * - S5
@@ -215,3 +223,51 @@ Results of those runs are kept with the runs.
      - Not shown by RTL simulation, which always loads the whole old or new
        value. The users of each direct output were checked by reading the
        top's RTL against the list in the specification, section Resets.
+   * - T1
+     - With the descriptor read and the 24-bit key add both ahead of the skid,
+       the path from ``req_data``'s view bits through the read and the add into
+       the skid takes about 476 ps on release 1.0's wires, where the request
+       port's path had about 219 ps to spare. It would miss setup by about
+       250 ps at SS.
+     - serious
+     - The skid stores the format, stencil flag and depth base read on
+       acceptance, and the distributor adds the tile offset to the stored
+       depth base behind the head register. The latency stays 7 cycles,
+       which the testbench checks exactly, so no stage was added.
+     - runs r79 and r82 (the top's setup slack at SS from +0.2 ps in r59
+       to +34.7 ps on sign-off's timing), and the release run r89
+   * - T2
+     - The port budget, the slice boundary's split and the flop estimate
+       still described the descriptor read behind the skid, which hid T1.
+     - moderate
+     - The specification (sections Port budgets and Budgets) and the timing
+       budgets (section Slice boundary) give the new split. S4 now reads a 3-cycle request loop.
+     - reading of both documents against the RTL
+   * - T3
+     - The first draft said that ``req_ready`` is low for the whole of the
+       drain's quiet count, left out the clear after an APB reset, and said
+       that misses use the stored values, which the refill arbiter does not.
+     - minor
+     - Specification, Descriptors and drain: ``req_ready`` is low from the
+       drain's second cycle, and a request in its first cycle restarts the
+       count; the clear acts in the same way and wins over a commit; misses
+       read the registers and rely on the drain waiting for idle slices and
+       arbiter and no outstanding id.
+     - test=apb_reset, test=invalidate, test=misses
+   * - T4
+     - The credit counter's assertion ignored a credit pulse in a cycle with
+       a send, so a spurious pulse with every credit at home went unseen.
+     - minor
+     - The assertion fails on any ``sreq_credit`` pulse while the counter
+       holds all four credits.
+     - every testbench run (``credit_overflow`` in the distributor), test=credits
+   * - T5
+     - A slice whose banks are held by a fill blocks the skid's head one
+       cycle longer for each credit it returns, so hits to the other slices
+       lose rate under a refill.
+     - minor
+     - None needed, because the rate limit applies to hits without
+       contention. The rate of hits under a refill fell from 555 to 497
+       quads per 1,000 cycles (``hit_quads_per_kcycle_under_refill``).
+     - test=misses, the sign-off bench figures of r59 and of the release
+       run r89

@@ -80,3 +80,20 @@ r58,dsv_slice,release 1.0: whole sign-off by make signoff from a clean checkout 
 r59,dsv_top,release 1.0: whole sign-off by make signoff from a clean checkout of cae059a (SIGNOFF PASS),0.2,-,11.9,-,0,-,37816,r58_release_1_0.rst
 r60,dsv_slice,release 1.0: ECO and its whole sign-off in the same make signoff (SIGNOFF PASS),23.6,-,11.8,-,0,-,19560,r58_release_1_0.rst
 r61,dsv_top,release 1.0: ECO and its whole sign-off in the same make signoff (SIGNOFF PASS),11.8,-,13.4,-,0,-,38006,r58_release_1_0.rst
+r62,dsv_top,global route with no cell in the channels,8.1,0,12.3,14,-,-,-,r62_global_route_without_overflow.rst
+r63,dsv_top,global route with the M7 straps clear of the clock pins and a 5.4 um strip,20.3,0,15.0,56,-,-,-,r62_global_route_without_overflow.rst
+r64,dsv_top,global route with the south pair's beat bus unbuffered in the row channel,3.3,0,12.3,102,-,-,-,r62_global_route_without_overflow.rst
+r65,dsv_top,global route of r64 with a 5.4 um strip,18.5,0,15.0,29,-,-,-,r62_global_route_without_overflow.rst
+r66,dsv_top,global route with a 10.8 um strip,46.3,0,14.9,6,-,-,-,r62_global_route_without_overflow.rst
+r67,dsv_top,global route with placement density 0.50,36.5,0,14.9,5,-,-,-,r62_global_route_without_overflow.rst
+r68,dsv_top,global route with a 16.2 um strip at density 0.62,4.2,0,15.0,3,-,-,-,r62_global_route_without_overflow.rst
+r69,dsv_top,global route with the band's M6 straps at 10.8 um (dropped),6.1,0,15.0,4,-,-,-,r62_global_route_without_overflow.rst
+r70,dsv_top,global route with M7's reserve at 10%,2.0,0,15.0,3,-,-,-,r62_global_route_without_overflow.rst
+r71,dsv_top,routed GDS with a 16.2 um strip at density 0.50 (14 pins at or over the slew limit),15.5,0,13.9,0,0,44249,32927,r62_global_route_without_overflow.rst
+r72,dsv_top,global route of r71 with the beat bus buffered through the band,3.7,0,10.5,22,-,-,-,r62_global_route_without_overflow.rst
+r73,dsv_top,global route with repeaters where the channels cross (dropped),-6.9,-19.1,15.0,37,-,-,-,r62_global_route_without_overflow.rst
+r74,dsv_top,routed GDS of r71 rebuilt from the commits,15.5,0,13.9,0,0,44249,32927,r62_global_route_without_overflow.rst
+r75,dsv_top,global route with the beat bus from repeaters in the row channel,2.4,0,15.0,3,-,-,-,r62_global_route_without_overflow.rst
+r76,dsv_top,global route with the band's M5 pairs split,42.5,0,14.2,2,-,-,-,r62_global_route_without_overflow.rst
+r77,dsv_top,routed GDS with the band's M5 straps at 10.8 um,18.8,0,4.2,0,0,44228,33792,r62_global_route_without_overflow.rst
+r78,dsv_top,routed GDS of r77 rebuilt from the commits,18.8,0,4.2,0,0,44228,33792,r62_global_route_without_overflow.rst

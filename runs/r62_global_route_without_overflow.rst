@@ -274,9 +274,10 @@ at the slices, within 0.07 points of release 1.0's.
 .. image:: ../doc/images/dsv_top_r78_congestion.png
    :alt: the top's floorplan with no overflowed gcell after global routing
 
-The routed picture in ``doc/images/dsv_top_routed.png`` is drawn from r78
-without the supply grid: the wires to the south slices run over the north
-ones on M7, and the beat bus runs along the row channel's east half.
+A routed picture of r78 without the supply grid showed the wires to the
+south slices over the north ones on M7 and the beat bus along the row
+channel's east half. It is not kept, since release 1.1 does not use this
+floorplan (below).
 
 Not checked
 -----------
@@ -288,3 +289,20 @@ of a whole run will fail until it is written again with ``--record``. The
 margin is thin: settings next to the chosen
 ones left 2 to 6 overflowed edges, and the result with the changed request
 path and reset synchronizer netlists was not tried.
+
+Outcome in release 1.1
+----------------------
+
+These runs used release 1.0's netlist. With release 1.1's request path and
+reset synchronizers the same floorplan did not hold (run record Runs r79 to
+r91): at the state of r71 the global route ended without overflow but 34
+pins at the south slices broke sign-off's slew limit (r83), at the state of
+r77 the route kept 8 overflowed edges in the band and one pin broke the slew
+limit, a slice output that drives about 135 um to the band with no room for
+a repeater (r84), the kit-update ECO could not take that layout above
++8.9 ps (r85, under the 15 ps target), and design repair with a 15% slew
+margin lost the top's setup (-41 ps, r86). Release 1.1 therefore keeps
+release 1.0's floorplan and grid, and the overflow stands in the pending
+list. The congestion scripts' reading of the router's final total
+(``make congestion`` on a route without a congestion report) and the
+routed picture without the supply grid are kept.

@@ -47,6 +47,14 @@ foreach entry $::released_clock_pins {
     }
   }
   $iterm connect $best
+  if {[info exists ::env(DSV_MACRO_LEAF_BUFFER)]} {
+    set driver [[$best getFirstOutput] getInst]
+    set master [[ord::get_db] findMaster $::env(DSV_MACRO_LEAF_BUFFER)]
+    if {$master eq "NULL"} {
+      error "no master $::env(DSV_MACRO_LEAF_BUFFER)"
+    }
+    $driver swapMaster $master
+  }
   puts "$inst_name/$pin_name on [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its driver"
 }
 

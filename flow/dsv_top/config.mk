@@ -66,6 +66,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # the metadata SRAMs' clock pins join the register tree once it is built, and timing is repaired
 # after the constraints are read again against the tree
 export DSV_MACRO_CLOCK_PINS = fakeram_256x64/clk
+# a leaf that takes a macro's clock pin gets the largest tree buffer, because a BUFx4 leaf with 17 flops
+# and a metadata SRAM reached 88 ps of clock slew at TT, against a limit of 60 ps (run r89)
+export DSV_MACRO_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export DSV_FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(DSV_ROOT)/flow/release_macro_clocks.tcl
 export POST_CTS_TCL = $(DSV_ROOT)/flow/post_cts.tcl

@@ -150,12 +150,12 @@ Results of those runs are kept with the runs.
      - moderate
      - The metadata SRAMs stand at the east end of the band.
      - open: release 1.1's top keeps the floorplan of release 1.0, whose
-       global route ends with 2,125 overflowed gcell edges (r82); the
+       global route ends with 2,222 overflowed gcell edges (r91); the
        detailed router clears them. Floorplans without cells in the
        channels reached 0, 8 and 1 (runs r71, r83, r84 and r86) but left the
        far slices' pins driving long wires with no room for a repeater, and
        failed sign-off's slew check or the ECO's setup target (run records
-       Runs r62 to r78 and Runs r79 to r91). The item stands in the pending
+       Runs r62 to r78 and Runs r79 to r93). The item stands in the pending
        list.
    * - S1
      - A depth-only clear of a D24S8 tile fills depth alone. A later stencil
@@ -235,7 +235,7 @@ Results of those runs are kept with the runs.
        depth base behind the head register. The latency stays 7 cycles,
        which the testbench checks exactly, so no stage was added.
      - runs r79 and r82 (the top's setup slack at SS from +0.2 ps in r59
-       to +34.7 ps on sign-off's timing), and the release run r89
+       to +34.7 ps on sign-off's timing), and the release run r91
    * - T2
      - The port budget, the slice boundary's split and the flop estimate
        still described the descriptor read behind the skid, which hid T1.
@@ -270,4 +270,4 @@ Results of those runs are kept with the runs.
        contention. The rate of hits under a refill fell from 555 to 497
        quads per 1,000 cycles (``hit_quads_per_kcycle_under_refill``).
      - test=misses, the sign-off bench figures of r59 and of the release
-       run r89
+       run r91

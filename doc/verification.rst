@@ -256,8 +256,8 @@ at both levels, with no exclusion, and the coverage check runs in CI. The
 mutant check passed at both levels. At the top in release 1.0 every drawn
 mutant was caught, after 26 that change only a RAM's idle pins, unused reads
 or scan mode were set aside by the check's own rule and redrawn. On the RTL of
-release 1.1 one drawn mutant survives at the top (the last row of the table
-below). At the slice six survived in
+release 1.1 two drawn mutants survive at the top (the rows on
+``dsv_distributor`` and ``dsv_scan_mux`` in the table below, run r91). At the slice six survived in
 run r34, within the bars. One of them (slot 10 left out of the slots named by
 queued requests) is caught since by the last part of ``+test=same_tile``: a
 copy of the RTL with that change applied by hand fails it, and so does the
@@ -310,6 +310,13 @@ specification leaves free.
        share a key, and no output changes. The refill arbiter forms the
        refill address again from the descriptor and the tile. The same logic was
        there in release 1.0, where the draw did not pick it.
+   * - a reset bypass's select inverter held at 0
+       (``dsv_scan_mux`` in ``u_apb_reset_apb.u_async_bypass``)
+     - Every testbench run holds ``scan_mode`` at 0, where the mutant changes
+       nothing, and the scan shift runs on the netlist never pulse a reset pin
+       in scan mode. A test that does needs a testbench change, and the
+       testbench of release 1.0 is kept unchanged, so the item stands in the
+       pending list.
    * - the pairing register loaded on every even beat (``dsv_fill_path``)
      - It is read only at beat 2b+1 of a raw D32F_S8X24 fill, and beat 2b of
        the same fill loaded it. The L1 never interleaves requests and the top

@@ -95,7 +95,7 @@ def read_pending(path):
 
 # a missed target listed in the pending file stays open and is printed with its reason; a listed
 # target that is met fails, so that its row is removed
-def apply_pending(table, pending, source):
+def apply_pending(table, pending, source, eco=False):
     for row in table.rows:
         key = target_key(row["level"], row["target"])
         if key not in pending:
@@ -107,9 +107,14 @@ def apply_pending(table, pending, source):
             row["status"] = "fail"
             row["measured"] = f"{row['measured']}; met, but still listed as pending in {source}"
             pending.pop(key)
+    # the ECO run measures fewer targets (the global route only on the baseline), so a row that it does not
+    # measure is noted there; the baseline run, which measures them all, fails on it
     for key in pending:
         _, level, target = key.split(":", 2)
-        table.error(level, target, "a measured target", f"listed as pending in {source}, but no such target", source)
+        if eco:
+            table.info(level, target, "pending", f"listed in {source}, not measured on the ECO levels", source)
+        else:
+            table.error(level, target, "a measured target", f"listed as pending in {source}, but no such target", source)
 
 
 class Collect(check_floorplan.Report):
@@ -563,7 +568,7 @@ def main():
     if not args.expect_fail:
         guarded(table, "both", ["pending list"], "readable", relative(args.pending), apply_pending, table,
                 guarded(table, "both", ["pending list"], "readable", relative(args.pending), read_pending,
-                        args.pending) or {}, relative(args.pending))
+                        args.pending) or {}, relative(args.pending), args.eco)
 
     width = {key: max(len(key), *(len(str(row[key])) for row in table.rows)) for key in ("level", "target", "limit")}
     for row in table.rows:

@@ -97,3 +97,18 @@ r75,dsv_top,global route with the beat bus from repeaters in the row channel,2.4
 r76,dsv_top,global route with the band's M5 pairs split,42.5,0,14.2,2,-,-,-,r62_global_route_without_overflow.rst
 r77,dsv_top,routed GDS with the band's M5 straps at 10.8 um,18.8,0,4.2,0,0,44228,33792,r62_global_route_without_overflow.rst
 r78,dsv_top,routed GDS of r77 rebuilt from the commits,18.8,0,4.2,0,0,44228,33792,r62_global_route_without_overflow.rst
+r79,dsv_top,routed trial: new request path on release 1.0's floorplan (flow's report),4.1,-,-,-,0,-,-,r79_release_1_1.rst
+r80,dsv_top,routed trial: setup repaired to 40 and 30 ps (sign-off slack check),55.3,-,13.6,1148,0,-,-,r79_release_1_1.rst
+r81,dsv_top,kit-update ECO on r80 (ECO's own timing),36.0,-,-,-,-,-,-,r79_release_1_1.rst
+r82,dsv_top,routed with the reset bypass cells (sign-off slack check),34.7,-,13.4,2125,0,-,-,r79_release_1_1.rst
+r83,dsv_top,routed on the floorplan of r71 (sign-off slack and electrical; electrical fails),84.8,-,11.2,0,0,-,-,r79_release_1_1.rst
+r84,dsv_top,routed on the floorplan of r77 (whole sign-off; electrical fails at one pin),78.7,-,8.1,8,0,-,-,r79_release_1_1.rst
+r85,dsv_top,kit-update ECO on r84 (ECO's own timing),8.9,-,-,-,-,-,-,r79_release_1_1.rst
+r86,dsv_top,r84 with design repair 15% under the slew limit (flow's report),-41.2,-,14.0,1,-,-,-,r79_release_1_1.rst
+r87,dsv_top,kit-update ECO on r82 (ECO's own timing),28.5,-,14.5,-,-,-,-,r79_release_1_1.rst
+r88,dsv_slice,first release 1.1 run from e5992f2 (SIGNOFF PASS),30.9,-,11.0,-,0,-,19560,r79_release_1_1.rst
+r89,dsv_top,first release 1.1 run from e5992f2 (clocks fail at TT; run stopped),-,-,-,2125,-,-,-,r79_release_1_1.rst
+r90,dsv_slice,release 1.1: whole sign-off by make signoff from a clean checkout of 0b21a54 (SIGNOFF PASS),30.9,-,11.0,-,0,-,19560,r79_release_1_1.rst
+r91,dsv_top,release 1.1: whole sign-off by make signoff from a clean checkout of 0b21a54 (SIGNOFF PASS),52.6,-,13.3,2222,0,-,37371,r79_release_1_1.rst
+r92,dsv_slice,release 1.1: ECO and its whole sign-off in the same make signoff (SIGNOFF PASS),23.6,-,11.8,-,0,-,19560,r79_release_1_1.rst
+r93,dsv_top,release 1.1: ECO and its whole sign-off in the same make signoff (SIGNOFF PASS),46.1,-,13.7,-,0,-,37465,r79_release_1_1.rst

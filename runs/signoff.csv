@@ -2,7 +2,7 @@ name,figure,value
 dsv_slice,bench_cycles,10588
 dsv_slice,bench_hit_latency_max_cycles,7
 dsv_slice,bench_hit_quads_per_kcycle,1000
-dsv_slice,bench_hit_quads_per_kcycle_under_refill,555
+dsv_slice,bench_hit_quads_per_kcycle_under_refill,497
 dsv_slice,bench_hit_window_end_ns,9477
 dsv_slice,bench_hit_window_start_ns,6658
 dsv_slice,bench_stencil_footprint_quads_per_kcycle,612
@@ -21,7 +21,7 @@ dsv_slice,wire_length_um,174595
 dsv_slice_eco,bench_cycles,10588
 dsv_slice_eco,bench_hit_latency_max_cycles,7
 dsv_slice_eco,bench_hit_quads_per_kcycle,1000
-dsv_slice_eco,bench_hit_quads_per_kcycle_under_refill,555
+dsv_slice_eco,bench_hit_quads_per_kcycle_under_refill,497
 dsv_slice_eco,bench_hit_window_end_ns,9477
 dsv_slice_eco,bench_hit_window_start_ns,6658
 dsv_slice_eco,bench_stencil_footprint_quads_per_kcycle,612
@@ -40,40 +40,40 @@ dsv_slice_eco,wire_length_um,174595
 dsv_top,bench_cycles,10588
 dsv_top,bench_hit_latency_max_cycles,7
 dsv_top,bench_hit_quads_per_kcycle,1000
-dsv_top,bench_hit_quads_per_kcycle_under_refill,555
+dsv_top,bench_hit_quads_per_kcycle_under_refill,497
 dsv_top,bench_hit_window_end_ns,9477
 dsv_top,bench_hit_window_start_ns,6658
 dsv_top,bench_stencil_footprint_quads_per_kcycle,612
-dsv_top,cell_area_um2,5943.86
+dsv_top,cell_area_um2,5934.16
 dsv_top,core_area_um2,59837.8
 dsv_top,die_area_um2,60928.9
-dsv_top,excepted_endpoints,7404
-dsv_top,exceptions,20
-dsv_top,hold_slack_ns,0.011865
+dsv_top,excepted_endpoints,352
+dsv_top,exceptions,14
+dsv_top,hold_slack_ns,0.013327
 dsv_top,max_delays_ns,1
 dsv_top,period_ns,1
-dsv_top,power_mw,155.295
-dsv_top,setup_slack_ns,0.000233
-dsv_top,synth_cells,24809
-dsv_top,timed_endpoints,37371
-dsv_top,wire_length_um,499864
+dsv_top,power_mw,154.886
+dsv_top,setup_slack_ns,0.052642
+dsv_top,synth_cells,24834
+dsv_top,timed_endpoints,37572
+dsv_top,wire_length_um,489639
 dsv_top_eco,bench_cycles,10588
 dsv_top_eco,bench_hit_latency_max_cycles,7
 dsv_top_eco,bench_hit_quads_per_kcycle,1000
-dsv_top_eco,bench_hit_quads_per_kcycle_under_refill,555
+dsv_top_eco,bench_hit_quads_per_kcycle_under_refill,497
 dsv_top_eco,bench_hit_window_end_ns,9477
 dsv_top_eco,bench_hit_window_start_ns,6658
 dsv_top_eco,bench_stencil_footprint_quads_per_kcycle,612
-dsv_top_eco,cell_area_um2,5958.22
+dsv_top_eco,cell_area_um2,5939.99
 dsv_top_eco,core_area_um2,59837.8
 dsv_top_eco,die_area_um2,60928.9
-dsv_top_eco,excepted_endpoints,7404
-dsv_top_eco,exceptions,20
-dsv_top_eco,hold_slack_ns,0.013369
+dsv_top_eco,excepted_endpoints,352
+dsv_top_eco,exceptions,14
+dsv_top_eco,hold_slack_ns,0.013706
 dsv_top_eco,max_delays_ns,1
 dsv_top_eco,period_ns,1
-dsv_top_eco,power_mw,155.525
-dsv_top_eco,setup_slack_ns,0.011839
-dsv_top_eco,synth_cells,24809
-dsv_top_eco,timed_endpoints,37371
-dsv_top_eco,wire_length_um,500084
+dsv_top_eco,power_mw,155.096
+dsv_top_eco,setup_slack_ns,0.046083
+dsv_top_eco,synth_cells,24834
+dsv_top_eco,timed_endpoints,37572
+dsv_top_eco,wire_length_um,489768

@@ -81,6 +81,11 @@ sdc = ["constraints/dsv_top.func.sdc", "constraints/dsv_top.scan.sdc"]
 name = "shift"
 sdc = ["constraints/dsv_top.shift.sdc", "constraints/dsv_top.scan.sdc"]
 
+# capture mode with scan_mode at 1, where each reset pin reaches the logic through the synchronizers' bypass
+[[extra_bench]]
+top = "dsv_scan_reset_tb"
+files = ["tb/dsv_scan_reset_tb.sv"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

@@ -248,20 +248,25 @@ module dsv_scan_reset_tb;
     stray_beat();
     apb_expect(DROPPED_BEATS, 32'h1, "counter 6 before the core reset");
 
+    // stray beats at every edge of the reset, which must not be counted
     @(posedge core_clk);
     #(0.37 * period_ns);
     core_rst_n = 1'b0;
+    rfr_valid = 1'b1;
+    rfr_id = STRAY_ID;
     repeat (RESET_CYCLES) begin
       @(posedge core_clk);
       #(0.1 * period_ns);
       if (req_ready !== 1'b0) fail($sformatf("req_ready %b while core_rst_n is low", req_ready));
     end
     #(0.3 * period_ns);
+    rfr_valid = 1'b0;
+    rfr_id = '0;
     core_rst_n = 1'b1;
     wait_req_ready("the core reset");
     apb_expect(DROPPED_BEATS, 32'h0, "counter 6 after the core reset");
     expect_stage(CORE_PATTERN, 1'b0, "staging after the core reset");
-    if (error_count == 0) $display("core_rst_n in scan mode: req_ready low, counter 6 cleared, staging kept");
+    if (error_count == 0) $display("core_rst_n in scan mode: req_ready low, beats in the reset dropped, counter 6 cleared, staging kept");
 
     // apb reset through the bypass
     stage_words(APB_PATTERN);

@@ -205,6 +205,54 @@ held.
      - 
      - 
    
+Scan-mode reset bench
+---------------------
+
+Every run of the main bench holds ``scan_mode`` at 0, so none of them shows a
+reset pin passing a synchronizer's bypass. The bench ``dsv_scan_reset_tb``
+(tb/dsv_scan_reset_tb.sv) does. It holds ``scan_mode`` at 1 and ``scan_en`` at
+0 for the whole run, drives ``dsv_top`` through its ports with the main
+bench's clocks, and has a single run with no arguments. The sign-off command
+takes it as an extra bench of the top in both top configurations. Its bench
+check runs only the design's own bench, and its coverage and mutants checks
+run both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset pin
+     - checks
+   * - ``core_rst_n``
+     - The staging registers are written and a beat on an id that is never
+       outstanding makes counter 6 read 1. The pin is then held low for 8
+       ``core_clk`` cycles, with such a beat at every edge. ``req_ready`` must
+       be 0 after every edge of the reset, counter 6 must read 0 after the
+       release, and the staging registers must keep their values.
+   * - ``apb_rst_n``
+     - View 5 is committed from new staging values and counter 6 is brought
+       to 1 again. The pin is then held low for 8 ``apb_clk`` cycles with a
+       read held on the bus. ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+       and ``req_ready`` must be 0 throughout, the staging registers and
+       descriptor 5 must read 0 after the release, and counter 6 must still
+       read 1.
+
+The run takes 3,203 ``core_clk`` cycles and passes on the RTL of commit
+ca867d8 in the four-state simulator and in Verilator built as the sign-off
+command builds benches. A failed check raises ``$error`` or ``$fatal``, so
+the simulator exits non-zero. With the input of ``u_select`` tied to 0 in a
+copy of ``dsv_scan_mux``, which changes all six bypass cells, Verilator's run
+fails at the core reset (``req_ready 1 while core_rst_n is low``) and the
+four-state run fails from the start, because no flop behind a bypass is
+ever reset. With only the synchronous bypass of ``u_core_reset_core`` changed,
+the mutant that the sign-off command draws, Verilator's run fails because
+counter 6 still reads 1 after the core reset. In the sign-off command's own
+run of that mutant, whose registers start from random values, ``req_ready``
+never rose after the first release. The run still passes with the direct
+bypass of ``u_core_reset_core`` or either bypass of ``u_apb_reset_apb`` changed
+alone. Every register that takes one of those outputs also takes the other
+output of the same synchronizer, and in scan mode both follow the pin.
+
 Build and results
 =================
 
@@ -256,8 +304,14 @@ at both levels, with no exclusion, and the coverage check runs in CI. The
 mutant check passed at both levels. At the top in release 1.0 every drawn
 mutant was caught, after 26 that change only a RAM's idle pins, unused reads
 or scan mode were set aside by the check's own rule and redrawn. On the RTL of
-release 1.1 two drawn mutants survive at the top (the rows on
-``dsv_distributor`` and ``dsv_scan_mux`` in the table below, run r91). At the slice six survived in
+release 1.1 three drawn mutants survived at the top in run r91, which caught
+27 of 30 (the rows on ``dsv_reset_sync``, ``dsv_distributor`` and
+``dsv_scan_mux`` in the table below). A mutants run on commit ca867d8, with the
+scan-mode reset bench, caught 28 of 30 over all modules and 20 of 20 in
+control logic. The ``dsv_scan_mux`` mutant was caught there by that bench, and
+the design's own bench alone caught 27 of 30. The sign-off command does not
+count extra benches at a release, so a release run draws the same mutant and
+it survives again. The bar of 26 of 30 is met without it. At the slice six survived in
 run r34, within the bars. One of them (slot 10 left out of the slots named by
 queued requests) is caught since by the last part of ``+test=same_tile``: a
 copy of the RTL with that change applied by hand fails it, and so does the
@@ -271,6 +325,11 @@ specification leaves free.
 
    * - survivor
      - reason
+   * - the first stage of ``u_core_reset_core`` never reset
+       (``dsv_reset_sync``)
+     - The stage stays at 1 after the first release, so a later core reset
+       ends in the core domain one ``core_clk`` edge early. No run sees the
+       difference. It survived in run r91 too.
    * - the stencil bank enabled in every fill cycle (``dsv_bank_array``)
      - The extra accesses go to rows of the slot being filled, which no read
        reaches before its fill completes. A separate-plane fill writes every
@@ -310,13 +369,12 @@ specification leaves free.
        share a key, and no output changes. The refill arbiter forms the
        refill address again from the descriptor and the tile. The same logic was
        there in release 1.0, where the draw did not pick it.
-   * - a reset bypass's select inverter held at 0
-       (``dsv_scan_mux`` in ``u_apb_reset_apb.u_async_bypass``)
-     - Every testbench run holds ``scan_mode`` at 0, where the mutant changes
-       nothing, and the scan shift runs on the netlist never pulse a reset pin
-       in scan mode. A test that does needs a testbench change, and the
-       testbench of release 1.0 is kept unchanged, so the item stands in the
-       pending list.
+   * - a reset bypass's select inverter held at 0 (``dsv_scan_mux`` in
+       ``u_core_reset_core.u_sync_bypass``)
+     - Every run of the main bench holds ``scan_mode`` at 0, where the mutant
+       changes nothing. The scan-mode reset bench catches it, because the
+       mutant keeps a core reset in scan mode from the synchronous logic.
+       That bench does not count at a release, where the mutant survives.
    * - the pairing register loaded on every even beat (``dsv_fill_path``)
      - It is read only at beat 2b+1 of a raw D32F_S8X24 fill, and beat 2b of
        the same fill loaded it. The L1 never interleaves requests and the top

@@ -38,7 +38,6 @@ export MACRO_PLACEMENT_TCL = $(DSV_ROOT)/flow/dsv_top/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export POST_TAPCELL_TCL = $(DSV_ROOT)/flow/dsv_top/taps.tcl
 
 # power grid
 export PDN_TCL = $(DSV_ROOT)/flow/dsv_top/pdn.tcl
@@ -52,7 +51,7 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DSV_ROOT)/flow/dont_use.tcl
 
 # scan chains stitched by location after global placement, domain first:count; chain 4s+c runs
 # through slice s chain c, and the synchronizers' flops stay off the chains
-export POST_GLOBAL_PLACE_TCL = $(DSV_ROOT)/flow/dsv_top/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(DSV_ROOT)/flow/scan_stitch.tcl
 export DSV_SCAN_DOMAINS = core_clk 0:16 apb_clk 16:1
 export DSV_SCAN_EXCLUDE = *_sync.* u_*_reset_*.*
 export DSV_SCAN_BLOCKS = u_slice0 u_slice1 u_slice2 u_slice3
@@ -90,9 +89,6 @@ export SKIP_REPORT_METRICS = 1
 # signal routing on M2 to M7, M8 and M9 for power; the slices' layout joins the top's in the GDS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# the router's rounds against congestion: the stock 30 ended still converging, with three gcell edges
-# one track over the adjusted capacity and free tracks left (run r97)
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export ADDITIONAL_GDS = $(DSV_BUILD)/../dsv_slice/final/dsv_slice.gds
 
 # the repair at global routing buffered 2,568 long wires into the channels and the reroute then

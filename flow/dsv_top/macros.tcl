@@ -15,10 +15,8 @@ foreach way [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
-# the row channel's blockage is soft: the top's logic stays out, but buffers and hold repair may stand
-# there at the far slices' pins. The column channel's is hard: buffers there had drawn some 500 nets
-# of the far slices down it and through the mouth into the row channel, which overflowed in global
-# routing; those nets now come down over the near slices on M7 (far_slice_drops.tcl)
+# soft blockages keep the top's logic out of the channels between the slices, whose mouths
+# overflowed in global routing once the placer had filled them; buffers may still go there
 set block [ord::get_db_block]
 set left_edges {}
 set right_edges {}
@@ -39,6 +37,7 @@ set row_bottom [lindex [lsort -integer $upper_edges] 0]
 set row_top [lindex [lsort -integer $lower_edges] end]
 set slices_top [lindex [lsort -integer $upper_edges] end]
 
-odb::dbBlockage_create $block $column_left [$core yMin] $column_right $slices_top
+set column [odb::dbBlockage_create $block $column_left [$core yMin] $column_right $slices_top]
+$column setSoft
 set row [odb::dbBlockage_create $block [$core xMin] $row_bottom [$core xMax] $row_top]
 $row setSoft

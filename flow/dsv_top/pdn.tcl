@@ -6,13 +6,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and M5, M6 straps for the band and channels, M7 to reach the slices, M8 and M9 for power.
 # The slices' current enters through the M6-M7 vias, and M7 to M9 have 0.4 ohm a square: at a
-# 10.8 um M7 pitch and 21.6 um M8 and M9 pitches the drop at the slices came to 4.0% of the supply.
-# The M5 straps alternate VDD and VSS 5.4 um apart, because the via stacks from the rails take M4
-# tracks at every strap, and the band's east-west buses cross each strap column
+# 10.8 um M7 pitch and 21.6 um M8 and M9 pitches the drop at the slices came to 4.0% of the supply
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0

@@ -112,3 +112,24 @@ r90,dsv_slice,release 1.1: whole sign-off by make signoff from a clean checkout 
 r91,dsv_top,release 1.1: whole sign-off by make signoff from a clean checkout of 0b21a54 (SIGNOFF PASS),52.6,-,13.3,2222,0,-,37371,r79_release_1_1.rst
 r92,dsv_slice,release 1.1: ECO and its whole sign-off in the same make signoff (SIGNOFF PASS),23.6,-,11.8,-,0,-,19560,r79_release_1_1.rst
 r93,dsv_top,release 1.1: ECO and its whole sign-off in the same make signoff (SIGNOFF PASS),46.1,-,13.7,-,0,-,37465,r79_release_1_1.rst
+r94,dsv_top,global route: repeaters above the far slices' pins and no cells in the column channel,50.5,0,14.8,9,-,-,-,r94_far_slice_repeaters.rst
+r95,dsv_top,global route: r94 with band M5 at 10.8 um and the M7 pairs moved and reserve 10%,50.8,0,14.6,84,-,-,-,r94_far_slice_repeaters.rst
+r96,dsv_top,global route: r94 with the M7 pairs moved and reserve 10%,-13.0,-34.3,15.0,299,-,-,-,r94_far_slice_repeaters.rst
+r97,dsv_top,global route: r94 with band M5 at 10.8 um,52.8,0,15.0,3,-,-,-,r94_far_slice_repeaters.rst
+r98,dsv_top,global route: r97 with the M7 pairs moved,49.7,0,14.4,208,-,-,-,r94_far_slice_repeaters.rst
+r99,dsv_top,global route: r97 with 100 router rounds,52.8,0,15.0,2,-,-,-,r94_far_slice_repeaters.rst
+r99,dsv_top,routed: flow's final report (sign-off's slack check +42.2 / +3.9; flat timing fails),29.4,0,2.8,2,0,44900,41460,r94_far_slice_repeaters.rst
+r100,dsv_top,global route: r99 at density 0.56,53.9,0,15.0,7,-,-,-,r94_far_slice_repeaters.rst
+r101,dsv_top,global route: r99 at density 0.50,24.9,0,15.0,5,-,-,-,r94_far_slice_repeaters.rst
+r102,dsv_top,global route: r99 with the repeaters 3 um higher,70.6,0,14.5,5,-,-,-,r94_far_slice_repeaters.rst
+r103,dsv_top,global route: r99 with repeaters only on shared inputs,-9.3,-9.3,15.0,6,-,-,-,r94_far_slice_repeaters.rst
+r104,dsv_top,global route: r99 with the band's lowest 4 um for buffers only,38.6,0,15.0,4,-,-,-,r94_far_slice_repeaters.rst
+r105,dsv_top,global route: r104 with the clock rule on half the levels,38.6,0,15.0,155,-,-,-,r94_far_slice_repeaters.rst
+r106,dsv_top,global route: r99 with clock routing from M3,70.1,0,13.6,3,-,-,-,r94_far_slice_repeaters.rst
+r107,dsv_top,global route: r104 with clock routing from M3,28.7,0,13.8,5,-,-,-,r94_far_slice_repeaters.rst
+r108,dsv_top,global route: r106 without a rule on the clock nets into the slices,70.1,0,13.6,67,-,-,-,r94_far_slice_repeaters.rst
+r109,dsv_top,global route: r99 without a rule on the clock nets into the slices,52.8,0,15.0,108,-,-,-,r94_far_slice_repeaters.rst
+r110,dsv_top,global route: r107 without a rule on the clock nets into the slices,28.7,0,13.8,137,-,-,-,r94_far_slice_repeaters.rst
+r111,dsv_top,global route: r99 with the strap vias' M4 pads on grid,92.5,0,13.7,8,-,-,-,r94_far_slice_repeaters.rst
+r112,dsv_top,global route: r99 with the M7 strap cut at the east slices' clock pins,25.5,0,14.9,3,-,-,-,r94_far_slice_repeaters.rst
+r113,dsv_top,global route: r112 with the cut strap's vias removed,6.9,0,15.0,202,-,-,-,r94_far_slice_repeaters.rst

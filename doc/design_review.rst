@@ -155,8 +155,10 @@ Results of those runs are kept with the runs.
        channels reached 0, 8 and 1 (runs r71, r83, r84 and r86) but left the
        far slices' pins driving long wires with no room for a repeater, and
        failed sign-off's slew check or the ECO's setup target (run records
-       Runs r62 to r78 and Runs r79 to r93). The item stands in the pending
-       list.
+       Runs r62 to r78 and Runs r79 to r93). Repeaters above the far slices'
+       pins with no cell in the column channel reached 2 (r99) and met
+       sign-off's timing, but failed the project's flat timing inside the top
+       (run record Runs r94 to r113). The item stands in the pending list.
    * - S1
      - A depth-only clear of a D24S8 tile fills depth alone. A later stencil
        miss either returns a stencil never read from memory, or fetches raw

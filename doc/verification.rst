@@ -238,7 +238,7 @@ run both.
        read 1.
 
 The run takes 3,203 ``core_clk`` cycles and passes on the RTL of commit
-ca867d8 in the four-state simulator and in Verilator built as the sign-off
+7d3b5c5 in the four-state simulator and in Verilator built as the sign-off
 command builds benches. A failed check raises ``$error`` or ``$fatal``, so
 the simulator exits non-zero. With the input of ``u_select`` tied to 0 in a
 copy of ``dsv_scan_mux``, which changes all six bypass cells, Verilator's run
@@ -306,7 +306,7 @@ mutant was caught, after 26 that change only a RAM's idle pins, unused reads
 or scan mode were set aside by the check's own rule and redrawn. On the RTL of
 release 1.1 three drawn mutants survived at the top in run r91, which caught
 27 of 30 (the rows on ``dsv_reset_sync``, ``dsv_distributor`` and
-``dsv_scan_mux`` in the table below). A mutants run on commit ca867d8, with the
+``dsv_scan_mux`` in the table below). A mutants run on commit 7d3b5c5, with the
 scan-mode reset bench, caught 28 of 30 over all modules and 20 of 20 in
 control logic. The ``dsv_scan_mux`` mutant was caught there by that bench, and
 the design's own bench alone caught 27 of 30. The sign-off command does not

@@ -64,7 +64,21 @@ The floorplan and power grid are those of release 1.0. A floorplan without
 cells in the channels ended the global route without overflow, but its
 slices' pins then drive long wires with no room for a repeater, and it failed
 sign-off's slew check or the ECO's setup target (run records Runs r62 to r78
-and Runs r79 to r93), so the overflow stays open.
+and Runs r79 to r93). A second approach put a repeater above every pin of the
+far slices and kept cells out of the column channel. Its global route ended
+with 2 overflowed gcell edges (r99) and it met sign-off's timing, but the
+project's flat timing failed inside the top, so it was not taken (commits
+bc1d003 and e0074a0, run record Runs r94 to r113). The overflow stays open.
+
+Since the release commit, a scan-mode reset bench (`tb/dsv_scan_reset_tb.sv`,
+a new file beside the locked testbench) runs as an extra bench of the top's
+two sign-off configurations, so that the mutants check catches a reset
+bypass whose select is stuck (doc/verification.rst, section Scan-mode reset
+bench). The release run was made before it was added. The slice's and top's
+timing views are written one corner a session, from constraints without the
+clock's driving cell; in the release run the fast view of the slice gives
+`sret_valid` 149 to 164 ps from the clock, against 271 to 304 ps in the slow
+view.
 
 ### Open items
 
@@ -75,10 +89,11 @@ open.
 - Global-route overflow: the top's global route ends with 2,222 overflowed
   gcell edges (r91), 713 of 741 congested gcells in the channels between the
   slices and none in the band; the detailed router clears them. `make
-  congestion` counts and draws them. The design review's case R17 stays
-  open.
+  congestion` counts and draws them. The best trial reached 2 (r99) but
+  failed flat timing inside the top (+10.9 ps against +20, and hold by
+  1.7 ps). The design review's case R17 stays open.
 - Release bars: the sign-off command's release bars (`--release`) were not
-  run, because an item is pending.
+  run, because the overflow is pending.
 - Estimates: setup at SS and hold at FF of every path that starts or ends at
   a bank or metadata SRAM, the SRAMs' power and the IR drop computed from it
   rest on the SRAMs' typical-only Liberty view and a 10% derate. The figures
@@ -92,7 +107,7 @@ open.
 | reference model | every fill rule and the D24 to FP32 rule, tested on all 2^24 inputs |
 | Murphi models | both pass; thirteen fault variants fail as they should |
 | RTL | release 1.1 frozen at 0b21a54 (release 1.0 at dba0749), `OUTSTANDING_MISSES` = 12 |
-| testbench | twelve runs, unchanged since release 1.0, passing in both simulators; coverage and mutants pass at both levels, in CI |
+| testbench | twelve runs, unchanged since release 1.0, passing in both simulators; coverage and mutants pass at both levels, in CI; a scan-mode reset bench added after the release (28 of 30 top mutants caught with it, on commit 7d3b5c5) |
 | scan | 4 chains a slice and 17 at the top, stitched by location and reordered by clock leaf; traced and shifted through every chain, before and after the ECO |
 | layout | slice r32 (unchanged), top r91, both routed to GDS with no router violation |
 | whole sign-off | slice and top SIGNOFF PASS (r90, r91 for release 1.1; r58, r59 for release 1.0) |

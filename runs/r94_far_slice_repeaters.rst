@@ -249,9 +249,9 @@ the top's own paths lost 24 ps against the slices' views (+10.9 ps flat,
 to ``scan_out[5]``, and ``req_data[12]`` into the request skid), whose budgets
 count from the mean clock arrival, and flat timing takes that arrival from
 the slices' own registers. The balance at the slices' clock pins did not
-move: on the flow's extracted wires at SS they take the clock 174 to 176 ps
-ahead of the top registers' mean arrival in both r91 and r99 (pins at 186 to
-219 ps, slews 12 to 22 ps). The cause of the swing was not found.
+move: on the flow's extracted wires at SS they take the clock 169 to 177 ps
+ahead of the top registers' mean arrival in r91 and 172 to 176 ps ahead in
+r99 (slews 12 to 22 ps). The cause of the swing was not found.
 
 Outcome
 -------

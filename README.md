@@ -197,8 +197,10 @@ reset-paths`, with its fault run), the early sign-off of both levels, and the
 fault runs of the target and chain scripts.
 Through `.ci/run`, with an empty `HOME`, it passed in a clean clone of
 commit dbfb951 (release 1.1's commit with the pending list's final text) in
-17 min 15 s, while the release run took the other cores, and of commit
-26349d6 (the release record) in 16 min 25 s.
+17 min 15 s, while the release run took the other cores, of commit
+26349d6 (the release record) in 16 min 25 s, and of commit 3b99234 (with the
+scan-mode reset bench in the top's mutants check) in 16 min 41 s. The
+commits after 3b99234 change only the run record and this file.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole sign-off of the slice and then of the top, then the project's own
 checks (chain trace, scan shift, four-state reset and flat timing, each with

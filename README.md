@@ -73,7 +73,7 @@ bc1d003 and e0074a0, run record Runs r94 to r113). The overflow stays open.
 Since the release commit, a scan-mode reset bench (`tb/dsv_scan_reset_tb.sv`,
 a new file beside the locked testbench) runs as an extra bench of the top's
 two sign-off configurations, so that the mutants check catches a reset
-bypass whose select is stuck (doc/verification.rst, section Scan-mode reset
+bypass whose select is stuck (Bangka-DSV verification, section Scan-mode reset
 bench). The release run was made before it was added. The slice's and top's
 timing views are written one corner a session, from constraints without the
 clock's driving cell; in the release run the fast view of the slice gives

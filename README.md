@@ -74,7 +74,12 @@ Since the release commit, a scan-mode reset bench (`tb/dsv_scan_reset_tb.sv`,
 a new file beside the locked testbench) runs as an extra bench of the top's
 two sign-off configurations, so that the mutants check catches a reset
 bypass whose select is stuck (Bangka-DSV verification, section Scan-mode reset
-bench). The release run was made before it was added. The slice's and top's
+bench). The release run was made before it was added. With it, the whole
+sign-off of both top configurations was run again on the release run's
+layouts from a clean clone of commit 93689c6 (eight threads, each in a folder
+of its own): SIGNOFF PASS dsv_top (30 passed, the record check included) and
+SIGNOFF PASS dsv_top_eco (31 passed), 28 of 30 top mutants caught, 27 by the
+design's own bench alone, which is what binds at a release. The slice's and top's
 timing views are written one corner a session, from constraints without the
 clock's driving cell; in the release run the fast view of the slice gives
 `sret_valid` 149 to 164 ps from the clock, against 271 to 304 ps in the slow

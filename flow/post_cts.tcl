@@ -58,8 +58,13 @@ foreach entry $::released_clock_pins {
   puts "$inst_name/$pin_name on [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its driver"
 }
 
-# scan chains in the order of the tree's leaves
-source [file join [file dirname [info script]] scan_reorder.tcl]
+# scan chains in the order of the tree's leaves: each chain within its own flops, or, where
+# DSV_SCAN_POOL is set, the chains of a domain laid again over all its flops
+if {[info exists ::env(DSV_SCAN_POOL)] && $::env(DSV_SCAN_POOL)} {
+  source [file join [file dirname [info script]] scan_pool.tcl]
+} else {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
 
 # the constraints again, so that the port budgets count from the registers' mean arrival, then
 # timing repair at both corners
@@ -69,7 +74,26 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-repair_timing_helper
+if {![info exists ::env(DSV_RECOVER_POWER)] && ![info exists ::env(DSV_HOLD_CELLS)]} {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+
+  # slack beyond the setup margin goes back into area and power (smaller cells, fewer buffers)
+  if {[info exists ::env(DSV_RECOVER_POWER)]} {
+    repair_timing -recover_power $::env(DSV_RECOVER_POWER) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    report_worst_slack -max
+  }
+
+  # hold with the kit's delay cells where the level allows them, which the other repairs do not use
+  if {[info exists ::env(DSV_HOLD_CELLS)]} {
+    unset_dont_use $::env(DSV_HOLD_CELLS)
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  if {[info exists ::env(DSV_HOLD_CELLS)]} {
+    set_dont_use $::env(DSV_HOLD_CELLS)
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -39,6 +39,15 @@ foreach sdc $::env(SYNTH_SDC) {
   read_sdc -read_dir /opt/signoff $sdc
 }
 
+# where SYNTH_CLOCK_GATE names a clock gate, register enables become clock gates of that cell, with up
+# to SYNTH_CLOCK_GATE_MAX_BITS registers behind one, and those named in SYNTH_CLOCK_GATE_EXCEPT (the
+# registers on the ports' paths, which stay at the tree's mean arrival) keep their multiplexers. The
+# gates' test enable is tied low here and joins scan_en in layout.
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS) \
+    -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+}
+
 synthesize -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt

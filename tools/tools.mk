@@ -40,8 +40,26 @@ $(SLICE_SYNTH)/dsv_slice.v: $(SYNTH_RTL) $(PROJECT_ROOT)/tools/synth.tcl \
 	  > $(SLICE_SYNTH)/synth.log 2>&1 || (tail -30 $(SLICE_SYNTH)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SLICE_SYNTH)/synth.log || true
 
-# the slice is a hardened block at the top, timed by its routed slow view
-$(TOP_SYNTH)/dsv_top.v: $(SYNTH_RTL) $(PROJECT_ROOT)/tools/synth.tcl \
+# the slice is a hardened block at the top, timed by its routed slow view. The top's register enables
+# become clock gates (release 1.2): 3,171 registers of the refill arbiter, most of them loaded rarely,
+# took a clock edge every cycle and 4.2 mW on the workload, with an AND-OR multiplexer each (run r91).
+# Registers on the ports' paths keep their multiplexers, so that they stay on the tree's mean arrival.
+TOP_CLOCK_GATE = ICGx1_ASAP7_75t_L
+TOP_CLOCK_GATE_MAX_BITS = 64
+TOP_CLOCK_GATE_EXCEPT = u_return_merge.out_* u_return_merge.skid_* u_return_merge.*_pointer* \
+  u_request_input.* u_refill_arbiter.rfq_* u_refill_arbiter.fifo_*_pointer* u_refill_arbiter.state* \
+  u_registers.counter* u_drain_control.* u_apb_bridge.*
+
+# the clock gating settings, rewritten only when they change, so that synthesis is redone on a change
+$(BUILD)/dsv_top/clock_gating.txt: FORCE
+	mkdir -p $(@D)
+	echo "$(TOP_CLOCK_GATE) $(TOP_CLOCK_GATE_MAX_BITS) $(TOP_CLOCK_GATE_EXCEPT)" > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+
+$(TOP_SYNTH)/dsv_top.v: $(SYNTH_RTL) $(PROJECT_ROOT)/tools/synth.tcl $(BUILD)/dsv_top/clock_gating.txt \
     $(PROJECT_ROOT)/constraints/dsv_top.func.sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc \
     $(SLICE_VIEWS)/dsv_slice_slow.lib
 	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
@@ -52,6 +70,8 @@ $(TOP_SYNTH)/dsv_top.v: $(SYNTH_RTL) $(PROJECT_ROOT)/tools/synth.tcl \
 	SYNTH_BLACKBOXES="dsv_slice" \
 	SYNTH_FILES="$(SYNTH_RTL)" \
 	SYNTH_SDC="$(PROJECT_ROOT)/constraints/dsv_top.func.sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc" \
+	SYNTH_CLOCK_GATE="$(TOP_CLOCK_GATE)" SYNTH_CLOCK_GATE_MAX_BITS="$(TOP_CLOCK_GATE_MAX_BITS)" \
+	SYNTH_CLOCK_GATE_EXCEPT="$(TOP_CLOCK_GATE_EXCEPT)" \
 	$(GATESYN) --run-record $(TOP_SYNTH)/run.json $(PROJECT_ROOT)/tools/synth.tcl dsv_top $(TOP_SYNTH) \
 	  > $(TOP_SYNTH)/synth.log 2>&1 || (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(TOP_SYNTH)/synth.log || true
@@ -81,6 +101,12 @@ $(BUILD)/%/flow.sdc: $(PROJECT_ROOT)/constraints/%.func.sdc $(PROJECT_ROOT)/cons
 	mkdir -p $(@D)
 	cat $^ > $@
 
+# the top's layout adds its own setting for the scan ports
+$(BUILD)/dsv_top/flow.sdc: $(PROJECT_ROOT)/constraints/dsv_top.func.sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc \
+    $(PROJECT_ROOT)/flow/scan_release.sdc $(PROJECT_ROOT)/flow/dsv_top/scan_release.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
 $(BUILD)/%/func.sdc: $(PROJECT_ROOT)/constraints/%.func.sdc $(PROJECT_ROOT)/constraints/%.scan.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
@@ -103,7 +129,7 @@ results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 # the flow's own rules go by dates, so a change in the layout scripts or settings restarts it from the
 # floorplan by a touch of its netlist; the scripts' content is compared, not their dates
 flow_scripts = $(addprefix $(PROJECT_ROOT)/flow/,common.mk dont_use.tcl pins.tcl scan_swap.tcl scan_stitch.tcl \
-  scan_release.sdc release_macro_clocks.tcl post_cts.tcl scan_reorder.tcl) $(sort $(wildcard $(PROJECT_ROOT)/flow/$(1)/* \
+  scan_release.sdc release_macro_clocks.tcl post_cts.tcl scan_reorder.tcl scan_pool.tcl) $(sort $(wildcard $(PROJECT_ROOT)/flow/$(1)/* \
   $(BUILD)/$(1)/floorplan/*.tcl $(BUILD)/$(1)/floorplan/*.mk $(PROJECT_ROOT)/tools/$(1).env \
   $(PROJECT_ROOT)/tools/$(1).post_route.tcl)) $(PROJECT_ROOT)/tools/post_route.tcl
 
@@ -774,3 +800,29 @@ views-top-eco: eco-top
 scan-shift-eco:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk scan-sim-slice scan-sim-top SCAN_SIM=$(BUILD)/scan_sim_eco \
 	  SCAN_SLICE_NETLIST=$(SLICE_ECO)/final/dsv_slice.v SCAN_TOP_NETLIST=$(TOP_ECO)/final/dsv_top.v
+
+# cells that a routed level gains after synthesis, by class and cause, with each class's worst setup
+# and hold slack on the extraction of the level's last whole sign-off run
+BREAKDOWN = $(BUILD)/breakdown
+breakdown_macro_libs = $(if $(filter dsv_top,$(1)),$(ASAP7_LIB_DIR)/fakeram_256x64.lib $(SLICE_VIEWS)/dsv_slice_$(2).lib,$(SLICE_MACRO_LIBS))
+
+define cell_breakdown
+	mkdir -p $(BREAKDOWN)
+	$(PYTHON) $(PROJECT_ROOT)/flow/cell_breakdown.py --synth $(BUILD)/$(1)/synth/$(1).v --final $(BUILD)/$(1)/final/$(1).v \
+	  --def $(BUILD)/$(1)/final/$(1).def --classes $(BREAKDOWN)/$(1).classes.tcl > /dev/null
+	REPORT_SLOW_LIBS="$(call dsv_corner_libs,SS) $(call breakdown_macro_libs,$(1),slow)" \
+	  REPORT_FAST_LIBS="$(call dsv_corner_libs,FF) $(call breakdown_macro_libs,$(1),fast)" \
+	  REPORT_ODB=$(call results,$(1))/6_final.odb REPORT_SDC=$(BUILD)/$(1)/flow.sdc \
+	  REPORT_SLOW_SPEF=$(BUILD)/signoff/$(1)/parasitics/SS.spef REPORT_FAST_SPEF=$(BUILD)/signoff/$(1)/parasitics/FF.spef \
+	  REPORT_CLASSES=$(BREAKDOWN)/$(1).classes.tcl REPORT_TABLE=$(BREAKDOWN)/$(1).slack.tsv \
+	  $(LAYPNR) -exit $(PROJECT_ROOT)/flow/class_slack.tcl > $(BREAKDOWN)/$(1).slack.log 2>&1 \
+	  || (tail -20 $(BREAKDOWN)/$(1).slack.log; exit 1)
+	set -o pipefail; $(PYTHON) $(PROJECT_ROOT)/flow/cell_breakdown.py --synth $(BUILD)/$(1)/synth/$(1).v \
+	  --final $(BUILD)/$(1)/final/$(1).v --def $(BUILD)/$(1)/final/$(1).def --slack $(BREAKDOWN)/$(1).slack.tsv \
+	  | tee $(BREAKDOWN)/$(1).txt
+endef
+
+.PHONY: cell-breakdown
+cell-breakdown:
+	$(call cell_breakdown,dsv_slice)
+	$(call cell_breakdown,dsv_top)

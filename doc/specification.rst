@@ -757,6 +757,22 @@ registers need not include it, and those of the return buffer entries leave
 it out. The descriptor gates take only a commit and the clear after an APB
 reset, because descriptors keep their contents through a core reset.
 
+At the top, synthesis also turns the remaining register enables into clock
+gates of the kit's ``ICGx1_ASAP7_75t_L``, with up to 64 registers behind
+one gate: the refill arbiter's miss FIFO entries, beat pairs, beat counts,
+command and current-miss registers, the metadata result and tag registers,
+and the descriptor staging registers (168 gates for 2,872 registers). Only
+the staging registers have a clear, and it is part of their gate's enable.
+Registers on the ports' paths keep their
+multiplexers and stay on the free clock, so that they stay near the tree's
+mean arrival, from which the port budgets count: the request skid, the
+return output and skid registers and both buffers' pointers, the refill
+request register and FIFO pointers, the arbiter's state, the event
+counters, the drain control and the APB bridge. Synthesis ties each new
+gate's test enable low, and the floorplan step connects it to ``scan_en``.
+The RTL is unchanged by these gates, and the equivalence checks prove them
+as enables with ``scan_en`` at 0.
+
 Only the reset synchronizers and the bridge's acknowledge use an asynchronous
 clear, bypassed by ``scan_mode``. Chains stay within one clock domain and
 never end on a synchronizer's first stage. In shift mode ``scan_en`` and
@@ -764,9 +780,12 @@ never end on a synchronizer's first stage. In shift mode ``scan_en`` and
 
 The chains are stitched by location after global placement. Each domain's
 scan flops are ordered along alternating rows and cut into chains of equal
-length. Once the clock tree is built, each chain is reordered leaf by leaf,
-keeping its flops, its head and its end, so that most links join flops on
-one leaf and shift paths need few hold buffers. The flops of the two
+length. Once the clock tree is built, a slice reorders each chain leaf by
+leaf, keeping its flops, its head and its end. The top lays its core chains
+again over all of the domain's flops: the flops are walked leaf by leaf and
+cut into pieces of 513 or 514, and each chain takes the piece nearest its
+head and its end. Most links then join flops on one leaf, and shift paths
+need few hold buffers. The flops of the two
 ``dsv_sync`` instances and the plain stages of the three ``dsv_reset_sync``
 instances (ten flops) stay off the chains, so no chain begins or ends at a
 synchronizer, and the six asynchronously cleared stages are not scan flops.

@@ -45,6 +45,9 @@ export PDN_TCL = $(DSV_ROOT)/flow/dsv_top/pdn.tcl
 # placement, then one round of timing repair
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+# timing-driven placement keeps none of its own buffers and sizes: it kept 8,626 buffers, of which the
+# repair behind the clock tree took out 3,409 again and 6,415 stayed to the end (run r91)
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DSV_ROOT)/flow/dont_use.tcl
@@ -56,6 +59,8 @@ export DSV_SCAN_DOMAINS = core_clk 0:16 apb_clk 16:1
 export DSV_SCAN_EXCLUDE = *_sync.* u_*_reset_*.*
 export DSV_SCAN_BLOCKS = u_slice0 u_slice1 u_slice2 u_slice3
 export DSV_SCAN_BLOCK_CHAINS = 4
+# the core chains share their flops once the tree is built, so that each chain runs leaf by leaf
+export DSV_SCAN_POOL = 1
 
 # clock tree: LVT buffers and a bound on skew; the slices' clock pins stay sinks of the tree, which
 # balances them by the clock tree delay of their views. A leaf drives 24 registers at most, because
@@ -73,13 +78,25 @@ export DSV_FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(DSV_ROOT)/flow/release_macro_clocks.tcl
 export POST_CTS_TCL = $(DSV_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# hold is repaired to 5 ps: the flow's routed hold slack and sign-off's agreed within 1 ps (runs r91),
+# and 15 ps put 2,250 hold buffers in, most on input ports and scan links
+export HOLD_SLACK_MARGIN = 5
+# hold is repaired with the kit's delay cells, each worth about three of the smallest buffers at the
+# fast corner (1,078 hold buffers in run r116, 1,059 hold cells in run r120 with half the input ports'
+# count); the repairs before the tree keep the platform's bar on them
+export DSV_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # setup is repaired to a margin, because the flow's repair stops at zero and left the top 0.7 ps
-# (run r44), while the kit update's wires take about 22 ps off the paths to the far slices (run r51)
-export SETUP_SLACK_MARGIN = 40
-# after routing, hold and setup are repaired again on extracted wires up to these margins
-export DSV_ROUTED_HOLD_MARGIN = 10
+# (run r44). With the clock gates the mean arrival, from which the port budgets count, lies about
+# 50 ps behind the ungated port registers, and margins of 30 and 25 ps left sign-off 22.3 ps (run r116).
+# The kit update's wires, which take about 22 ps off the paths to the far slices, are left to the ECO
+export SETUP_SLACK_MARGIN = 35
+# the slack beyond the setup margin goes back to area and power once the tree is built
+export DSV_RECOVER_POWER = 100
+# after routing, hold and setup are repaired again on extracted wires up to these margins, the first
+# round giving slack beyond the margin back to area
+export DSV_ROUTED_HOLD_MARGIN = 5
 export DSV_ROUTED_SETUP_MARGIN = 30
+export DSV_ROUTED_RECOVER = 1
 # the kit update's ECO repairs setup to this margin, to keep the top 15 ps clear of the clock after it
 export DSV_ECO_SETUP_MARGIN = 25
 

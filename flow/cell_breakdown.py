@@ -219,7 +219,7 @@ def classify(synthesized, final, components):
         elif name.startswith("hold"):
             classes["hold buffers"].append(name)
         elif name.startswith("rebuffer"):
-            classes["placement's buffers"].append(name)
+            classes["placement and setup buffers"].append(name)
         elif name.startswith(("load_slew", "max_length", "max_cap", "split", "wire", "fanout")):
             classes["design repair buffers"].append(name)
         elif name.startswith("remap"):
@@ -233,7 +233,7 @@ def classify(synthesized, final, components):
         root_net, _, ends = netlist.tree(name, prefix_kind("hold"))
         groups[f"hold buffers: {hold_group(netlist, root_net, ends)}"].append(name)
     repair = prefix_kind(("rebuffer", "load_slew", "max_length", "max_cap", "split", "wire", "fanout"))
-    for kind in ("placement's buffers", "design repair buffers"):
+    for kind in ("placement and setup buffers", "design repair buffers"):
         for name in classes[kind]:
             root_net, _, ends = netlist.tree(name, repair)
             groups[f"{kind}: {repair_group(netlist, root_net, ends, far_slices)}"].append(name)
@@ -276,7 +276,7 @@ def main():
 
     rows = []
     for name in sorted(classes):
-        if name == "hold buffers" or name.startswith(("placement's", "design repair")):
+        if name in ("hold buffers", "placement and setup buffers", "design repair buffers"):
             continue
         rows.append((name, len(classes[name])))
     for name in sorted(groups):
@@ -301,7 +301,7 @@ def main():
         with open(args.classes, "w") as out:
             out.write("set classes [dict create]\n")
             for name, members in list(classes.items()) + list(groups.items()):
-                if name == "hold buffers" or name in ("placement's buffers", "design repair buffers"):
+                if name == "hold buffers" or name in ("placement and setup buffers", "design repair buffers"):
                     continue
                 out.write(f"dict set classes {{{name}}} {{{' '.join(members)}}}\n")
     return 0

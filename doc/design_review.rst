@@ -8,7 +8,14 @@ to S6). The change of release 1.1 to the top's request path (the descriptor
 read moved ahead of the input skid, and request credits used from the cycle
 after they arrive) was reviewed before its RTL by a reviewer who had no part
 in it (T1 to T5). That review was given a plan that also moved the tile key's
-add ahead of the skid; T1 is why the add stayed behind it. Each was worked through a concrete failing case. The fix column gives
+add ahead of the skid; T1 is why the add stayed behind it. Release 1.2's
+changes to the top (clock gates made by synthesis, the core chains laid again
+by clock leaf, lower repair margins and a power recovery pass) were reviewed
+in the same way, against the requirements and the specification, before the
+layout that carries them was taken (U1 to U5). That review also worked
+through, without a fault, a synchronous clear behind a new gate, registers on
+the ports' paths, shift and capture through the gates, equivalence with
+``scan_en`` at 0 and the lengths and heads of the new chains. Each was worked through a concrete failing case. The fix column gives
 the rule as it now stands in the Bangka-DSV specification. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
 Results of those runs are kept with the runs.
@@ -273,3 +280,41 @@ Results of those runs are kept with the runs.
        quads per 1,000 cycles (``hit_quads_per_kcycle_under_refill``).
      - test=misses, the sign-off bench figures of r59 and of the release
        run r91
+   * - U1
+     - The power recovery pass gives away every path's slack beyond the
+       setup margin, and the kit-update ECO repairs to 25 ps, so every path
+       left between 25 ps and about 45 ps would need the ECO's repair, and
+       the ECO could pass its limit of 6% changed instances.
+     - moderate
+     - None needed in the settings: the ECO was run on the release 1.2
+       layout before the release run and changed 527 of 31,634 instances
+       (1.7%), with the flow's setup slack at +27.4 ps after its repair.
+     - run r123 and the release run's ECO level
+   * - U2
+     - With 5 ps of hold margin behind the tree, hold work moves behind the
+       router, and a routed setup margin of 25 ps equals the top's target,
+       so any setup lost in the routed hold round comes out of the target.
+     - moderate
+     - The routed setup margin is 30 ps and the one behind the tree 35 ps.
+       Hold behind the tree and after routing is repaired with the kit's
+       delay cells. Margins of 30 and 25 ps had left sign-off at +22.3 ps
+       (run r116).
+     - sign-off slack of the release run
+   * - U3
+     - The new chain script was not among the layout scripts whose content
+       restarts the flow, so an edit to it would leave a stale layout.
+     - minor
+     - It is in that list.
+     - make route-top after an edit of the script
+   * - U4
+     - A clock gate whose test enable synthesis left open would pass the
+       floorplan step and never open in shift.
+     - minor
+     - The floorplan step stops on a gate without a test enable.
+     - the scan shift simulation of every chain
+   * - U5
+     - The reviewed settings were not yet in the top's configuration, so a
+       build would have carried the clock gates alone.
+     - minor
+     - The settings stand in the top's configuration with their reasons.
+     - runs r120 and r123

@@ -133,3 +133,13 @@ r110,dsv_top,global route: r107 without a rule on the clock nets into the slices
 r111,dsv_top,global route: r99 with the strap vias' M4 pads on grid,92.5,0,13.7,8,-,-,-,r94_far_slice_repeaters.rst
 r112,dsv_top,global route: r99 with the M7 strap cut at the east slices' clock pins,25.5,0,14.9,3,-,-,-,r94_far_slice_repeaters.rst
 r113,dsv_top,global route: r112 with the cut strap's vias removed,6.9,0,15.0,202,-,-,-,r94_far_slice_repeaters.rst
+r114,dsv_top,route: rebuild of release 1.1 from b4beb48 (equal to r91 byte for byte),52.6,0,13.3,2222,0,5934.2,37371,r114_area_power_recovery.rst
+r115,dsv_top,global route: clock gates; chains by leaf; no placement buffers; margins 30/25 and 5/5,-,-,-,stopped,-,-,30220,r114_area_power_recovery.rst
+r116,dsv_top,route: r115 with the placement's second pass kept,22.3,0,11.0,286,-,5669.0,32552,r114_area_power_recovery.rst
+r117,dsv_top,route: r116 with scan_en given the whole period,-,-,-,478,-,-,32861,r114_area_power_recovery.rst
+r118,dsv_top,route: r117 with delay cells for hold behind the tree,27.0,0,11.0,455,-,5519.0,32992,r114_area_power_recovery.rst
+r119,dsv_top,route: r118 without placement buffers,-,-,-,1398,-,5562.3,32041,r114_area_power_recovery.rst
+r120,dsv_top,route: r119 with delay cells after routing and margins 35/30,40.2,0,6.9,996,-,5528.6,31634,r114_area_power_recovery.rst
+r121,dsv_top,route: r120 without timing-driven placement,-,-,-,718,-,5554.7,32370,r114_area_power_recovery.rst
+r122,dsv_top,route: r120 at placement density 0.70,-,-,-,1861,-,5494.4,31612,r114_area_power_recovery.rst
+r123,dsv_top,route: r120 at eight threads (4012f3d),41.4,0,6.7,996,-,5528.6,31634,r114_area_power_recovery.rst

@@ -127,6 +127,7 @@ targets-fault:
 	  --pin-order dsv_slice=tests/cases/targets/dsv_slice/pin_order.tcl \
 	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl \
 	  --cell-budget dsv_slice=2 --cell-budget dsv_top=2 \
+	  --top-cells-max 4 --block-cells-max 24 --top-area-max 0.5 --top-power-max 0.1 --overflow-cap 10 \
 	  --configs tests/cases/targets/signoff --flat-sdc tests/cases/targets/constraints/dsv_top.flat.sdc \
 	  --expect-fail --json build/targets/fault.json
 
@@ -136,6 +137,7 @@ targets-fault-eco:
 	  --pin-order dsv_slice=tests/cases/targets/dsv_slice/pin_order.tcl \
 	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl \
 	  --cell-budget dsv_slice=2 --cell-budget dsv_top=2 \
+	  --top-cells-max 4 --block-cells-max 24 --top-area-max 0.5 --top-power-max 0.1 --overflow-cap 10 \
 	  --configs tests/cases/targets/signoff --flat-sdc tests/cases/targets/constraints/dsv_top.flat.sdc \
 	  --expect-fail --json build/targets/fault_eco.json
 

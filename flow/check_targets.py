@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Measure the targets that sign-off does not judge on the final layouts: floorplan, cells, IR drop,
-slack margins, global-route overflow and reset false paths."""
+"""Measure the targets that sign-off does not judge on the final layouts: floorplan, cells, the top's area
+and own power, IR drop, slack margins, global-route overflow and reset false paths."""
 
 import argparse
 import hashlib
@@ -27,10 +27,15 @@ PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 FILL = ("FILLER", "DECAP")
 MACROS = ("fakeram", "dsv_slice")
 
-# the mission's size is about 109,000 cells as placed, judged with up to 10% over and no lower bound,
-# because logic is never added to reach a size; the split between slice and top is an estimate only
+# the split between slice and top is an estimate, printed for the slice only
 CELL_BUDGETS = {"dsv_slice": 24000, "dsv_top": 13000}
-BUDGET_MARGIN = 1.10
+
+# release 1.2 limits, with no lower bound on cells because logic is never added to reach a size
+TOP_CELLS_MAX = 30760
+BLOCK_CELLS_MAX = 109000
+TOP_AREA_MAX = 5460.0
+TOP_POWER_MAX = 24.9
+OVERFLOW_CAP = 2222
 
 IR_DROP_MAX = 3.0
 ECO_CHANGED_MAX = 0.06
@@ -253,13 +258,16 @@ def check_outline(table, layout, sizes, source):
               bool(gaps) and all(gap is not None and 0 <= gap <= CHANNEL_MAX for gap in gaps), source)
 
 
-def check_cells(table, level, counts, sizes, budget, source):
+def check_cells(table, level, counts, sizes, budget, limit, source):
     cells = standard_cells(counts, sizes)
     total = sum(cells.values())
     slvt = sum(count for master, count in cells.items() if master.endswith("_SL"))
     table.add(level, "SLVT share", f"at most {100 * SLVT_SHARE_MAX:.0f}%",
               f"{100 * slvt / max(total, 1):.1f}% ({slvt} of {total})", slvt <= SLVT_SHARE_MAX * total, source)
-    table.info(level, "cells as placed", f"estimate about {budget:,}", f"{total:,}", source)
+    if limit is None:
+        table.info(level, "cells as placed", f"estimate about {budget:,}", f"{total:,}", source)
+    else:
+        table.add(level, "cells as placed", f"at most {limit:,}", f"{total:,}", total <= limit, source)
     for name, banned in BANNED.items():
         found = {master: count for master, count in cells.items() if banned(master)}
         table.add(level, f"banned {name}", "none", f"{sum(found.values())}" + (
@@ -291,22 +299,41 @@ def at_least(limit):
     return f"at least {limit:+g} ps" if limit else "at least 0 ps"
 
 
+def run_figure(data, report, name):
+    value = data.get("figures", {}).get(name)
+    if isinstance(value, bool) or not isinstance(value, (int, float)):
+        raise ValueError(f"no {name} in {relative(report)}")
+    return value
+
+
 # a slack in ps from a whole run's figures, which sign-off gives in ns
 def slack_figure(data, report, name):
     skipped = data.get("not_run") or []
     if data.get("verdict") == "PARTIAL" or skipped:
         raise ValueError(f"{relative(report)} is no whole sign-off run ({data.get('verdict')}, "
                          f"{len(skipped)} checks not run)")
-    value = data.get("figures", {}).get(name)
-    if isinstance(value, bool) or not isinstance(value, (int, float)):
-        raise ValueError(f"no {name} in {relative(report)}")
-    return round(1000 * value, 3)
+    return round(1000 * run_figure(data, report, name), 3)
 
 
 def check_setup(table, level, data, report, limit):
     slack = slack_figure(data, report, "setup_slack_func_SS_ns")
     table.add(level, "setup slack, func at SS", at_least(limit), f"{slack:+.1f} ps", slack >= limit,
               relative(report))
+
+
+def check_area(table, data, report, limit):
+    area = run_figure(data, report, "cell_area_um2")
+    table.add("dsv_top", "cell area", f"at most {limit:,g} um2", f"{area:,.2f} um2", area <= limit, relative(report))
+
+
+# the top's run counts the power of its slices, which are taken off at their own run's figure
+def check_power(table, runs, inputs, limit):
+    top = run_figure(runs["dsv_top"], inputs["dsv_top"]["report"], "power_mw")
+    slice_power = run_figure(runs["dsv_slice"], inputs["dsv_slice"]["report"], "power_mw")
+    own = top - SLICES * slice_power
+    table.add("dsv_top", "own power on the workload", f"at most {limit:g} mW",
+              f"{own:.2f} mW ({top:.2f} of the top's run less {SLICES} x {slice_power:.2f} of the slice's)",
+              own <= limit, ", ".join(relative(inputs[level]["report"]) for level in LEVELS))
 
 
 def check_hold(table, level, data, report):
@@ -355,10 +382,10 @@ def read_overflow(log):
     raise ValueError(f"no total in the final congestion report of {relative(log)}")
 
 
-def check_overflow(table, log):
+def check_overflow(table, log, target, limit):
     overflow = read_overflow(log)
-    table.add("dsv_top", "global-route overflow", f"at most {OVERFLOW_MAX}",
-              f"{overflow:,} (total of the final congestion report)", overflow <= OVERFLOW_MAX, relative(log))
+    table.add("dsv_top", target, f"at most {limit:,}",
+              f"{overflow:,} (total of the final congestion report)", overflow <= limit, relative(log))
 
 
 def mode_constraints(config):
@@ -437,7 +464,16 @@ def main():
     parser.add_argument("--pin-order", action="append", default=[], metavar="LEVEL=FILE",
                         help="pin order to hold a level to, instead of one written from its RTL")
     parser.add_argument("--cell-budget", action="append", default=[], metavar="LEVEL=N",
-                        help="placed cell budget of a level (the fault case lowers it)")
+                        help="estimate of a level's placed cells, printed for the slice")
+    parser.add_argument("--top-cells-max", type=int, default=TOP_CELLS_MAX,
+                        help="the top's own cells as placed (the fault case lowers it)")
+    parser.add_argument("--block-cells-max", type=int, default=BLOCK_CELLS_MAX,
+                        help="cells as placed in four slices and the top")
+    parser.add_argument("--top-area-max", type=float, default=TOP_AREA_MAX, help="the top's cell area in um2")
+    parser.add_argument("--top-power-max", type=float, default=TOP_POWER_MAX,
+                        help="the top's own power in mW, its slices taken off")
+    parser.add_argument("--overflow-cap", type=int, default=OVERFLOW_CAP,
+                        help="overflowed gcell edges of the top's global route that release 1.2 allows")
     parser.add_argument("--lef", action="append", default=[], help="more LEFs (the kit's cells and SRAMs are read)")
     parser.add_argument("--eco", action="store_true",
                         help="judge the ECO layouts (LEVEL_eco) and what they changed against the baseline's")
@@ -497,21 +533,27 @@ def main():
             counts = guarded(table, level, ["cells"], "netlist read", netlist, count_cells,
                              files["netlist"], layout, sizes)
             if counts is not None:
-                totals[level] = check_cells(table, level, counts, sizes, budgets[level], netlist)
+                limit = args.top_cells_max if level == "dsv_top" else None
+                totals[level] = check_cells(table, level, counts, sizes, budgets[level], limit, netlist)
 
+    limit = f"at most {args.block_cells_max:,}"
     if len(totals) == len(LEVELS):
-        budget = SLICES * budgets["dsv_slice"] + budgets["dsv_top"]
         total = SLICES * totals["dsv_slice"] + totals["dsv_top"]
-        table.add("block", "cells as placed", f"about {budget:,} (at most {budget * BUDGET_MARGIN:,.0f})",
+        table.add("block", "cells as placed", limit,
                   f"{total:,} ({SLICES} x {totals['dsv_slice']:,} + {totals['dsv_top']:,})",
-                  total <= budget * BUDGET_MARGIN, "both netlists")
+                  total <= args.block_cells_max, "both netlists")
+    else:
+        table.error("block", "cells as placed", limit, "not measured: no count of "
+                    + " and ".join(level for level in LEVELS if level not in totals), "both netlists")
 
     runs, drops, verdicts = {}, {}, {}
     setup_min = SETUP_MIN_ECO if args.eco else SETUP_MIN
     for level, files in inputs.items():
         source = relative(files["report"])
-        data = guarded(table, level, ["IR drop", "setup slack, func at SS", "hold slack at FF"],
-                       "sign-off run of this layout", source, read_report, level, files["report"], files["def"])
+        targets = ["IR drop", "setup slack, func at SS", "hold slack at FF"]
+        targets += ["cell area"] if level == "dsv_top" else []
+        data = guarded(table, level, targets, "sign-off run of this layout", source, read_report, level,
+                       files["report"], files["def"])
         if data is not None:
             runs[level] = data
             drop = guarded(table, level, ["IR drop"], f"at most {IR_DROP_MAX:g}% added", source,
@@ -531,6 +573,19 @@ def main():
         table.error("block", "IR drop, slice and top added", f"at most {IR_DROP_MAX:g}%",
                     "not measured: only " + ", ".join(f"{level} {drop:.2f}%" for level, drop in drops.items()), reports)
 
+    # the top's area and own power
+    if "dsv_top" in runs:
+        guarded(table, "dsv_top", ["cell area"], f"at most {args.top_area_max:,g} um2",
+                relative(inputs["dsv_top"]["report"]), check_area, table, runs["dsv_top"],
+                inputs["dsv_top"]["report"], args.top_area_max)
+    limit = f"at most {args.top_power_max:g} mW"
+    if len(runs) == len(LEVELS):
+        guarded(table, "dsv_top", ["own power on the workload"], limit, reports, check_power, table, runs, inputs,
+                args.top_power_max)
+    else:
+        table.error("dsv_top", "own power on the workload", limit, "not measured: no sign-off run of "
+                    + " and ".join(level for level in LEVELS if level not in runs), reports)
+
     # slack margins of each level and of flat timing
     for level, data in runs.items():
         source = relative(inputs[level]["report"])
@@ -548,8 +603,10 @@ def main():
     # the ECO reroutes only the nets it changes, so the top's own global route is judged once
     if not args.eco:
         log = args.build / "dsv_top" / "flow" / "logs" / "asap7" / "dsv_top" / "base" / "5_1_grt.log"
-        guarded(table, "dsv_top", ["global-route overflow"], f"at most {OVERFLOW_MAX}", relative(log),
-                check_overflow, table, log)
+        for target, limit in (("global-route overflow", OVERFLOW_MAX),
+                              ("global-route overflow, release 1.2 cap", args.overflow_cap)):
+            guarded(table, "dsv_top", [target], f"at most {limit:,}", relative(log),
+                    check_overflow, table, log, target, limit)
 
     config = args.configs / f"{args.run['dsv_top']}.toml"
     groups = guarded(table, "dsv_top", ["reset false paths, every mode"], "none but -hold", relative(config),

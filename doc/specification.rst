@@ -783,7 +783,8 @@ scan flops are ordered along alternating rows and cut into chains of equal
 length. Once the clock tree is built, a slice reorders each chain leaf by
 leaf, keeping its flops, its head and its end. The top lays its core chains
 again over all of the domain's flops: the flops are walked leaf by leaf and
-cut into pieces of 513 or 514, and each chain takes the piece nearest its
+cut into pieces whose lengths differ by one at most, and each chain takes
+the piece nearest its
 head and its end. Most links then join flops on one leaf, and shift paths
 need few hold buffers. The flops of the two
 ``dsv_sync`` instances and the plain stages of the three ``dsv_reset_sync``

@@ -286,10 +286,10 @@ Results of those runs are kept with the runs.
        left between 25 ps and about 45 ps would need the ECO's repair, and
        the ECO could pass its limit of 6% changed instances.
      - moderate
-     - None needed in the settings: the ECO was run on the release 1.2
-       layout before the release run and changed 527 of 31,634 instances
-       (1.7%), with the flow's setup slack at +27.4 ps after its repair.
-     - run r123 and the release run's ECO level
+     - None needed in the settings: the ECO on the release 1.2 layout
+       changed 577 of 31,640 instances (1.82%: 207 added, 320 resized, 50
+       moved), and sign-off gave the ECO top +34.0 ps of setup.
+     - run r123 and the release run's ECO level (r127)
    * - U2
      - With 5 ps of hold margin behind the tree, hold work moves behind the
        router, and a routed setup margin of 25 ps equals the top's target,

@@ -23,6 +23,11 @@ its release commit on eight threads, and stays buildable from that commit.
      - 0b21a54
      - r90 to r93
      - Runs r79 to r93: release 1.1
+   * - 1.2
+     - d74ca58
+     - 0b21a54
+     - r124 to r127
+     - Runs r114 to r123: area and power recovery at the top
 
 Release 1.0
 ===========
@@ -207,4 +212,89 @@ compared here with the estimates.
 Release 1.2
 ===========
 
-Release 1.2 recovers area and power at the top.
+Release 1.2 was made from commit d74ca58. Its RTL is release 1.1's, frozen
+at 0b21a54, and no file of the testbench changed. It takes back area and
+power at the top and gives up no margin target of release 1.1. The slice
+keeps its layout.
+
+Changes
+-------
+
+The run record Runs r114 to r123 breaks release 1.1's 12,537 added top cells
+down by class and cause. Each change below answers one of those causes, and
+the design review's cases U1 to U5 cover them.
+
+Clock gates
+   Synthesis turns the top's register enables into clock gates (168 gates
+   for 2,872 registers), but for the registers on the ports' paths, and the
+   floorplan step joins their test enables to ``scan_en`` (Bangka-DSV
+   specification, section Clock gating and scan). The refill arbiter's
+   registers took every clock edge in release 1.1, 4.2 mW on the workload.
+
+Scan chains
+   The top's core chains are laid again over all of the domain's flops, leaf
+   by leaf, so 7,761 of 8,340 links stay within a clock leaf (6,704 before)
+   and the scan links need 202 hold cells instead of 1,509.
+
+Repair
+   Timing-driven placement keeps none of its buffers. Hold is repaired to
+   5 ps with the kit's delay cells, behind the clock tree and after routing.
+   Setup is repaired to 35 ps behind the tree and 30 ps after routing, each
+   followed by a pass that gives further slack back to area. The layout
+   gives ``scan_en`` the whole period. Area keeps the router's default
+   price.
+
+.. list-table:: Release 1.1 against release 1.2 (runs r91 and r125)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - top's own cells as placed
+     - 37,371
+     - 31,634
+   * - cells from synthesis
+     - 24,834
+     - 20,264
+   * - top cell area
+     - 5,934.2 um2
+     - 5,528.6 um2
+   * - top's own power on the workload (estimate)
+     - 26.25 mW
+     - 22.49 mW
+   * - clock, sequential, combinational power of the top (estimate)
+     - 2.75, 6.21, 1.65 mW
+     - 2.73, 3.06, 1.07 mW
+   * - top setup at SS, hold at FF (estimate)
+     - +52.6 ps, +13.3 ps
+     - +41.9 ps, +5.9 ps
+   * - flat setup across the boundary, inside the top (estimate)
+     - +43.5 ps, +51.2 ps
+     - +40.8 ps, +42.8 ps
+   * - top after the ECO: setup, changed instances
+     - +46.1 ps, 168 (0.45%)
+     - +34.0 ps, 577 (1.82%)
+   * - flat after the ECO, inside a slice (estimate)
+     - +14.0 ps
+     - +14.0 ps
+   * - global-route overflow total
+     - 2,222
+     - 1,011
+
+Release run
+-----------
+
+One ``make signoff`` from a clean clone of d74ca58, with an empty ``HOME`` and
+eight threads, gave SIGNOFF PASS at dsv_slice (28 passed, r124), dsv_top (29 passed,
+r125), dsv_slice_eco (29 passed, r126) and dsv_top_eco (30 passed, r127),
+with the lock check, recording its figures in ``runs/signoff.csv``
+(``--record``). Every own check passed, and both targets runs passed with
+the items below open (0 of 35 and 0 of 42 missed). It exited 0 after 142
+minutes, and ``make handoff`` followed.
+
+The top's own cells, the block's cells and the top's cell area miss release
+1.2's targets and stand in the pending list with what limits them. 7,554 of
+the top's cells are repeaters on the wires between the band and the slices'
+pins, whose lengths the floorplan fixes. The sign-off command's release bars
+(``--release``) were not run, because these items and the global-route
+overflow are pending.

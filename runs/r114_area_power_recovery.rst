@@ -156,8 +156,9 @@ put the top back above +25 ps.
 r120 and r123 are the same layout at six and eight threads. On r123 sign-off
 (``--only``, its own folder) passed slack, electrical, clocks, placement,
 routing and power; its own instances drew 12.49 mW against 16.25 mW, the
-registers 3.06 mW against 6.21 mW. The kit-update ECO changed 527 of 31,634
-instances (1.7%) and its flow timing ended at +27.4 ps. Flat timing gave
+registers 3.06 mW against 6.21 mW. The kit-update ECO added 207 cells and
+resized 320 (the targets script, which also counts moved cells, gave 577 of
+31,640, 1.82%, in the release run) and its flow timing ended at +27.4 ps. Flat timing gave
 +22.7 ps inside a slice, +40.8 ps across the boundary, +42.8 ps inside the
 top and +6.9 ps of hold.
 
@@ -177,3 +178,84 @@ the wires between the band and the slices' pins (beats, returns, commands,
 far requests and other slice outputs), whose lengths the floorplan fixes,
 and 2,787 of them drive the refill beats alone, at +153 ps of setup. A planned repeater scheme for those buses
 was not tried.
+
+Release run r124 to r127
+------------------------
+
+One ``make signoff`` from a clean clone of d74ca58 (empty ``HOME``, eight
+threads, ``SIGNOFF_ARGS=--record``) rebuilt both levels: the slice byte for
+byte as in release 1.1, the top byte for byte as r123. Runs r124 to r127 are
+its slice, top, slice ECO and top ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r91, r93)
+     - release 1.2 (r125, r127)
+   * - verdicts
+     - SIGNOFF PASS at all four levels
+     - SIGNOFF PASS at all four levels
+   * - top's own cells as placed
+     - 37,371
+     - 31,634 (pending against 30,760)
+   * - block cells as placed
+     - 115,611
+     - 109,874 (pending against 109,000)
+   * - top cell area
+     - 5,934.2 um2
+     - 5,528.6 um2 (pending against 5,460)
+   * - top's own power on the workload (estimate)
+     - 26.25 mW
+     - 22.49 mW (151.12 less 4 x 32.16)
+   * - top setup at SS, hold at FF (estimate)
+     - +52.6 ps, +13.3 ps
+     - +41.9 ps, +5.9 ps (shift; +6.6 ps functional)
+   * - flat setup, every path (estimate)
+     - +22.7 ps inside a slice
+     - +22.7 ps inside a slice, +40.8 ps across the boundary, +42.8 ps
+       inside the top; hold +6.9 ps
+   * - top after the ECO (estimate)
+     - +46.1 ps, 168 of 37,465 changed (0.45%)
+     - +34.0 ps, 577 of 31,640 changed (1.82%)
+   * - flat after the ECO (estimate)
+     - +14.0 ps inside a slice, +34.0 ps across the boundary
+     - setup +14.0 ps inside a slice, +27.4 ps across the boundary, +33.9 ps inside the top; hold +7.8 ps
+   * - global-route overflow total
+     - 2,222
+     - 1,011 (pending against 0; cap 2,222 met)
+
+Power of the top on the workload (sign-off's figures, mW; the slices count
+with their own runs' power inside the macro figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock
+     - sequential
+     - combinational
+     - macro
+     - leakage
+     - total
+   * - r91
+     - 2.75
+     - 6.21
+     - 1.65
+     - 144.27
+     - 0.31
+     - 154.89
+   * - r125
+     - 2.73
+     - 3.06
+     - 1.07
+     - 144.27
+     - 0.30
+     - 151.12
+
+The worst setup path of r125 at SS runs from ``u_slice3`` (a far slice's
+return output) to ``u_return_merge.out_data[49]``, +41.9 ps; the worst hold
+path at FF runs from ``apb_pwdata[21]`` to
+``u_apb_bridge.held_write_data[21]``, +6.6 ps in the functional mode and
++5.9 ps in shift. The scan shift simulation passed through all 17 chains
+(1,813 clocks), and the clock gates' test enables on ``scan_en``.

@@ -143,3 +143,7 @@ r120,dsv_top,route: r119 with delay cells after routing and margins 35/30,40.2,0
 r121,dsv_top,route: r120 without timing-driven placement,-,-,-,718,-,5554.7,32370,r114_area_power_recovery.rst
 r122,dsv_top,route: r120 at placement density 0.70,-,-,-,1861,-,5494.4,31612,r114_area_power_recovery.rst
 r123,dsv_top,route: r120 at eight threads (4012f3d),41.4,0,6.7,996,-,5528.6,31634,r114_area_power_recovery.rst
+r124,dsv_slice,release 1.2 sign-off from a clean clone of d74ca58,30.9,0,11.0,-,0,3358.2,19560,r114_area_power_recovery.rst
+r125,dsv_top,release 1.2 sign-off from a clean clone of d74ca58,41.9,0,5.9,1011,0,5528.6,31634,r114_area_power_recovery.rst
+r126,dsv_slice_eco,release 1.2 kit-update ECO sign-off,23.6,0,11.8,-,0,3358.2,19560,r114_area_power_recovery.rst
+r127,dsv_top_eco,release 1.2 kit-update ECO sign-off,34.0,0,8.9,-,0,5541.0,31841,r114_area_power_recovery.rst

@@ -44,19 +44,19 @@ dsv_top,bench_hit_quads_per_kcycle_under_refill,497
 dsv_top,bench_hit_window_end_ns,9477
 dsv_top,bench_hit_window_start_ns,6658
 dsv_top,bench_stencil_footprint_quads_per_kcycle,612
-dsv_top,cell_area_um2,5934.16
+dsv_top,cell_area_um2,5528.59
 dsv_top,core_area_um2,59837.8
 dsv_top,die_area_um2,60928.9
 dsv_top,excepted_endpoints,352
 dsv_top,exceptions,14
-dsv_top,hold_slack_ns,0.013327
+dsv_top,hold_slack_ns,0.005867
 dsv_top,max_delays_ns,1
 dsv_top,period_ns,1
-dsv_top,power_mw,154.886
-dsv_top,setup_slack_ns,0.052642
-dsv_top,synth_cells,24834
-dsv_top,timed_endpoints,37572
-dsv_top,wire_length_um,489639
+dsv_top,power_mw,151.125
+dsv_top,setup_slack_ns,0.041883
+dsv_top,synth_cells,20264
+dsv_top,timed_endpoints,37908
+dsv_top,wire_length_um,523749
 dsv_top_eco,bench_cycles,10588
 dsv_top_eco,bench_hit_latency_max_cycles,7
 dsv_top_eco,bench_hit_quads_per_kcycle,1000
@@ -64,16 +64,16 @@ dsv_top_eco,bench_hit_quads_per_kcycle_under_refill,497
 dsv_top_eco,bench_hit_window_end_ns,9477
 dsv_top_eco,bench_hit_window_start_ns,6658
 dsv_top_eco,bench_stencil_footprint_quads_per_kcycle,612
-dsv_top_eco,cell_area_um2,5939.99
+dsv_top_eco,cell_area_um2,5541.04
 dsv_top_eco,core_area_um2,59837.8
 dsv_top_eco,die_area_um2,60928.9
 dsv_top_eco,excepted_endpoints,352
 dsv_top_eco,exceptions,14
-dsv_top_eco,hold_slack_ns,0.013706
+dsv_top_eco,hold_slack_ns,0.008942
 dsv_top_eco,max_delays_ns,1
 dsv_top_eco,period_ns,1
-dsv_top_eco,power_mw,155.096
-dsv_top_eco,setup_slack_ns,0.046083
-dsv_top_eco,synth_cells,24834
-dsv_top_eco,timed_endpoints,37572
-dsv_top_eco,wire_length_um,489768
+dsv_top_eco,power_mw,151.323
+dsv_top_eco,setup_slack_ns,0.033964
+dsv_top_eco,synth_cells,20264
+dsv_top_eco,timed_endpoints,37908
+dsv_top_eco,wire_length_um,523942

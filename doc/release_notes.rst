@@ -290,7 +290,9 @@ r125), dsv_slice_eco (29 passed, r126) and dsv_top_eco (30 passed, r127),
 with the lock check, recording its figures in ``runs/signoff.csv``
 (``--record``). Every own check passed, and both targets runs passed with
 the items below open (0 of 35 and 0 of 42 missed). It exited 0 after 142
-minutes, and ``make handoff`` followed.
+minutes. ``make handoff`` followed in 14 minutes (exit 0), and each of the
+24 resolved constraint files gave its sign-off run's worst setup and hold
+slack.
 
 The top's own cells, the block's cells and the top's cell area miss release
 1.2's targets and stand in the pending list with what limits them. 7,554 of

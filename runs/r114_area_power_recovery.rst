@@ -259,3 +259,7 @@ path at FF runs from ``apb_pwdata[21]`` to
 ``u_apb_bridge.held_write_data[21]``, +6.6 ps in the functional mode and
 +5.9 ps in shift. The scan shift simulation passed through all 17 chains
 (1,813 clocks), and the clock gates' test enables on ``scan_en``.
+
+``make cell-breakdown`` on the release build gives the r123 table above
+exactly. ``make handoff`` followed the release run in 14 minutes (exit 0;
+resolved constraints 24 of 24 equal to their sign-off runs).

@@ -146,7 +146,7 @@ its fault run) and last the targets, which read the flat timing figures
 levels (`make eco`), signs off the ECO levels, runs their targets, flat
 timing and scan shift, and writes the ECO record (`make signoff-eco`). It
 runs outside CI and took 142 minutes on eight threads from a clean
-checkout of d74ca58. `make handoff` then collects the views in 13 minutes, after
+checkout of d74ca58. `make handoff` then collects the views in 14 minutes, after
 `make resolved-sdc` has written the resolved constraints and checked each
 against its sign-off run (with `make resolved-sdc-fault`).
 `make cell-breakdown` counts the cells that each routed level gained after

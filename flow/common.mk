@@ -23,3 +23,7 @@ dsv_ss_libs = $(foreach vt,$(DSV_VT), \
 
 dsv_cell_lefs = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# a spare cluster: gates for a fix in a register, counter or state machine, and a scan flop, all LVT
+# and none that the kit update bans; the tie cell comes on top
+DSV_SPARE_CELLS = INVx2:2 BUFx2:1 NAND2x1:1 NOR2x1:1 NOR3x1:1 AND2x2:1 AND3x1:1 OR2x2:3 AO22x1:1 XOR2x1:1 SDFHx1:1

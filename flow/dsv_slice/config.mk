@@ -47,8 +47,16 @@ export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DSV_ROOT)/flow/dont_use.tcl
 
 # scan chains stitched by location after global placement, domain first:count
-export POST_GLOBAL_PLACE_TCL = $(DSV_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DSV_ROOT)/flow/post_global_place.tcl
 export DSV_SCAN_DOMAINS = core_clk 0:4
+
+# spare clusters on a 24 um grid ahead of the chains, each cell at most 40 um from one
+export DSV_SPARE_CELLS
+export DSV_SPARE_PITCH = 24
+export DSV_SPARE_REACH = 40
+export DSV_SPARE_HALO = 2
+export DSV_SPARE_CHANNEL = 12
+export DSV_SPARE_CLOCK = core_clk
 
 # clock tree: LVT buffers and a bound on skew, since the tree builder otherwise spends skew on
 # timing and the registers at the ports must stay within 30 ps of the mean arrival

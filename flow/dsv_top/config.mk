@@ -54,13 +54,21 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DSV_ROOT)/flow/dont_use.tcl
 
 # scan chains stitched by location after global placement, domain first:count; chain 4s+c runs
 # through slice s chain c, and the synchronizers' flops stay off the chains
-export POST_GLOBAL_PLACE_TCL = $(DSV_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DSV_ROOT)/flow/post_global_place.tcl
 export DSV_SCAN_DOMAINS = core_clk 0:16 apb_clk 16:1
 export DSV_SCAN_EXCLUDE = *_sync.* u_*_reset_*.*
 export DSV_SCAN_BLOCKS = u_slice0 u_slice1 u_slice2 u_slice3
 export DSV_SCAN_BLOCK_CHAINS = 4
 # the core chains share their flops once the tree is built, so that each chain runs leaf by leaf
 export DSV_SCAN_POOL = 1
+
+# spare clusters on a 24 um grid ahead of the chains, each cell at most 40 um from one
+export DSV_SPARE_CELLS
+export DSV_SPARE_PITCH = 24
+export DSV_SPARE_REACH = 40
+export DSV_SPARE_HALO = 2
+export DSV_SPARE_CHANNEL = 12
+export DSV_SPARE_CLOCK = core_clk
 
 # clock tree: LVT buffers and a bound on skew; the slices' clock pins stay sinks of the tree, which
 # balances them by the clock tree delay of their views. A leaf drives 24 registers at most, because

@@ -41,6 +41,16 @@ if {[llength $unsized]} {
   error "eco: xp33 instances need resizing: [join $unsized {, }]"
 }
 
+# spare cells stay as they are
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spares
+  }
+}
+puts "eco: spare cells held: $spares"
+
 # the repair needs the room that the fillers hold; the flow lays them again after routing
 remove_fillers
 set start_cells [llength [$block getInsts]]

@@ -39,6 +39,11 @@ foreach sdc $::env(SYNTH_SDC) {
   read_sdc -read_dir /opt/signoff $sdc
 }
 
+# nets that a later change in the metal layers connects to stay whole, with their names
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+  set_dont_touch [get_nets $::env(SYNTH_KEEP_NETS)]
+}
+
 # where SYNTH_CLOCK_GATE names a clock gate, register enables become clock gates of that cell, with up
 # to SYNTH_CLOCK_GATE_MAX_BITS registers behind one, and those named in SYNTH_CLOCK_GATE_EXCEPT (the
 # registers on the ports' paths, which stay at the tree's mean arrival) keep their multiplexers. The

@@ -50,10 +50,14 @@ TOP_CLOCK_GATE_EXCEPT = u_return_merge.out_* u_return_merge.skid_* u_return_merg
   u_request_input.* u_refill_arbiter.rfq_* u_refill_arbiter.fifo_*_pointer* u_refill_arbiter.state* \
   u_registers.counter* u_drain_control.* u_apb_bridge.*
 
+# the register block's write strobe and the read data bit of CONTROL that a spare-cell change in
+# the metal layers reaches (release 1.3)
+TOP_KEEP_NETS = u_registers.write u_registers.access_read_data[1]
+
 # the clock gating settings, rewritten only when they change, so that synthesis is redone on a change
 $(BUILD)/dsv_top/clock_gating.txt: FORCE
 	mkdir -p $(@D)
-	echo "$(TOP_CLOCK_GATE) $(TOP_CLOCK_GATE_MAX_BITS) $(TOP_CLOCK_GATE_EXCEPT)" > $@.new
+	echo "$(TOP_CLOCK_GATE) $(TOP_CLOCK_GATE_MAX_BITS) $(TOP_CLOCK_GATE_EXCEPT) $(TOP_KEEP_NETS)" > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 .PHONY: FORCE
@@ -71,7 +75,7 @@ $(TOP_SYNTH)/dsv_top.v: $(SYNTH_RTL) $(PROJECT_ROOT)/tools/synth.tcl $(BUILD)/ds
 	SYNTH_FILES="$(SYNTH_RTL)" \
 	SYNTH_SDC="$(PROJECT_ROOT)/constraints/dsv_top.func.sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc" \
 	SYNTH_CLOCK_GATE="$(TOP_CLOCK_GATE)" SYNTH_CLOCK_GATE_MAX_BITS="$(TOP_CLOCK_GATE_MAX_BITS)" \
-	SYNTH_CLOCK_GATE_EXCEPT="$(TOP_CLOCK_GATE_EXCEPT)" \
+	SYNTH_CLOCK_GATE_EXCEPT="$(TOP_CLOCK_GATE_EXCEPT)" SYNTH_KEEP_NETS="$(TOP_KEEP_NETS)" \
 	$(GATESYN) --run-record $(TOP_SYNTH)/run.json $(PROJECT_ROOT)/tools/synth.tcl dsv_top $(TOP_SYNTH) \
 	  > $(TOP_SYNTH)/synth.log 2>&1 || (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(TOP_SYNTH)/synth.log || true
@@ -129,7 +133,8 @@ results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 # the flow's own rules go by dates, so a change in the layout scripts or settings restarts it from the
 # floorplan by a touch of its netlist; the scripts' content is compared, not their dates
 flow_scripts = $(addprefix $(PROJECT_ROOT)/flow/,common.mk dont_use.tcl pins.tcl scan_swap.tcl scan_stitch.tcl \
-  scan_release.sdc release_macro_clocks.tcl post_cts.tcl scan_reorder.tcl scan_pool.tcl) $(sort $(wildcard $(PROJECT_ROOT)/flow/$(1)/* \
+  scan_release.sdc release_macro_clocks.tcl post_cts.tcl scan_reorder.tcl scan_pool.tcl \
+  post_global_place.tcl spare_cells.tcl) $(sort $(wildcard $(PROJECT_ROOT)/flow/$(1)/* \
   $(BUILD)/$(1)/floorplan/*.tcl $(BUILD)/$(1)/floorplan/*.mk $(PROJECT_ROOT)/tools/$(1).env \
   $(PROJECT_ROOT)/tools/$(1).post_route.tcl)) $(PROJECT_ROOT)/tools/post_route.tcl
 
@@ -400,7 +405,8 @@ picture-routed-top: $(TOP_FINAL)/dsv_top.def
 # core_rst_n unknown and passes only when the simulation fails
 POPPY ?= poppy
 RESET_X = $(BUILD)/reset_x
-RESET_X_FILES = $(SYNTH_RTL) $(sort $(wildcard $(PROJECT_ROOT)/tb/models/*.sv)) $(PROJECT_ROOT)/tb/dsv_reset_x_tb.sv
+RESET_X_RTL ?= $(SYNTH_RTL)
+RESET_X_FILES = $(RESET_X_RTL) $(sort $(wildcard $(PROJECT_ROOT)/tb/models/*.sv)) $(PROJECT_ROOT)/tb/dsv_reset_x_tb.sv
 reset_x_sim = $(POPPY) sim -f $(RESET_X)/files.f --timescale 1ns/1ps --threads 4 --top dsv_reset_x_tb --seed 1
 
 $(RESET_X)/files.f: $(RESET_X_FILES)
@@ -552,12 +558,14 @@ scan-shift-fault: scan-sim-fault
 # flat timing of the top with the four slices' routed netlists and parasitics, one corner a session
 # (setup at the slow corner, hold at the fast one), against the top timed on the slice's views
 FLAT_TIMING = $(BUILD)/flat_timing
-# FLAT_VARIANT=eco times the ECO layouts on the kit update's wires
+# FLAT_VARIANT=eco times the ECO layouts on the kit update's wires, and metal_eco the metal ECO's top
+# with the ECO slice
 FLAT_VARIANT ?= base
-flat_eco = $(filter eco,$(FLAT_VARIANT))
-FLAT_TOP_SPEF = $(if $(flat_eco),$(call eco_results,dsv_top),$(call results,dsv_top))/6_final.spef
+flat_eco = $(filter eco metal_eco,$(FLAT_VARIANT))
+flat_metal = $(filter metal_eco,$(FLAT_VARIANT))
+FLAT_TOP_SPEF = $(if $(flat_metal),$(metal_eco_results),$(if $(flat_eco),$(call eco_results,dsv_top),$(call results,dsv_top)))/6_final.spef
 FLAT_SLICE_SPEF = $(if $(flat_eco),$(call eco_results,dsv_slice),$(call results,dsv_slice))/6_final.spef
-FLAT_TOP_FINAL = $(if $(flat_eco),$(TOP_ECO)/final,$(TOP_FINAL))
+FLAT_TOP_FINAL = $(if $(flat_metal),$(METAL_ECO)/final,$(if $(flat_eco),$(TOP_ECO)/final,$(TOP_FINAL)))
 FLAT_SLICE_FINAL = $(if $(flat_eco),$(SLICE_ECO)/final,$(SLICE_FINAL))
 FLAT_SLICE_VIEWS = $(if $(flat_eco),$(SLICE_ECO_VIEWS),$(SLICE_VIEWS))
 
@@ -579,9 +587,13 @@ define flat_session
 	sed -n '/^unannotated nets/p; /^port delays/p; /^group  *check/,/^all /p; /flat against/,/^the views/p; /^flat timing:/p' $(FLAT_TIMING)/$(3).log
 endef
 
-.PHONY: flat-timing flat-timing-fault flat-timing-eco
+.PHONY: flat-timing flat-timing-fault flat-timing-eco flat-timing-metal-eco
 flat-timing-eco:
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk flat-timing FLAT_VARIANT=eco FLAT_TIMING=$(BUILD)/flat_timing_eco
+
+flat-timing-metal-eco:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk flat-timing FLAT_VARIANT=metal_eco \
+	  FLAT_TIMING=$(BUILD)/flat_timing_metal_eco
 
 flat-timing:
 	mkdir -p $(FLAT_TIMING)
@@ -826,3 +838,92 @@ endef
 cell-breakdown:
 	$(call cell_breakdown,dsv_slice)
 	$(call cell_breakdown,dsv_top)
+
+# the counter freeze taken in the metal layers on the kit update's top (release 1.3): the patched RTL
+# is synthesized as the top is, for the equivalence check, and the change itself is made on spare
+# cells of the routed database, then filled, reported and merged as the variant metal_eco
+METAL_SOURCE = $(BUILD)/metal_eco/source
+METAL_SYNTH = $(BUILD)/metal_eco/synth
+METAL_ECO = $(BUILD)/dsv_top_metal_eco
+METAL_RTL = $(patsubst $(PROJECT_ROOT)/rtl/%,$(METAL_SOURCE)/rtl/%,$(SYNTH_RTL))
+metal_eco_results = $(BUILD)/dsv_top/flow/results/asap7/dsv_top/metal_eco
+
+$(METAL_RTL): $(METAL_SOURCE)/applied ;
+
+$(METAL_SYNTH)/dsv_top.v: $(METAL_RTL) $(PROJECT_ROOT)/tools/synth.tcl $(BUILD)/dsv_top/clock_gating.txt \
+    $(PROJECT_ROOT)/constraints/dsv_top.func.sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc \
+    $(SLICE_ECO_VIEWS)/dsv_slice_slow.lib
+	rm -rf $(METAL_SYNTH) && mkdir -p $(METAL_SYNTH)
+	NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIBS="$(call synth_libs,fakeram_256x64.lib) $(SLICE_ECO_VIEWS)/dsv_slice_slow.lib" \
+	SYNTH_LEFS="$(call synth_lefs,fakeram_256x64.lef) $(SLICE_ECO_VIEWS)/dsv_slice.lef" \
+	SYNTH_DONT_USE="$(DSV_DONT_USE)" \
+	SYNTH_BLACKBOXES="dsv_slice" \
+	SYNTH_FILES="$(METAL_RTL)" \
+	SYNTH_SDC="$(PROJECT_ROOT)/constraints/dsv_top.func.sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc" \
+	SYNTH_CLOCK_GATE="$(TOP_CLOCK_GATE)" SYNTH_CLOCK_GATE_MAX_BITS="$(TOP_CLOCK_GATE_MAX_BITS)" \
+	SYNTH_CLOCK_GATE_EXCEPT="$(TOP_CLOCK_GATE_EXCEPT) u_registers.freeze*" SYNTH_KEEP_NETS="$(TOP_KEEP_NETS)" \
+	$(GATESYN) --run-record $(METAL_SYNTH)/run.json $(PROJECT_ROOT)/tools/synth.tcl dsv_top $(METAL_SYNTH) \
+	  > $(METAL_SYNTH)/synth.log 2>&1 || (tail -30 $(METAL_SYNTH)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(METAL_SYNTH)/synth.log || true
+
+METAL_ECO_INPUTS = $(TOP_ECO)/final/dsv_top.def $(BUILD)/dsv_top/flow.sdc $(PROJECT_ROOT)/flow/metal_eco/freeze.tcl \
+  $(PROJECT_ROOT)/flow/eco/dsv_top_layer_rc.tcl $(KIT_UPDATE)/rcx_patterns.rules $(PROJECT_ROOT)/flow/dsv_top/config.mk
+
+$(METAL_ECO)/inputs.sha: content-changed $(METAL_ECO_INPUTS)
+	$(call content_stamp,$(METAL_ECO_INPUTS))
+
+$(METAL_ECO)/final/dsv_top.def: $(METAL_ECO)/inputs.sha
+	mkdir -p $(metal_eco_results) $(METAL_ECO)/final
+	cp $(call eco_results,dsv_top)/5_1_grt.sdc $(call eco_results,dsv_top)/5_route.sdc $(metal_eco_results)
+	METAL_SLOW_LIBS="$(call dsv_corner_libs,SS) $(TOP_ECO_SLOW_LIBS)" METAL_FAST_LIBS="$(call dsv_corner_libs,FF) $(TOP_ECO_FAST_LIBS)" \
+	  METAL_START_ODB=$(call eco_results,dsv_top)/6_final.odb METAL_SDC=$(BUILD)/dsv_top/flow.sdc \
+	  METAL_LAYER_RC=$(PROJECT_ROOT)/flow/eco/dsv_top_layer_rc.tcl DSV_KIT_UPDATE=$(KIT_UPDATE) \
+	  METAL_RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules METAL_READ_NET="u_registers.access_read_data[1]" \
+	  METAL_SIGNAL_LAYERS=$(call config_value,dsv_top,MIN_ROUTING_LAYER)-$(call config_value,dsv_top,MAX_ROUTING_LAYER) \
+	  METAL_CLOCK_LAYERS=M4-$(call config_value,dsv_top,MAX_ROUTING_LAYER) \
+	  METAL_DRC_REPORT=$(METAL_ECO)/route_drc.rpt METAL_ODB=$(metal_eco_results)/5_2_route.odb \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/metal_eco/freeze.tcl > $(METAL_ECO)/metal_eco.log 2>&1 \
+	  || (tail -30 $(METAL_ECO)/metal_eco.log; exit 1)
+	grep -E "^metal eco: (spares|nets|cells|.* holds)|^worst slack|^tns" $(METAL_ECO)/metal_eco.log
+	$(call orfs,dsv_top) FLOW_VARIANT=metal_eco LAYER_PARASITICS_FILE=$(PROJECT_ROOT)/flow/eco/dsv_top_layer_rc.tcl \
+	  RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules DSV_KIT_UPDATE=$(KIT_UPDATE) $(TOP_ECO_FLOW) \
+	  do-5_3_fillcell do-5_route do-finish do-gds
+	$(PYTHON) $(PROJECT_ROOT)/flow/escape_def_names.py $(metal_eco_results)/6_final.def $(METAL_ECO)/final/dsv_top.def
+	$(PYTHON) $(PROJECT_ROOT)/flow/gds_zero_dates.py $(metal_eco_results)/6_final.gds $(METAL_ECO)/final/dsv_top.gds
+	cp $(metal_eco_results)/6_final.v $(METAL_ECO)/final/dsv_top.v
+
+# views of the metal ECO top for the chip, on the kit update's wires
+METAL_ECO_VIEWS = $(METAL_ECO)/views
+
+define metal_eco_view
+	DESIGN_NAME=dsv_top VIEW_CORNER=$(1) VIEW_ROUTED=1 VIEW_ODB=$(metal_eco_results)/6_final.odb \
+	  VIEW_LIBS="$(call dsv_corner_libs,$(2)) $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(SLICE_ECO_VIEWS)/dsv_slice_$(1).lib" \
+	  VIEW_SDC=$(TOP_VIEWS)/views.sdc VIEW_LIB=$(METAL_ECO_VIEWS)/dsv_top_$(1).lib $(3) PLATFORM_DIR=$(KIT_UPDATE) \
+	  $(LAYPNR) -exit $(PROJECT_ROOT)/flow/write_views.tcl > $(METAL_ECO_VIEWS)/$(1).log 2>&1 \
+	  || (tail -20 $(METAL_ECO_VIEWS)/$(1).log; exit 1)
+endef
+
+$(METAL_ECO_VIEWS)/dsv_top.lef: $(METAL_ECO)/final/dsv_top.def $(TOP_VIEWS)/views.sdc $(PROJECT_ROOT)/flow/write_views.tcl
+	mkdir -p $(METAL_ECO_VIEWS)
+	$(call metal_eco_view,slow,SS,VIEW_LEF=$(METAL_ECO_VIEWS)/dsv_top.lef)
+	$(call metal_eco_view,fast,FF)
+	$(call metal_eco_view,typical,TT)
+
+.PHONY: metal-eco metal-eco-synth views-top-metal-eco scan-shift-metal-eco reset-x-metal-eco
+metal-eco-synth: $(METAL_SYNTH)/dsv_top.v
+
+metal-eco: eco-top metal-eco-synth
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk $(METAL_ECO)/final/dsv_top.def
+
+views-top-metal-eco: metal-eco
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk $(METAL_ECO_VIEWS)/dsv_top.lef
+
+scan-shift-metal-eco:
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk scan-sim-top SCAN_SIM=$(BUILD)/scan_sim_metal_eco \
+	  SCAN_SLICE_NETLIST=$(SLICE_ECO)/final/dsv_slice.v SCAN_TOP_NETLIST=$(METAL_ECO)/final/dsv_top.v
+
+# the four-state reset simulation on the patched RTL
+reset-x-metal-eco: $(METAL_SOURCE)/applied
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk reset-x RESET_X=$(BUILD)/reset_x_metal_eco \
+	  RESET_X_RTL="$(METAL_RTL)"

@@ -2,7 +2,8 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 
 .PHONY: all ci ci-function ci-layout ci-early congestion congestion-fault resolved-sdc resolved-sdc-fault signoff signoff-baseline signoff-eco eco handoff targets targets-fault \
-  targets-eco targets-fault-eco own-checks own-checks-eco images model model-faults model-test clean
+  targets-eco targets-fault-eco targets-metal-eco targets-fault-metal-eco \
+  own-checks own-checks-eco images model model-faults model-test clean
 
 all: ci
 
@@ -120,10 +121,18 @@ targets-eco:
 	python3 flow/check_targets.py --eco --build $(TARGETS_BUILD) --flat-sdc $(FLAT_SDC_FILES) \
 	  --json build/targets/targets_eco.json
 
+# the top's metal-only ECO, against the ECO layout it started from
+targets-metal-eco:
+	mkdir -p build/targets
+	python3 flow/check_targets.py --metal-eco --build $(TARGETS_BUILD) --json build/targets/targets_metal_eco.json
+
 # the same checks on small layouts that miss every target; passes only when each check fails
+TARGETS_CASE_CONFIG = --config dsv_slice=tests/cases/targets/config/dsv_slice.mk \
+  --config dsv_top=tests/cases/targets/config/dsv_top.mk
+
 targets-fault:
 	mkdir -p build/targets
-	python3 flow/check_targets.py --build tests/cases/targets \
+	python3 flow/check_targets.py --build tests/cases/targets $(TARGETS_CASE_CONFIG) \
 	  --pin-order dsv_slice=tests/cases/targets/dsv_slice/pin_order.tcl \
 	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl \
 	  --cell-budget dsv_slice=2 --cell-budget dsv_top=2 \
@@ -133,13 +142,19 @@ targets-fault:
 
 targets-fault-eco:
 	mkdir -p build/targets
-	python3 flow/check_targets.py --eco --build tests/cases/targets \
+	python3 flow/check_targets.py --eco --build tests/cases/targets $(TARGETS_CASE_CONFIG) \
 	  --pin-order dsv_slice=tests/cases/targets/dsv_slice/pin_order.tcl \
 	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl \
 	  --cell-budget dsv_slice=2 --cell-budget dsv_top=2 \
 	  --top-cells-max 4 --block-cells-max 24 --top-area-max 0.5 --top-power-max 0.1 --overflow-cap 10 \
 	  --configs tests/cases/targets/signoff --flat-sdc tests/cases/targets/constraints/dsv_top.flat.sdc \
 	  --expect-fail --json build/targets/fault_eco.json
+
+targets-fault-metal-eco:
+	mkdir -p build/targets
+	python3 flow/check_targets.py --metal-eco --build tests/cases/targets $(TARGETS_CASE_CONFIG) \
+	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl --top-cells-max 4 --top-area-max 0.5 \
+	  --expect-fail --json build/targets/fault_metal_eco.json
 
 # scan chains traced from the placed levels; the top reads the slice netlist that its views came from
 SCAN_PLACED_SLICE = $(if $(wildcard build/dsv_slice/final/dsv_slice.v),build/dsv_slice/final/dsv_slice.v,build/dsv_slice/global_place.v)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Measure the targets that sign-off does not judge on the final layouts: floorplan, cells, the top's area
-and own power, IR drop, slack margins, global-route overflow and reset false paths."""
+and own power, IR drop, slack margins, global-route overflow, reset false paths and spare cells."""
 
 import argparse
 import hashlib
@@ -11,6 +11,7 @@ import subprocess
 import sys
 import tempfile
 import tomllib
+from collections import Counter
 from pathlib import Path
 
 FLOW = Path(__file__).resolve().parent
@@ -51,6 +52,14 @@ OVERFLOW_MAX = 0
 
 CHANNEL_MAX = check_floorplan.CHANNEL_MAX
 SLVT_SHARE_MAX = check_floorplan.SLVT_SHARE_MAX
+
+# spare clusters, named spare_CC_LL_KIND by grid column and line, with one tie cell each
+SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_(\w+)$")
+SPARE_TIE_NET = re.compile(r"spare_\d+_\d+_tie_lo$")
+SPARE_SHARE = (0.01, 0.03)
+FLOPS = ("DFF", "SDF", "ASYNC_DFF")
+
+MODES = {"baseline": "", "eco": "_eco", "metal": "_metal_eco"}
 
 # an integrated clock gate holds a latch, so it counts with the latches
 BANNED = {
@@ -100,7 +109,7 @@ def read_pending(path):
 
 # a missed target listed in the pending file stays open and is printed with its reason; a listed
 # target that is met fails, so that its row is removed
-def apply_pending(table, pending, source, eco=False):
+def apply_pending(table, pending, source, eco_levels=None):
     for row in table.rows:
         key = target_key(row["level"], row["target"])
         if key not in pending:
@@ -116,8 +125,8 @@ def apply_pending(table, pending, source, eco=False):
     # measure is noted there; the baseline run, which measures them all, fails on it
     for key in pending:
         _, level, target = key.split(":", 2)
-        if eco:
-            table.info(level, target, "pending", f"listed in {source}, not measured on the ECO levels", source)
+        if eco_levels:
+            table.info(level, target, "pending", f"listed in {source}, not measured on the {eco_levels}", source)
         else:
             table.error(level, target, "a measured target", f"listed as pending in {source}, but no such target", source)
 
@@ -258,22 +267,136 @@ def check_outline(table, layout, sizes, source):
               bool(gaps) and all(gap is not None and 0 <= gap <= CHANNEL_MAX for gap in gaps), source)
 
 
-def check_cells(table, level, counts, sizes, budget, limit, source):
+# the cell targets are judged without the spare cells, which are counted on their own
+def check_cells(table, level, counts, sizes, budget, limit, spares, source):
     cells = standard_cells(counts, sizes)
     total = sum(cells.values())
+    own = total - spares
     slvt = sum(count for master, count in cells.items() if master.endswith("_SL"))
     table.add(level, "SLVT share", f"at most {100 * SLVT_SHARE_MAX:.0f}%",
               f"{100 * slvt / max(total, 1):.1f}% ({slvt} of {total})", slvt <= SLVT_SHARE_MAX * total, source)
     if limit is None:
-        table.info(level, "cells as placed", f"estimate about {budget:,}", f"{total:,}", source)
+        table.info(level, "cells as placed", f"estimate about {budget:,} without spares", f"{own:,}", source)
     else:
-        table.add(level, "cells as placed", f"at most {limit:,}", f"{total:,}", total <= limit, source)
+        table.add(level, "cells as placed", f"at most {limit:,} without spares", f"{own:,}", own <= limit, source)
+    table.info(level, "cells as placed with spares", "for information", f"{total:,} ({spares:,} spare cells)", source)
     for name, banned in BANNED.items():
         found = {master: count for master, count in cells.items() if banned(master)}
         table.add(level, f"banned {name}", "none", f"{sum(found.values())}" + (
             f" ({', '.join(f'{count} {master}' for master, count in sorted(found.items())[:3])})" if found else ""),
             not found, source)
-    return total
+    return own, total
+
+
+def spare_cells(layout):
+    return [c for c in layout["components"] if SPARE_NAME.match(c["name"]) and not c["master"].startswith(PHYSICAL)]
+
+
+def spare_area(layout, sizes):
+    return sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in spare_cells(layout))
+
+
+def plural(count, word):
+    return f"{count:,} {word}{'' if count == 1 else 's'}"
+
+
+def short_list(names, count=3):
+    return ", ".join(names[:count]) + (", ..." if len(names) > count else "")
+
+
+def check_spares(table, level, layout, counts, sizes, source):
+    spares = spare_cells(layout)
+    cells = sum(standard_cells(counts, sizes).values())
+    masters = Counter(c["master"] for c in spares)
+    clusters = {SPARE_NAME.match(c["name"]).group(1, 2) for c in spares}
+    share = len(spares) / max(cells, 1)
+    low, high = SPARE_SHARE
+    listing = ", ".join(f"{count} {master}" for master, count in sorted(masters.items()))
+    table.add(level, "spare cells", f"{100 * low:g} to {100 * high:g}% of the level's cells",
+              f"{len(spares):,} of {cells:,} ({100 * share:.2f}%) in {plural(len(clusters), 'cluster')}"
+              + (f": {listing}" if listing else ""), low <= share <= high, source)
+
+    found = sorted(f"{c['name']} {c['master']}" for c in spares if any(rule(c["master"]) for rule in BANNED.values()))
+    measured = f"{len(found)} of {len(spares)}" + (f" ({short_list(found)})" if found else "")
+    table.add(level, "banned spare cells", "none", measured if spares else "no spare cells",
+              bool(spares) and not found, source)
+
+
+def spare_reach(config):
+    value = check_floorplan.read_config(config).get("DSV_SPARE_REACH")
+    if value is None:
+        raise ValueError(f"no DSV_SPARE_REACH in {relative(config)}")
+    return float(value)
+
+
+# Manhattan distance from each cell's origin to the mean origin of the nearest cluster's cells
+def check_spare_reach(table, level, layout, sizes, config, source):
+    reach = spare_reach(config)
+    groups = {}
+    for c in spare_cells(layout):
+        groups.setdefault(SPARE_NAME.match(c["name"]).group(1, 2), []).append((c["x"], c["y"]))
+    centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+               for _, points in sorted(groups.items())]
+    limit = f"every cell within {reach:g} um of a cluster"
+    if not centres:
+        table.add(level, "spare reach", limit, "no spare cluster", False, f"{source}, {relative(config)}")
+        return
+
+    worst, worst_name, beyond, cells = 0.0, "", 0, 0
+    for c in layout["components"]:
+        if c["master"].startswith(PHYSICAL) or SPARE_NAME.match(c["name"]):
+            continue
+        if c["master"] not in sizes:
+            raise ValueError(f"no LEF size of {c['master']}")
+        if sizes[c["master"]][1] > 10 * floorplan.ROW_HEIGHT:
+            continue
+        if "x" not in c:
+            raise ValueError(f"{c['name']} is not placed")
+        distance = min(abs(c["x"] - x) + abs(c["y"] - y) for x, y in centres)
+        cells += 1
+        beyond += distance > reach
+        if distance > worst:
+            worst, worst_name = distance, c["name"]
+    table.add(level, "spare reach", limit,
+              f"{worst:.1f} um at most ({worst_name}), {beyond:,} of {cells:,} cells beyond, "
+              f"{plural(len(centres), 'cluster')}",
+              not beyond, f"{source}, {relative(config)}")
+
+
+INSTANCE = re.compile(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+
+
+def instance_pins(netlist, names):
+    pins = {}
+    for match in INSTANCE.finditer(Path(netlist).read_text()):
+        if match.group(1) in names:
+            pins[match.group(1)] = dict(PIN.findall(match.group(2)))
+    return pins
+
+
+# a spare flop counts as chained when it is a scan flop with SI off the tie net and QN connected
+def check_spare_flops(table, level, layout, netlist, source):
+    spares = spare_cells(layout)
+    flops = [c for c in spares if c["master"].startswith(FLOPS)]
+    pins = instance_pins(netlist, {c["name"] for c in flops})
+    missed = []
+    for c in flops:
+        connected = pins.get(c["name"])
+        if connected is None:
+            missed.append(f"{c['name']} not in the netlist")
+        elif not c["master"].startswith("SDF"):
+            missed.append(f"{c['name']} is no scan flop")
+        elif not connected.get("SI") or SPARE_TIE_NET.match(connected["SI"]):
+            missed.append(f"{c['name']} SI {'tied' if connected.get('SI') else 'open'}")
+        elif not connected.get("QN"):
+            missed.append(f"{c['name']} QN open")
+    if not flops:
+        measured = f"no spare flop among {len(spares)} spare cells"
+    else:
+        measured = f"{len(flops) - len(missed)} of {len(flops)}" + (f" ({short_list(missed)})" if missed else "")
+    table.add(level, "spare flops on a scan chain", "scan flops, SI and QN connected", measured,
+              bool(flops) and not missed, source)
 
 
 def read_report(level, report, layout_path):
@@ -321,9 +444,13 @@ def check_setup(table, level, data, report, limit):
               relative(report))
 
 
-def check_area(table, data, report, limit):
+def check_area(table, data, report, limit, spares):
     area = run_figure(data, report, "cell_area_um2")
-    table.add("dsv_top", "cell area", f"at most {limit:,g} um2", f"{area:,.2f} um2", area <= limit, relative(report))
+    own = area - spares
+    table.add("dsv_top", "cell area", f"at most {limit:,g} um2 without spares", f"{own:,.2f} um2", own <= limit,
+              relative(report))
+    table.info("dsv_top", "cell area with spares", "for information",
+               f"{area:,.2f} um2 ({spares:,.2f} of spare cells)", relative(report))
 
 
 # the top's run counts the power of its slices, which are taken off at their own run's figure
@@ -455,6 +582,38 @@ def check_eco(table, level, layout, start, start_source, source):
               f"{len(shifted)} differ" + (f" ({', '.join(shifted[:3])})" if shifted else ""), not shifted, source)
 
 
+# cells that a metal-only ECO must keep: none added, removed, resized or moved. Fill, tap and decap
+# cells are compared by master and place, because a flow that lays them again names them anew
+def cell_changes(start, layout):
+    before = {c["name"]: c for c in start["components"] if not c["master"].startswith(PHYSICAL)}
+    after = {c["name"]: c for c in layout["components"] if not c["master"].startswith(PHYSICAL)}
+    kept = before.keys() & after.keys()
+    changes = {
+        "added": sorted(after.keys() - before.keys()),
+        "removed": sorted(before.keys() - after.keys()),
+        "resized": sorted(name for name in kept if before[name]["master"] != after[name]["master"]),
+        "moved": sorted(name for name in kept if before[name]["master"] == after[name]["master"]
+                        and (before[name].get("x"), before[name].get("y"), before[name].get("orient"))
+                        != (after[name].get("x"), after[name].get("y"), after[name].get("orient"))),
+    }
+
+    def physical(layout):
+        return Counter((c["master"], c.get("x"), c.get("y"), c.get("orient")) for c in layout["components"]
+                       if c["master"].startswith(PHYSICAL))
+    fill = {"added": sum((physical(layout) - physical(start)).values()),
+            "removed": sum((physical(start) - physical(layout)).values()), "resized": 0, "moved": 0}
+    return changes, fill
+
+
+def check_metal_only(table, level, layout, start, source):
+    changes, fill = cell_changes(start, layout)
+    for change, names in changes.items():
+        count = len(names) + fill[change]
+        measured = f"{count:,}" + (f" ({short_list(names)})" if names else "") + (
+            f", {fill[change]} of them fill, tap or decap cells" if fill[change] else "")
+        table.add(level, f"cells {change} by the metal ECO", "none", measured, not count, source)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--json", required=True, type=Path, help="where the table is written")
@@ -475,8 +634,13 @@ def main():
     parser.add_argument("--overflow-cap", type=int, default=OVERFLOW_CAP,
                         help="overflowed gcell edges of the top's global route that release 1.2 allows")
     parser.add_argument("--lef", action="append", default=[], help="more LEFs (the kit's cells and SRAMs are read)")
-    parser.add_argument("--eco", action="store_true",
-                        help="judge the ECO layouts (LEVEL_eco) and what they changed against the baseline's")
+    layouts = parser.add_mutually_exclusive_group()
+    layouts.add_argument("--eco", action="store_const", dest="mode", const="eco", default="baseline",
+                         help="judge the ECO layouts (LEVEL_eco) and what they changed against the baseline's")
+    layouts.add_argument("--metal-eco", action="store_const", dest="mode", const="metal",
+                         help="judge the top's metal-only ECO (dsv_top_metal_eco) against the ECO layout it started from")
+    parser.add_argument("--config", action="append", default=[], metavar="LEVEL=FILE",
+                        help="layout settings of a level, which give the spare reach (default flow/LEVEL/config.mk)")
     parser.add_argument("--configs", type=Path, default=ROOT / "signoff",
                         help="folder of the sign-off configurations, which name each mode's constraints")
     parser.add_argument("--flat-sdc", nargs="+", default=[], type=Path, metavar="FILE",
@@ -486,21 +650,26 @@ def main():
     parser.add_argument("--expect-fail", action="store_true", help="succeed only if every target fails")
     args = parser.parse_args()
     args.build = Path(os.path.abspath(args.build))
-    args.suffix = "_eco" if args.eco else ""
-    args.run = {level: level + args.suffix for level in LEVELS} | dict(item.split("=", 1) for item in args.run)
+    args.eco = args.mode != "baseline"
+    args.suffix = MODES[args.mode]
+    levels = ("dsv_top",) if args.mode == "metal" else LEVELS
+    args.run = {level: level + args.suffix for level in levels} | dict(item.split("=", 1) for item in args.run)
+    configs = {level: ROOT / "flow" / level / "config.mk" for level in LEVELS}
+    configs |= {level: Path(path) for level, path in (item.split("=", 1) for item in args.config)}
     args.pin_order = dict(item.split("=", 1) for item in args.pin_order)
     budgets = CELL_BUDGETS | {level: int(value) for level, value in (i.split("=", 1) for i in args.cell_budget)}
 
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
     lefs = sorted(kit.glob("asap7sc7p5t_28_*_1x_*.lef")) + [kit / "fakeram7_128x64.lef", kit / "fakeram_256x64.lef"]
-    lefs += [args.build / f"dsv_slice{args.suffix}" / "views" / "dsv_slice.lef"] + [Path(path) for path in args.lef]
+    lefs += [args.build / f"dsv_slice{'_eco' if args.eco else ''}" / "views" / "dsv_slice.lef"]
+    lefs += [Path(path) for path in args.lef]
     table = Table()
     sizes = guarded(table, "both", ["cell sizes"], "every LEF read", "LEF", floorplan.read_lef_sizes, lefs)
     if sizes is None:
         sizes = {}
 
-    inputs = {level: level_inputs(args, level) for level in LEVELS}
-    totals = {}
+    inputs = {level: level_inputs(args, level) for level in levels}
+    totals, totals_spared, spare_areas = {}, {}, {}
     with tempfile.TemporaryDirectory() as folder:
         for level, files in inputs.items():
             source = relative(files["def"])
@@ -518,31 +687,48 @@ def main():
                         check_outline, table, layout, sizes, source)
 
             if args.eco:
-                start_def = args.build / level / "final" / f"{level}.def"
+                start_level = f"{level}_eco" if args.mode == "metal" else level
+                start_def = args.build / start_level / "final" / f"{level}.def"
                 start = guarded(table, level, ["ECO start layout"], "DEF read", relative(start_def),
                                 check_floorplan.read_def, start_def)
                 if start is not None:
                     guarded(table, level, ["instances changed by the ECO"], f"under {100 * ECO_CHANGED_MAX:.0f}%",
                             source, check_eco, table, level, layout, start, relative(start_def), source)
+                    if args.mode == "metal":
+                        check_metal_only(table, level, layout, start, source)
 
             groups = guarded(table, level, ["pin sides", "pin order"], "the written pin order", source,
                              pin_groups, level, args, folder)
             if groups is not None:
                 check_pins(table, level, layout, groups, source)
 
+            area = guarded(table, level, ["spare cells"], "spare cells read", source, spare_area, layout, sizes)
+            if area is not None:
+                spare_areas[level] = area
             counts = guarded(table, level, ["cells"], "netlist read", netlist, count_cells,
                              files["netlist"], layout, sizes)
-            if counts is not None:
+            if counts is not None and area is not None:
                 limit = args.top_cells_max if level == "dsv_top" else None
-                totals[level] = check_cells(table, level, counts, sizes, budgets[level], limit, netlist)
+                totals[level], totals_spared[level] = check_cells(table, level, counts, sizes, budgets[level], limit,
+                                                                  len(spare_cells(layout)), netlist)
+                check_spares(table, level, layout, counts, sizes, f"{source}, {netlist}")
+            guarded(table, level, ["spare reach"], "within the reach of a cluster", source,
+                    check_spare_reach, table, level, layout, sizes, configs[level], source)
+            guarded(table, level, ["spare flops on a scan chain"], "scan flops, SI and QN connected", netlist,
+                    check_spare_flops, table, level, layout, files["netlist"], netlist)
 
-    limit = f"at most {args.block_cells_max:,}"
-    if len(totals) == len(LEVELS):
+    # the metal ECO is taken at the top alone, so the block's figures are those of the ECO
+    limit = f"at most {args.block_cells_max:,} without spares"
+    if args.mode != "metal" and len(totals) == len(LEVELS):
         total = SLICES * totals["dsv_slice"] + totals["dsv_top"]
         table.add("block", "cells as placed", limit,
                   f"{total:,} ({SLICES} x {totals['dsv_slice']:,} + {totals['dsv_top']:,})",
                   total <= args.block_cells_max, "both netlists")
-    else:
+        total = SLICES * totals_spared["dsv_slice"] + totals_spared["dsv_top"]
+        table.info("block", "cells as placed with spares", "for information",
+                   f"{total:,} ({SLICES} x {totals_spared['dsv_slice']:,} + {totals_spared['dsv_top']:,})",
+                   "both netlists")
+    elif args.mode != "metal":
         table.error("block", "cells as placed", limit, "not measured: no count of "
                     + " and ".join(level for level in LEVELS if level not in totals), "both netlists")
 
@@ -550,12 +736,14 @@ def main():
     setup_min = SETUP_MIN_ECO if args.eco else SETUP_MIN
     for level, files in inputs.items():
         source = relative(files["report"])
-        targets = ["IR drop", "setup slack, func at SS", "hold slack at FF"]
+        targets = ["setup slack, func at SS", "hold slack at FF"]
+        targets += [] if args.mode == "metal" else ["IR drop"]
         targets += ["cell area"] if level == "dsv_top" else []
         data = guarded(table, level, targets, "sign-off run of this layout", source, read_report, level,
                        files["report"], files["def"])
         if data is not None:
             runs[level] = data
+        if data is not None and args.mode != "metal":
             drop = guarded(table, level, ["IR drop"], f"at most {IR_DROP_MAX:g}% added", source,
                            read_drop, data, files["report"])
             if drop is not None:
@@ -564,7 +752,7 @@ def main():
             verdicts[level] = json.loads(files["report"].read_text()).get("verdict")
         except (OSError, ValueError, AttributeError):
             verdicts[level] = None
-    reports = ", ".join(relative(inputs[level]["report"]) for level in LEVELS)
+    reports = ", ".join(relative(inputs[level]["report"]) for level in levels)
     if len(drops) == len(LEVELS):
         total = sum(drops.values())
         table.add("block", "IR drop, slice and top added", f"at most {IR_DROP_MAX:g}%",
@@ -574,15 +762,18 @@ def main():
                     "not measured: only " + ", ".join(f"{level} {drop:.2f}%" for level, drop in drops.items()), reports)
 
     # the top's area and own power
-    if "dsv_top" in runs:
-        guarded(table, "dsv_top", ["cell area"], f"at most {args.top_area_max:,g} um2",
-                relative(inputs["dsv_top"]["report"]), check_area, table, runs["dsv_top"],
-                inputs["dsv_top"]["report"], args.top_area_max)
+    limit = f"at most {args.top_area_max:,g} um2 without spares"
+    if "dsv_top" in runs and "dsv_top" in spare_areas:
+        guarded(table, "dsv_top", ["cell area"], limit, relative(inputs["dsv_top"]["report"]), check_area, table,
+                runs["dsv_top"], inputs["dsv_top"]["report"], args.top_area_max, spare_areas["dsv_top"])
+    elif "dsv_top" in runs:
+        table.error("dsv_top", "cell area", limit, "not measured: no spare cells read from the top's layout",
+                    relative(inputs["dsv_top"]["report"]))
     limit = f"at most {args.top_power_max:g} mW"
-    if len(runs) == len(LEVELS):
+    if args.mode != "metal" and len(runs) == len(LEVELS):
         guarded(table, "dsv_top", ["own power on the workload"], limit, reports, check_power, table, runs, inputs,
                 args.top_power_max)
-    else:
+    elif args.mode != "metal":
         table.error("dsv_top", "own power on the workload", limit, "not measured: no sign-off run of "
                     + " and ".join(level for level in LEVELS if level not in runs), reports)
 
@@ -600,7 +791,7 @@ def main():
     guarded(table, "block", ["flat hold slack, every path"], at_least(HOLD_MIN), relative(flat),
             check_flat, table, flat, "fast", "hold", HOLD_MIN)
 
-    # the ECO reroutes only the nets it changes, so the top's own global route is judged once
+    # the ECOs reroute only the nets they change, so the top's own global route is judged once
     if not args.eco:
         log = args.build / "dsv_top" / "flow" / "logs" / "asap7" / "dsv_top" / "base" / "5_1_grt.log"
         for target, limit in (("global-route overflow", OVERFLOW_MAX),
@@ -608,24 +799,27 @@ def main():
             guarded(table, "dsv_top", [target], f"at most {limit:,}", relative(log),
                     check_overflow, table, log, target, limit)
 
-    config = args.configs / f"{args.run['dsv_top']}.toml"
-    groups = guarded(table, "dsv_top", ["reset false paths, every mode"], "none but -hold", relative(config),
-                     mode_constraints, config)
-    if groups is not None:
-        guarded(table, "dsv_top", ["reset false paths, every mode"], "none but -hold", relative(config),
-                check_reset_paths, table, "dsv_top", "reset false paths, every mode", groups, relative(config))
-    if args.flat_sdc:
-        guarded(table, "block", ["reset false paths, flat timing"], "none but -hold", "flat timing constraints",
-                check_reset_paths, table, "block", "reset false paths, flat timing", {"flat": args.flat_sdc},
-                " ".join(relative(path) for path in args.flat_sdc))
-    else:
-        table.error("block", "reset false paths, flat timing", "none but -hold",
-                    "not measured: no constraints named with --flat-sdc", "flat timing constraints")
+    # the metal ECO changes no constraint, so its reset paths are those of the ECO
+    if args.mode != "metal":
+        config = args.configs / f"{args.run['dsv_top']}.toml"
+        groups = guarded(table, "dsv_top", ["reset false paths, every mode"], "none but -hold", relative(config),
+                         mode_constraints, config)
+        if groups is not None:
+            guarded(table, "dsv_top", ["reset false paths, every mode"], "none but -hold", relative(config),
+                    check_reset_paths, table, "dsv_top", "reset false paths, every mode", groups, relative(config))
+        if args.flat_sdc:
+            guarded(table, "block", ["reset false paths, flat timing"], "none but -hold", "flat timing constraints",
+                    check_reset_paths, table, "block", "reset false paths, flat timing", {"flat": args.flat_sdc},
+                    " ".join(relative(path) for path in args.flat_sdc))
+        else:
+            table.error("block", "reset false paths, flat timing", "none but -hold",
+                        "not measured: no constraints named with --flat-sdc", "flat timing constraints")
 
     if not args.expect_fail:
         guarded(table, "both", ["pending list"], "readable", relative(args.pending), apply_pending, table,
                 guarded(table, "both", ["pending list"], "readable", relative(args.pending), read_pending,
-                        args.pending) or {}, relative(args.pending), args.eco)
+                        args.pending) or {}, relative(args.pending),
+                {"baseline": None, "eco": "ECO levels", "metal": "metal ECO level"}[args.mode])
 
     width = {key: max(len(key), *(len(str(row[key])) for row in table.rows)) for key in ("level", "target", "limit")}
     for row in table.rows:
@@ -638,7 +832,7 @@ def main():
         "inputs": {relative(path): sha256(path) for files in inputs.values()
                    for path in (files["def"], files["netlist"]) if Path(path).exists()},
         "signoff_runs": {level: {"report": relative(inputs[level]["report"]), "verdict": verdicts.get(level)}
-                         for level in LEVELS},
+                         for level in levels},
         "targets": table.rows,
     }
     args.json.parent.mkdir(parents=True, exist_ok=True)

@@ -4,8 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN dsv_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 100000 ) ;
-ROW ROW_0 asap7sc7p5t 1080 62100 N DO 100 BY 1 STEP 54 0 ;
-COMPONENTS 11 ;
+ROW ROW_0 asap7sc7p5t 1080 62100 N DO 800 BY 1 STEP 54 0 ;
+COMPONENTS 15 ;
     - u_slice0 dsv_slice + FIXED ( 0 40000 ) N ;
     - u_slice1 dsv_slice + FIXED ( 50000 40000 ) N ;
     - u_slice2 dsv_slice + FIXED ( 0 0 ) N ;
@@ -17,6 +17,10 @@ COMPONENTS 11 ;
     - u_buf BUFx2_ASAP7_75t_R + PLACED ( 3564 62100 ) N ;
     - u_out INVx1_ASAP7_75t_L + PLACED ( 3834 62100 ) N ;
     - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 3996 62100 ) N ;
+    - spare_00_00_tie TIELOx1_ASAP7_75t_SL + PLACED ( 40000 62100 ) N ;
+    - spare_00_00_inv_0 INVxp33_ASAP7_75t_R + PLACED ( 40162 62100 ) N ;
+    - spare_00_00_or2_0 OR2x2_ASAP7_75t_SL + PLACED ( 40324 62100 ) N ;
+    - spare_00_00_dffhqn_0 DFFHQNx1_ASAP7_75t_L + PLACED ( 40648 62100 ) N ;
 END COMPONENTS
 PINS 3 ;
     - req_valid + NET req_valid + DIRECTION INPUT + USE SIGNAL

@@ -4,8 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN dsv_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 100200 ) ;
-ROW ROW_0 asap7sc7p5t 1080 62100 N DO 100 BY 1 STEP 54 0 ;
-COMPONENTS 11 ;
+ROW ROW_0 asap7sc7p5t 1080 62100 N DO 800 BY 1 STEP 54 0 ;
+COMPONENTS 15 ;
     - u_slice0 dsv_slice + FIXED ( 0 40000 ) N ;
     - u_slice1 dsv_slice + FIXED ( 50000 42000 ) N ;
     - u_slice2 dsv_slice + FIXED ( 0 0 ) N ;
@@ -17,6 +17,10 @@ COMPONENTS 11 ;
     - u_buf BUFx4_ASAP7_75t_R + PLACED ( 3564 62100 ) N ;
     - u_out INVx1_ASAP7_75t_L + PLACED ( 3834 62100 ) N ;
     - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 3996 62100 ) N ;
+    - spare_00_00_tie TIELOx1_ASAP7_75t_SL + PLACED ( 40000 62100 ) N ;
+    - spare_00_00_inv_0 INVxp33_ASAP7_75t_R + PLACED ( 40162 62100 ) N ;
+    - spare_00_00_or2_0 OR2x2_ASAP7_75t_SL + PLACED ( 40324 62100 ) N ;
+    - spare_00_00_dffhqn_0 DFFHQNx1_ASAP7_75t_L + PLACED ( 40648 62100 ) N ;
 END COMPONENTS
 PINS 3 ;
     - req_valid + NET req_valid + DIRECTION INPUT + USE SIGNAL
@@ -32,4 +36,34 @@ PINS 3 ;
         + LAYER M5 ( -12 -36 ) ( 12 36 )
         + PLACED ( 70000 99964 ) N ;
 END PINS
+NETS 5 ;
+    - n1 ( u_inv Y ) ( u_flop D ) ( u_flop SI ) + USE SIGNAL
+      + ROUTED M2 ( 1188 62217 ) ( 1566 * )
+      NEW M2 ( 1566 62217 ) ( * 62325 )
+      NEW M1 ( 1188 62217 ) VIA12
+      NEW M1 ( 1566 62325 ) VIA12 ;
+    - n2 ( u_flop QN ) ( u_gate ENA ) ( u_buf A ) + USE SIGNAL
+      + ROUTED M2 ( 2430 62289 ) ( 3618 * )
+      NEW M1 ( 2430 62289 ) VIA12
+      NEW M1 ( 2700 62289 ) VIA12
+      NEW M1 ( 3618 62289 ) VIA12 ;
+    - n3 ( u_buf Y ) ( u_out A ) + USE SIGNAL
+      + ROUTED M2 ( 3780 62235 ) ( 3888 * )
+      NEW M1 ( 3780 62235 ) VIA12
+      NEW M1 ( 3888 62235 ) VIA12 ;
+    - req_ready ( PIN req_ready ) ( u_out Y ) + USE SIGNAL
+      + ROUTED M3 ( 3942 62181 ) ( * 80000 )
+      NEW M4 ( 3942 80000 ) ( 10000 * )
+      NEW M2 ( 3942 62181 ) VIA23
+      NEW M3 ( 3942 80000 ) VIA34
+      NEW M1 ( 3942 62181 ) VIA12 ;
+    - spare_00_00_tie_lo ( spare_00_00_tie L ) ( spare_00_00_inv_0 A ) ( spare_00_00_or2_0 A ) ( spare_00_00_or2_0 B ) ( spare_00_00_dffhqn_0 D ) + USE SIGNAL
+      + ROUTED M2 ( 40081 62235 ) ( 40716 * )
+      NEW M2 ( 40216 62235 ) ( * 62289 ) RECT ( -9 -9 9 9 )
+      NEW M1 ( 40081 62235 ) VIA12
+      NEW M1 ( 40216 62289 ) VIA12
+      NEW M1 ( 40378 62235 ) VIA12
+      NEW M1 ( 40486 62235 ) VIA12
+      NEW M1 ( 40716 62235 ) VIA12 ;
+END NETS
 END DESIGN

@@ -1,0 +1,1 @@
+export DSV_SPARE_REACH = 1

@@ -2,7 +2,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 
 .PHONY: all ci ci-function ci-layout ci-early congestion congestion-fault resolved-sdc resolved-sdc-fault signoff signoff-baseline signoff-eco eco handoff targets targets-fault \
-  targets-eco targets-fault-eco targets-metal-eco targets-fault-metal-eco \
+  targets-eco targets-fault-eco targets-metal-eco targets-fault-metal-eco metal-eco-record metal-eco-record-fault \
   own-checks own-checks-eco images model model-faults model-test clean
 
 all: ci
@@ -155,6 +155,30 @@ targets-fault-metal-eco:
 	python3 flow/check_targets.py --metal-eco --build tests/cases/targets $(TARGETS_CASE_CONFIG) \
 	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl --top-cells-max 4 --top-area-max 0.5 \
 	  --expect-fail --json build/targets/fault_metal_eco.json
+
+# the record of the top's metal-only ECO: spare cells used, nets rerouted, wiring by layer and figures
+metal-eco-record:
+	python3 flow/metal_eco/metal_eco_record.py -o build/eco/metal_eco_record.rst
+
+# the record of the small metal ECO case must be written, and a missing layout, a DEF cut off in its
+# nets and a via on no layer must each stop it with its own message
+METAL_ECO_FAULT = build/eco/metal_eco_fault
+metal_eco_record_case = python3 flow/metal_eco/metal_eco_record.py --build tests/cases/targets \
+  -o $(METAL_ECO_FAULT)/$(1).rst $(2) > $(METAL_ECO_FAULT)/$(1).log 2>&1
+metal_eco_record_stops = if $(call metal_eco_record_case,$(1),--final $(2)); then \
+  echo "metal-eco-record-fault: the record was written from the $(1) case"; exit 1; fi; \
+  grep "$(3)" $(METAL_ECO_FAULT)/$(1).log || { echo "metal-eco-record-fault: no '$(3)' in the $(1) case"; exit 1; }
+
+metal-eco-record-fault:
+	mkdir -p $(METAL_ECO_FAULT)
+	$(call metal_eco_record_case,case) || { cat $(METAL_ECO_FAULT)/case.log; exit 1; }
+	grep -q 'A to ``n2``' $(METAL_ECO_FAULT)/case.rst && grep -q 'Y to ``freeze_n``' $(METAL_ECO_FAULT)/case.rst
+	sed '/^END NETS/,$$d' tests/cases/targets/dsv_top_metal_eco/final/dsv_top.def > $(METAL_ECO_FAULT)/cut.def
+	sed 's/VIA34$$/VIA35/' tests/cases/targets/dsv_top_metal_eco/final/dsv_top.def > $(METAL_ECO_FAULT)/via.def
+	$(call metal_eco_record_stops,missing,$(METAL_ECO_FAULT)/none.def,no layout)
+	$(call metal_eco_record_stops,cut,$(METAL_ECO_FAULT)/cut.def,has no NETS section)
+	$(call metal_eco_record_stops,via,$(METAL_ECO_FAULT)/via.def,unknown via VIA35)
+	@echo "metal-eco-record-fault: the record stopped on each bad input"
 
 # scan chains traced from the placed levels; the top reads the slice netlist that its views came from
 SCAN_PLACED_SLICE = $(if $(wildcard build/dsv_slice/final/dsv_slice.v),build/dsv_slice/final/dsv_slice.v,build/dsv_slice/global_place.v)

@@ -2,7 +2,8 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 
 .PHONY: all ci ci-function ci-layout ci-early congestion congestion-fault resolved-sdc resolved-sdc-fault signoff signoff-baseline signoff-eco eco handoff targets targets-fault \
-  targets-eco targets-fault-eco own-checks own-checks-eco images model model-faults model-test clean
+  targets-eco targets-fault-eco targets-metal-eco targets-fault-metal-eco metal-eco-record metal-eco-record-fault \
+  own-checks own-checks-eco images model model-faults model-test clean
 
 all: ci
 
@@ -120,10 +121,18 @@ targets-eco:
 	python3 flow/check_targets.py --eco --build $(TARGETS_BUILD) --flat-sdc $(FLAT_SDC_FILES) \
 	  --json build/targets/targets_eco.json
 
+# the top's metal-only ECO, against the ECO layout it started from
+targets-metal-eco:
+	mkdir -p build/targets
+	python3 flow/check_targets.py --metal-eco --build $(TARGETS_BUILD) --json build/targets/targets_metal_eco.json
+
 # the same checks on small layouts that miss every target; passes only when each check fails
+TARGETS_CASE_CONFIG = --config dsv_slice=tests/cases/targets/config/dsv_slice.mk \
+  --config dsv_top=tests/cases/targets/config/dsv_top.mk
+
 targets-fault:
 	mkdir -p build/targets
-	python3 flow/check_targets.py --build tests/cases/targets \
+	python3 flow/check_targets.py --build tests/cases/targets $(TARGETS_CASE_CONFIG) \
 	  --pin-order dsv_slice=tests/cases/targets/dsv_slice/pin_order.tcl \
 	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl \
 	  --cell-budget dsv_slice=2 --cell-budget dsv_top=2 \
@@ -133,13 +142,43 @@ targets-fault:
 
 targets-fault-eco:
 	mkdir -p build/targets
-	python3 flow/check_targets.py --eco --build tests/cases/targets \
+	python3 flow/check_targets.py --eco --build tests/cases/targets $(TARGETS_CASE_CONFIG) \
 	  --pin-order dsv_slice=tests/cases/targets/dsv_slice/pin_order.tcl \
 	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl \
 	  --cell-budget dsv_slice=2 --cell-budget dsv_top=2 \
 	  --top-cells-max 4 --block-cells-max 24 --top-area-max 0.5 --top-power-max 0.1 --overflow-cap 10 \
 	  --configs tests/cases/targets/signoff --flat-sdc tests/cases/targets/constraints/dsv_top.flat.sdc \
 	  --expect-fail --json build/targets/fault_eco.json
+
+targets-fault-metal-eco:
+	mkdir -p build/targets
+	python3 flow/check_targets.py --metal-eco --build tests/cases/targets $(TARGETS_CASE_CONFIG) \
+	  --pin-order dsv_top=tests/cases/targets/dsv_top/pin_order.tcl --top-cells-max 4 --top-area-max 0.5 \
+	  --expect-fail --json build/targets/fault_metal_eco.json
+
+# the record of the top's metal-only ECO: spare cells used, nets rerouted, wiring by layer and figures
+metal-eco-record:
+	python3 flow/metal_eco/metal_eco_record.py -o build/eco/metal_eco_record.rst
+
+# the record of the small metal ECO case must be written, and a missing layout, a DEF cut off in its
+# nets and a via on no layer must each stop it with its own message
+METAL_ECO_FAULT = build/eco/metal_eco_fault
+metal_eco_record_case = python3 flow/metal_eco/metal_eco_record.py --build tests/cases/targets \
+  -o $(METAL_ECO_FAULT)/$(1).rst $(2) > $(METAL_ECO_FAULT)/$(1).log 2>&1
+metal_eco_record_stops = if $(call metal_eco_record_case,$(1),--final $(2)); then \
+  echo "metal-eco-record-fault: the record was written from the $(1) case"; exit 1; fi; \
+  grep "$(3)" $(METAL_ECO_FAULT)/$(1).log || { echo "metal-eco-record-fault: no '$(3)' in the $(1) case"; exit 1; }
+
+metal-eco-record-fault:
+	mkdir -p $(METAL_ECO_FAULT)
+	$(call metal_eco_record_case,case) || { cat $(METAL_ECO_FAULT)/case.log; exit 1; }
+	grep -q 'A to ``n2``' $(METAL_ECO_FAULT)/case.rst && grep -q 'Y to ``freeze_n``' $(METAL_ECO_FAULT)/case.rst
+	sed '/^END NETS/,$$d' tests/cases/targets/dsv_top_metal_eco/final/dsv_top.def > $(METAL_ECO_FAULT)/cut.def
+	sed 's/VIA34$$/VIA35/' tests/cases/targets/dsv_top_metal_eco/final/dsv_top.def > $(METAL_ECO_FAULT)/via.def
+	$(call metal_eco_record_stops,missing,$(METAL_ECO_FAULT)/none.def,no layout)
+	$(call metal_eco_record_stops,cut,$(METAL_ECO_FAULT)/cut.def,has no NETS section)
+	$(call metal_eco_record_stops,via,$(METAL_ECO_FAULT)/via.def,unknown via VIA35)
+	@echo "metal-eco-record-fault: the record stopped on each bad input"
 
 # scan chains traced from the placed levels; the top reads the slice netlist that its views came from
 SCAN_PLACED_SLICE = $(if $(wildcard build/dsv_slice/final/dsv_slice.v),build/dsv_slice/final/dsv_slice.v,build/dsv_slice/global_place.v)

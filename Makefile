@@ -2,7 +2,8 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 
 .PHONY: all ci ci-function ci-layout ci-early congestion congestion-fault resolved-sdc resolved-sdc-fault signoff signoff-baseline signoff-eco eco handoff targets targets-fault \
-  targets-eco targets-fault-eco own-checks own-checks-eco images model model-faults model-test clean
+  targets-eco targets-fault-eco own-checks own-checks-eco images model model-faults model-test \
+  metal-eco-source metal-eco-model-test metal-eco-bench clean
 
 all: ci
 
@@ -227,6 +228,38 @@ congestion-fault: route-top
 
 model-test:
 	/usr/bin/python3 -m pytest -q model
+
+# the metal ECO's design: a copy of rtl/, tb/ and model/ with the counter freeze patches of eco/,
+# made again whenever a file of either changes; a hunk that does not apply exactly stops make
+METAL_ECO = build/metal_eco
+METAL_ECO_SOURCE = $(METAL_ECO)/source
+METAL_ECO_FILES = $(shell find rtl tb model -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' | sort)
+METAL_ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch
+
+$(METAL_ECO)/inputs.sha: FORCE
+	mkdir -p $(@D)
+	@sha256sum $(METAL_ECO_FILES) $(METAL_ECO_PATCHES) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(METAL_ECO)/source.done: $(METAL_ECO)/inputs.sha
+	rm -rf $(METAL_ECO_SOURCE) $@
+	mkdir -p $(METAL_ECO_SOURCE)
+	cp --parents $(METAL_ECO_FILES) $(METAL_ECO_SOURCE)
+	for patch in $(METAL_ECO_PATCHES); do \
+	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(METAL_ECO_SOURCE) < $$patch || exit 1; \
+	done
+	touch $@
+
+metal-eco-source: $(METAL_ECO)/source.done
+
+metal-eco-model-test: metal-eco-source
+	cd $(METAL_ECO_SOURCE)/model && /usr/bin/python3 -m pytest -q -p no:cacheprovider
+
+# every run of the patched bench on the patched RTL in the four-state simulator
+metal-eco-bench: metal-eco-source
+	$(MAKE) --no-print-directory bench-four-state BENCH_FOUR_STATE=$(abspath $(METAL_ECO))/bench_four_state \
+	  BENCH_FOUR_STATE_FILES="$(patsubst $(PROJECT_ROOT)/%,$(PROJECT_ROOT)/$(METAL_ECO_SOURCE)/%,$(BENCH_FOUR_STATE_FILES))" \
+	  BENCH_FOUR_STATE_RUNS=$(PROJECT_ROOT)/$(METAL_ECO_SOURCE)/tb/runs.txt
 
 model model-faults:
 	$(MAKE) -f model/murphi/murphi.mk $@

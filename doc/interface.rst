@@ -312,7 +312,11 @@ and ignore writes.
      - RW
      - 0, ``core_rst_n``
      - [0] invalidate. Writing 1 starts an invalidate, writing 0 does
-       nothing. Reads 1 until the invalidate is done.
+       nothing. Reads 1 until the invalidate is done. [1] freeze. In the
+       base design it reads 0 and ignores writes. In the metal ECO design
+       every write loads it, and while it is 1 the counters hold their
+       values and drop the events (specification, Counter freeze (metal
+       ECO)).
    * - 0x204
      - STATUS
      - RO
@@ -355,7 +359,8 @@ return buffers and output registers are empty.
 Each request is counted once in exactly one of counters 2, 3 and 4, when its
 stage 3 outcome is decided. A stall in stage 3 is not counted. Once STATUS.idle
 is 1, counters 0 and 1 are equal and equal to the sum of counters 2, 3 and 4
-since the last core reset, modulo 2^32.
+since the last core reset, modulo 2^32. In the metal ECO design this holds
+while no event has been lost to a freeze since that reset.
 
 An APB write that starts a drain (COMMIT, CONTROL with bit 0 set) completes
 once the action is latched, not after the drain. While a drain is in

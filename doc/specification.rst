@@ -743,6 +743,69 @@ sampler's outstanding tags. The refill credit counter then returns to
 ``REFILL_CREDITS`` in step with an empty L1 queue, and a beat on an id that is
 not outstanding cannot occur in normal operation.
 
+Counter freeze (metal ECO)
+==========================
+
+Release 1.3 adds a freeze bit to the event counters, bit 1 of CONTROL. It is
+taken at the top as a metal-only ECO on spare cells, so only the metal ECO
+design has it. The RTL of the base design is unchanged, and its CONTROL bit 1
+reads 0 and ignores writes.
+
+Freeze is cleared by the core reset and loaded from bit 1 of every write to
+CONTROL. Bit 0 keeps its meaning, so a write of 2 freezes the counters without
+starting an invalidate, a write of 3 does both, and a write of 0 or 1 clears
+the freeze. A CONTROL read returns ``invalidate_busy`` in bit 0 and freeze in
+bit 1. While freeze is 1 the eight counters keep their values and the events
+of those cycles are not counted. The event registers go on sampling, and an
+APB reset keeps freeze as it keeps the rest of CONTROL.
+
+The rules below are in ``core_clk`` cycles. A CONTROL write is performed in
+the one cycle in which the registers take it from the bridge. A counter read
+performed in cycle R returns the events of cycles up to R - 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - rule
+   * - event in cycle t
+     - Sampled into its event register at the end of cycle t and added to its
+       counter at the end of cycle t + 1, unless freeze is 1 in cycle t + 1.
+   * - write of bit 1 as 1, performed in cycle W
+     - Freeze is 1 from cycle W + 1. The event of cycle W is the first that
+       is not counted.
+   * - write of bit 1 as 0, performed in cycle C
+     - Freeze is 0 from cycle C + 1. The event of cycle C is the first that
+       is counted again, so the events of cycles W to C - 1 are lost, and
+       every counter holds one value from cycle W + 1 to cycle C + 1.
+   * - write while a drain is in progress
+     - Waits until the drain has acted, as every CONTROL write does. Freeze
+       takes bit 1 in the cycle in which the write is performed, and events
+       are counted until then.
+   * - write with bit 0 set, performed in cycle W
+     - The invalidate's drain has its first cycle in W + 2, so ``req_ready``
+       is low from cycle W + 3. In a stream of one request a cycle, the
+       requests of cycles W, W + 1 and W + 2 are the last three accepted
+       before ``req_ready`` falls. After a write of 3 they are the first
+       requests not counted, and after a write of 1 that clears a freeze they
+       are the first counted again.
+   * - core reset
+     - Clears freeze, the counters and the event registers together, in
+       every cycle in which the synchronized core reset is asserted. Events
+       from the first cycle after the reset has ended in the core domain are
+       counted (interface specification, section Resets).
+
+Software takes a consistent set of counters by setting freeze, reading them
+and clearing it. All eight stop at the same cycle, and a second read gives the
+same values. The relation of the interface specification, counters 0 and 1
+equal to each other and to the sum of counters 2, 3 and 4, holds in that
+snapshot when freeze was set while the block was idle (STATUS.idle 1 and no
+request sent since). With requests in flight, a request can be counted as
+accepted and not yet as decided or returned. The events of the frozen cycles
+are lost, each from its own counter, so after a freeze with traffic the
+relation need not hold again until the next core reset.
+
 Clock gating and scan
 =====================
 

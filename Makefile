@@ -13,9 +13,11 @@ include tools/tools.mk
 # checks of every landing
 ci: ci-function ci-layout ci-early
 
-ci-function: bench-four-state bench-four-state-fault
+# the metal ECO configuration names the kit update's extraction rules for its corners
+ci-function: bench-four-state bench-four-state-fault metal-eco-source $(KIT_UPDATE)/rcx_patterns.rules
 	signoff run signoff/dsv_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice -j $(NUM_CORES)
 	signoff run signoff/dsv_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(NUM_CORES)
+	signoff run signoff/dsv_top_metal_eco.toml --only design,bench,coverage,mutants --out build/signoff/ci_top_metal_eco -j $(NUM_CORES)
 
 ci-layout: place-slice equivalence-slice floorplan-check-slice scan-chains-slice scan-chains-cases scan-chains-fault targets-fault \
   targets-fault-eco

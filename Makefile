@@ -3,7 +3,7 @@ NUM_CORES ?= 8
 
 .PHONY: all ci ci-function ci-layout ci-early congestion congestion-fault resolved-sdc resolved-sdc-fault signoff signoff-baseline signoff-eco eco handoff targets targets-fault \
   targets-eco targets-fault-eco targets-metal-eco targets-fault-metal-eco metal-eco-record metal-eco-record-fault \
-  own-checks own-checks-eco images model model-faults model-test metal-eco-source metal-eco-model-test metal-eco-bench clean
+  own-checks own-checks-eco own-checks-metal-eco signoff-metal-eco images model model-faults model-test metal-eco-source metal-eco-model-test metal-eco-bench clean
 
 all: ci
 
@@ -20,7 +20,7 @@ ci-function: bench-four-state bench-four-state-fault metal-eco-source $(KIT_UPDA
 	signoff run signoff/dsv_top_metal_eco.toml --only design,bench,coverage,mutants --out build/signoff/ci_top_metal_eco -j $(NUM_CORES)
 
 ci-layout: place-slice equivalence-slice floorplan-check-slice scan-chains-slice scan-chains-cases scan-chains-fault targets-fault \
-  targets-fault-eco
+  targets-fault-eco targets-fault-metal-eco metal-eco-record-fault
 
 # the slice is judged on its placed DEF, the top on its synthesized netlist, whose reset paths are
 # listed first
@@ -35,6 +35,7 @@ signoff:
 	status=0; \
 	  $(MAKE) signoff-baseline || status=1; \
 	  $(MAKE) signoff-eco || status=1; \
+	  $(MAKE) signoff-metal-eco || status=1; \
 	  exit $$status
 
 # the targets read the flat timing figures, so the own checks run first
@@ -56,9 +57,17 @@ signoff-eco: eco-top
 	  python3 flow/eco/eco_record.py -o build/eco/eco_record.rst || status=1; \
 	  exit $$status
 
+# the counter freeze taken in the metal layers on the ECO top's spare cells, with its own checks, its
+# targets and its record
+signoff-metal-eco: metal-eco
+	status=0; \
+	  signoff run signoff/dsv_top_metal_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k own-checks-metal-eco targets-metal-eco metal-eco-record || status=1; \
+	  exit $$status
+
 # hand-off of both routed levels before and after the ECO: layout, abstract, timing views at each
 # corner, netlist, the sign-off extraction, constraints by mode (as written and resolved at each
-# corner) and pin order, with their checksums, and the ECO record
+# corner) and pin order, with their checksums, the ECO record and the metal ECO's record
 HANDOFF = build/handoff
 RESOLVED_SDC = build/resolved_sdc
 handoff_files = $(2)/final/$(1).gds $(2)/final/$(1).v $(2)/views/$(1).lef \
@@ -76,15 +85,18 @@ define handoff_level
 	cp build/signoff/$(3)/parasitics/SS.spef $(HANDOFF)/$(4)/$(1)/$(1).spef
 endef
 
-handoff: route-slice views-slice route-top views-top views-top-eco resolved-sdc
+handoff: route-slice views-slice route-top views-top views-top-eco views-top-metal-eco resolved-sdc
 	rm -rf $(HANDOFF)
 	$(call handoff_level,dsv_slice,build/dsv_slice,dsv_slice,baseline)
 	$(call handoff_level,dsv_top,build/dsv_top,dsv_top,baseline)
 	$(call handoff_level,dsv_slice,build/dsv_slice_eco,dsv_slice_eco,eco)
 	$(call handoff_level,dsv_top,build/dsv_top_eco,dsv_top_eco,eco)
+	$(call handoff_level,dsv_top,build/dsv_top_metal_eco,dsv_top_metal_eco,metal_eco)
 	cp build/eco/eco_record.rst $(HANDOFF)/eco/
+	cp build/eco/metal_eco_record.rst $(HANDOFF)/metal_eco/
 	cp $(RESOLVED_SDC)/check.txt $(HANDOFF)/resolved_sdc_check.txt
-	cd $(HANDOFF) && sha256sum */*/* eco/eco_record.rst resolved_sdc_check.txt > SHA256SUMS && cat SHA256SUMS
+	cd $(HANDOFF) && sha256sum */*/* eco/eco_record.rst metal_eco/metal_eco_record.rst resolved_sdc_check.txt \
+	  > SHA256SUMS && cat SHA256SUMS
 
 # the constraints resolved for an integrator's timer, for each layout, mode and corner, from the
 # routed netlists and the last whole sign-off runs' extraction; each is read back into a fresh
@@ -106,6 +118,9 @@ own-checks: scan-chains-top scan-shift-slice scan-shift-top scan-shift-fault res
 
 # the same on the ECO levels; the four-state reset simulation runs on the RTL, which the ECO keeps
 own-checks-eco: scan-shift-eco flat-timing-eco
+
+# the metal ECO top: chains shifted, four-state reset on the patched RTL, flat timing with the ECO slice
+own-checks-metal-eco: scan-shift-metal-eco reset-x-metal-eco flat-timing-metal-eco
 
 # targets that sign-off does not judge, from the routed levels, their last whole sign-off runs and flat
 # timing; TARGETS_BUILD names another build folder to judge
@@ -271,17 +286,17 @@ model-test:
 
 # the metal ECO's design: a copy of rtl/, tb/ and model/ with the counter freeze patches of eco/,
 # made again whenever a file of either changes; a hunk that does not apply exactly stops make
-METAL_ECO = build/metal_eco
-METAL_ECO_SOURCE = $(METAL_ECO)/source
+METAL_COPY = $(BUILD)/metal_eco
+METAL_ECO_SOURCE = $(METAL_COPY)/source
 METAL_ECO_FILES = $(shell find rtl tb model -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' | sort)
 METAL_ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch
 
-$(METAL_ECO)/inputs.sha: FORCE
+$(METAL_COPY)/inputs.sha: FORCE
 	mkdir -p $(@D)
 	@sha256sum $(METAL_ECO_FILES) $(METAL_ECO_PATCHES) > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(METAL_ECO)/source.done: $(METAL_ECO)/inputs.sha
+$(METAL_COPY)/source.done: $(METAL_COPY)/inputs.sha
 	rm -rf $(METAL_ECO_SOURCE) $@
 	mkdir -p $(METAL_ECO_SOURCE)
 	cp --parents $(METAL_ECO_FILES) $(METAL_ECO_SOURCE)
@@ -290,16 +305,16 @@ $(METAL_ECO)/source.done: $(METAL_ECO)/inputs.sha
 	done
 	touch $@
 
-metal-eco-source: $(METAL_ECO)/source.done
+metal-eco-source: $(METAL_COPY)/source.done
 
 metal-eco-model-test: metal-eco-source
 	cd $(METAL_ECO_SOURCE)/model && /usr/bin/python3 -m pytest -q -p no:cacheprovider
 
 # every run of the patched bench on the patched RTL in the four-state simulator
 metal-eco-bench: metal-eco-source
-	$(MAKE) --no-print-directory bench-four-state BENCH_FOUR_STATE=$(abspath $(METAL_ECO))/bench_four_state \
-	  BENCH_FOUR_STATE_FILES="$(patsubst $(PROJECT_ROOT)/%,$(PROJECT_ROOT)/$(METAL_ECO_SOURCE)/%,$(BENCH_FOUR_STATE_FILES))" \
-	  BENCH_FOUR_STATE_RUNS=$(PROJECT_ROOT)/$(METAL_ECO_SOURCE)/tb/runs.txt
+	$(MAKE) --no-print-directory bench-four-state BENCH_FOUR_STATE=$(METAL_COPY)/bench_four_state \
+	  BENCH_FOUR_STATE_FILES="$(patsubst $(PROJECT_ROOT)/%,$(METAL_ECO_SOURCE)/%,$(BENCH_FOUR_STATE_FILES))" \
+	  BENCH_FOUR_STATE_RUNS=$(METAL_ECO_SOURCE)/tb/runs.txt
 
 model model-faults:
 	$(MAKE) -f model/murphi/murphi.mk $@

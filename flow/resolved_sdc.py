@@ -40,12 +40,13 @@ def layouts(build):
             netlists, views = [f"{build}/{slice_dir}/final/dsv_slice.v"], None
         else:
             netlists, views = [f"{build}/{top_dir}/final/dsv_top.v"], f"{build}/{slice_dir}/views"
-        config = name + ("_eco" if variant == "eco" else "")
+        config = name + {"baseline": "", "eco": "_eco", "metal_eco": "_metal_eco"}[variant]
         return variant, name, netlists, views, f"{build}/signoff/{config}"
     return [level("baseline", "dsv_slice", "dsv_slice", None),
             level("baseline", "dsv_top", "dsv_slice", "dsv_top"),
             level("eco", "dsv_slice", "dsv_slice_eco", None),
-            level("eco", "dsv_top", "dsv_slice_eco", "dsv_top_eco")]
+            level("eco", "dsv_top", "dsv_slice_eco", "dsv_top_eco"),
+            level("metal_eco", "dsv_top", "dsv_slice_eco", "dsv_top_metal_eco")]
 
 
 VIEW_CORNER = {"SS": "slow", "FF": "fast", "TT": "typical"}

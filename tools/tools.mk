@@ -848,7 +848,7 @@ METAL_ECO = $(BUILD)/dsv_top_metal_eco
 METAL_RTL = $(patsubst $(PROJECT_ROOT)/rtl/%,$(METAL_SOURCE)/rtl/%,$(SYNTH_RTL))
 metal_eco_results = $(BUILD)/dsv_top/flow/results/asap7/dsv_top/metal_eco
 
-$(METAL_RTL): $(METAL_SOURCE)/applied ;
+$(METAL_RTL): $(BUILD)/metal_eco/source.done ;
 
 $(METAL_SYNTH)/dsv_top.v: $(METAL_RTL) $(PROJECT_ROOT)/tools/synth.tcl $(BUILD)/dsv_top/clock_gating.txt \
     $(PROJECT_ROOT)/constraints/dsv_top.func.sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc \
@@ -924,6 +924,6 @@ scan-shift-metal-eco:
 	  SCAN_SLICE_NETLIST=$(SLICE_ECO)/final/dsv_slice.v SCAN_TOP_NETLIST=$(METAL_ECO)/final/dsv_top.v
 
 # the four-state reset simulation on the patched RTL
-reset-x-metal-eco: $(METAL_SOURCE)/applied
+reset-x-metal-eco: $(BUILD)/metal_eco/source.done
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk reset-x RESET_X=$(BUILD)/reset_x_metal_eco \
 	  RESET_X_RTL="$(METAL_RTL)"

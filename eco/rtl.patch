@@ -1,34 +1,46 @@
 --- a/rtl/dsv_registers.sv
 +++ b/rtl/dsv_registers.sv
-@@ -213,12 +213,26 @@
-     end
+@@ -171,6 +171,22 @@
+     assign descriptor_stencil_clear[v] = stencil_clear;
    end
  
-+  // counter freeze
++  // counter freeze; an event is sampled as none when freeze will be 1 in the cycle that counts it
 +  logic freeze;
++  logic freeze_next;
 +  logic control_write;
 +
 +  assign control_write = write & ~access_error & (page == PAGE_CONTROL) & (word == 3'd0);
++  assign freeze_next = control_write ? access_write_data[1] : freeze;
 +
 +  always_ff @(posedge core_clk) begin
 +    if (!core_rst_n) begin
 +      freeze <= 1'b0;
-+    end else if (control_write) begin
-+      freeze <= access_write_data[1];
++    end else begin
++      freeze <= freeze_next;
 +    end
 +  end
 +
-   always_ff @(posedge core_clk) begin
-     for (int i = 0; i < COUNTERS; i++) begin
-       if (!core_rst_n) begin
-         counter[i] <= '0;
-       end else begin
--        counter[i] <= counter[i] + 32'(increment[i]);
-+        counter[i] <= counter[i] + (freeze ? 32'd0 : 32'(increment[i]));
-       end
+   // event counters
+   logic [31:0]          counter [COUNTERS];
+   logic [2:0]           increment [COUNTERS];
+@@ -188,11 +204,11 @@
+       dropped_q <= 1'b0;
+       slice_events_q <= '0;
+     end else begin
+-      accepted_q <= quad_accepted;
+-      returned_q <= quad_returned;
+-      meta_miss_q <= meta_miss;
+-      dropped_q <= beat_dropped;
+-      slice_events_q <= slice_events;
++      accepted_q <= quad_accepted & ~freeze_next;
++      returned_q <= quad_returned & ~freeze_next;
++      meta_miss_q <= meta_miss & ~freeze_next;
++      dropped_q <= beat_dropped & ~freeze_next;
++      slice_events_q <= freeze_next ? '0 : slice_events;
      end
    end
-@@ -254,7 +268,7 @@
+ 
+@@ -254,7 +270,7 @@
        case (page)
          PAGE_DESCRIPTOR: access_read_data = descriptor_word;
          PAGE_STAGING: access_read_data = staging_word;

@@ -756,8 +756,8 @@ CONTROL. Bit 0 keeps its meaning, so a write of 2 freezes the counters without
 starting an invalidate, a write of 3 does both, and a write of 0 or 1 clears
 the freeze. A CONTROL read returns ``invalidate_busy`` in bit 0 and freeze in
 bit 1. While freeze is 1 the eight counters keep their values and the events
-of those cycles are not counted. The event registers go on sampling, and an
-APB reset keeps freeze as it keeps the rest of CONTROL.
+of those cycles are not counted. An APB reset keeps freeze as it keeps the
+rest of CONTROL.
 
 The rules below are in ``core_clk`` cycles. A CONTROL write is performed in
 the one cycle in which the registers take it from the bridge. A counter read
@@ -771,7 +771,8 @@ performed in cycle R returns the events of cycles up to R - 2.
      - rule
    * - event in cycle t
      - Sampled into its event register at the end of cycle t and added to its
-       counter at the end of cycle t + 1, unless freeze is 1 in cycle t + 1.
+       counter at the end of cycle t + 1. If freeze is 1 in cycle t + 1, the
+       event register samples none, so the event is not counted.
    * - write of bit 1 as 1, performed in cycle W
      - Freeze is 1 from cycle W + 1. The event of cycle W is the first that
        is not counted.
@@ -1148,6 +1149,153 @@ order, macro placement and logic stay as they are, which the sign-off's
 instances that the ECO adds, removes, resizes or moves stay under 6% of each
 level's cells. The before and after figures of both levels are written to the
 ECO record (``make signoff-eco``).
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late functional change can be made
+in the metal layers alone, with every cell, its place and the fill as they
+are. A spare cluster holds 15 LVT cells, chosen for a fix in a register
+block, a counter or a control state machine, and none of them is banned by
+the kit update:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``
+     - 2
+     - polarity, and a flop's output taken true
+   * - ``BUFx2``
+     - 1
+     - fan-out of a new signal
+   * - ``NAND2x1``, ``NOR2x1``, ``NOR3x1``
+     - 1 each
+     - decode and gating
+   * - ``AND2x2``
+     - 2
+     - enables, and gating of a bit by a common signal
+   * - ``AND3x1``
+     - 1
+     - address decode
+   * - ``OR2x2``
+     - 2
+     - gating, and a bit added into a read multiplexer
+   * - ``AO22x1``
+     - 1
+     - a register's load multiplexer
+   * - ``XOR2x1``
+     - 1
+     - counters and compares
+   * - ``SDFHx1``
+     - 1
+     - a register bit, on a scan chain
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the cluster low
+
+Every input is tied low and every output is left open. The gates are marked
+dont-touch, so that no repair sizes or removes them. The flop is clocked by
+``core_clk`` and its scan enable is ``scan_en``, so the clock tree and the
+scan chains take it in like any other flop, and a flop that a change uses
+keeps full scan. Its data input is tied low.
+
+The clusters are placed after global placement, ahead of the scan stitching,
+by ``flow/spare_cells.tcl``. It reads the rows, the macros and the hard
+placement blockages from the database and lays a square grid of 24 um over
+the core. Each grid square takes one cluster at the free spot nearest its
+centre, in two rows and clear of the macros by 2 um. A spot that lies in a
+channel between two macros (within 12 um of both) is used only at every
+second grid point, because the channels carry the trunk repeaters and are
+where the global route is tightest. Detailed placement then legalizes the
+clusters with the rest.
+
+The grid follows from the wire that a fix can afford. A spare gate put into
+a path adds its own delay and two wires, from the driver to the cluster and
+back. At the slow corner an ``OR2x2`` slows by 2.6 ps per fF, and a signal
+wire after the kit update has 0.19 fF and 32 ohm per um, so a wire of length
+d costs about 0.49 d + 0.0031 d^2 ps. Allowing 50 ps of the 1,000 ps period
+for the two wires gives d = 40 um. Every standard cell that is not a spare
+must lie within 40 um (Manhattan) of a cluster. A 24 um grid meets that in
+the band and the slice's rows, where the farthest point of a square is 24 um
+from its centre, and the channels' every second point meets it along their
+length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Share of the level's cells
+   * - ``dsv_slice``
+     - SLICE_CLUSTERS
+     - SLICE_SPARES
+     - SLICE_SHARE
+   * - ``dsv_top``
+     - TOP_CLUSTERS
+     - TOP_SPARES
+     - TOP_SHARE
+
+The spares count among the placed cells, and the cell and area figures are
+given with and without them. The kit update's ECO holds every spare as it
+is.
+
+Metal-only ECO
+--------------
+
+The counter freeze (section Counter freeze) is taken at the top as a
+metal-only ECO, the level ``dsv_top_metal_eco``. It starts from the kit
+update's ECO database of the top, which is the layout handed off in release
+1.2's form, so that it is timed on the kit update's wire capacitance and uses
+no banned cell. The RTL, testbench and model changes are the patches in
+``eco/``. ``make metal-eco-source`` applies them to a copy under the build
+folder, and the copy's RTL is synthesized as the top is, for the equivalence
+check. The base design's RTL, testbench and model stay as they are.
+
+Synthesis keeps two nets of the register block whole, with their names, for
+such a change: the write strobe ``u_registers.write`` and bit 1 of the read
+data, ``u_registers.access_read_data[1]``. The strobe is high in the one cycle
+in which a write is performed, after any wait for a drain, since the bridge's
+``access_valid`` is low while ``access_hold`` is high. The other signals that the change
+needs are the outputs of named registers (the bridge's address, write flag
+and write data, and the event registers) and of the core reset
+synchronizer's bypass cell.
+
+``flow/metal_eco/freeze.tcl`` makes the change on the routed database. Each
+gate of the change takes the nearest free spare cell of its kind, its inputs
+move from the cluster's tie net to the signals, and its output gets a new
+net:
+
+#. A spare flop next to the event registers holds freeze.
+#. Three ``AND3`` gates, a fourth over them, an inverter and an ``AND2``
+   decode CONTROL (address bits 11 to 2 equal to 0x080) from the bridge's
+   inverted address outputs. An ``AND2`` with the write strobe gives the
+   write to CONTROL.
+#. An inverter gives the complement of the write to CONTROL, and an ``AO22``
+   selects the inverted next state from the bridge's inverted write data
+   bit 1 or the flop's inverted output. An inverter and an ``AND2`` with the
+   synchronized core reset (the output of the reset synchronizer's bypass
+   cell, active low) drive the flop's data input.
+#. The inverted next state reaches the event registers through a buffer for
+   each 24 um square that holds some of them, and each of the 20 event
+   registers' data inputs takes an ``AND2`` with it, so that an event
+   register samples none while freeze will be 1 in the cycle that adds it.
+   Gating the registers' outputs instead would put two gates at the head of
+   the counters' carry chains, where a trial missed setup by 136 ps.
+#. An inverter, an ``AND3`` and an ``OR2`` put freeze into bit 1 of the read
+   data for a read of CONTROL.
+
+No cell is added, removed, resized or moved. Only the nets whose pins change
+lose their wires, and the router routes them again from an incremental global
+route. The flow then writes the final views and GDS as the variant
+``metal_eco``. The sign-off configuration freezes the base layers, pins, pin
+order and outline against the kit update's ECO database, and proves the
+layout equal to the patched RTL's synthesis. The ECO record (``make
+metal-eco-record``) lists the spares used, the nets rerouted, the wiring
+changed on each layer and the figures before and after.
 
 Budgets
 =======

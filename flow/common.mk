@@ -26,4 +26,4 @@ dsv_cell_lefs = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # a spare cluster: gates for a fix in a register, counter or state machine, and a scan flop, all LVT
 # and none that the kit update bans; the tie cell comes on top
-DSV_SPARE_CELLS = INVx2:2 BUFx2:1 NAND2x1:1 NOR2x1:1 NOR3x1:1 AND2x2:1 AND3x1:1 OR2x2:3 AO22x1:1 XOR2x1:1 SDFHx1:1
+DSV_SPARE_CELLS = INVx2:2 BUFx2:1 NAND2x1:1 NOR2x1:1 NOR3x1:1 AND2x2:2 AND3x1:1 OR2x2:2 AO22x1:1 XOR2x1:1 SDFHx1:1

@@ -1270,21 +1270,24 @@ move from the cluster's tie net to the signals, and its output gets a new
 net:
 
 #. A spare flop next to the event registers holds freeze.
+#. Each of the 20 event registers' data inputs takes the nearest free
+   ``AND2`` or ``AND3`` (its inputs joined), ahead of the other gates, since
+   the registers lie close together and these gates end the longest new
+   paths. The decode below is ready long before the write strobe, so it can
+   take spares further away.
 #. Three ``AND3`` gates, a fourth over them, an inverter and an ``AND2``
    decode CONTROL (address bits 11 to 2 equal to 0x080) from the bridge's
-   inverted address outputs. An ``AND2`` with the write strobe gives the
-   write to CONTROL.
-#. An inverter gives the complement of the write to CONTROL, and an ``AO22``
-   selects the inverted next state from the bridge's inverted write data
-   bit 1 or the flop's inverted output. An inverter and an ``AND2`` with the
-   synchronized core reset (the output of the reset synchronizer's bypass
-   cell, active low) drive the flop's data input.
-#. The inverted next state reaches the event registers through a buffer for
-   each 24 um square that holds some of them, and each of the 20 event
-   registers' data inputs takes an ``AND2`` with it, so that an event
-   register samples none while freeze will be 1 in the cycle that adds it.
-   Gating the registers' outputs instead would put two gates at the head of
-   the counters' carry chains, where a trial missed setup by 136 ps.
+   inverted address outputs. A ``NAND2`` with the write strobe gives the
+   inverted write to CONTROL, and an inverter the write itself.
+#. An ``AO22`` selects the inverted next state from the bridge's inverted
+   write data bit 1 or the flop's inverted output. An inverter and an
+   ``AND2`` with the synchronized core reset (the output of the reset
+   synchronizer's bypass cell, active low) drive the flop's data input.
+#. The inverted next state reaches the event gates through a root buffer and
+   a buffer for each 48 um square that holds some of the gates, so that an
+   event register samples none while freeze will be 1 in the cycle that adds
+   it. Gating the registers' outputs instead would put two gates at the head
+   of the counters' carry chains, where a trial missed setup by 136 ps.
 #. An inverter, an ``AND3`` and an ``OR2`` put freeze into bit 1 of the read
    data for a read of CONTROL.
 

@@ -211,6 +211,26 @@ set flop [take_spare sdfh {*}$event_place]
 set freeze_n [[$flop findITerm QN] getNet]
 puts "metal eco: [$flop getName] holds freeze"
 
+# each event register takes the nearest free AND2 or AND3 first, since the 20 of them sit close
+# together and their gates end the longest new paths; the decode, which is ready long before the
+# write strobe, takes what is left
+set gates {}
+foreach inst $events {
+  lassign [centre $inst] x y
+  set nearest ""
+  foreach kind {and2 and3} {
+    foreach spare [dict get $free $kind] {
+      lassign [centre $spare] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $kind]
+      }
+    }
+  }
+  set kind [lindex $nearest 1]
+  lappend gates [list $inst $kind [take_spare $kind $x $y]]
+}
+
 # CONTROL at word 0: address bits 11 to 2 are 0x080
 set address_9 [gate inv [list [dict get $signals address_n9]] metal_eco_address_9]
 set low_a [gate and3 [list [dict get $signals address_n11] [dict get $signals address_n10] \
@@ -223,8 +243,8 @@ set low [gate and3 [list $low_a $low_b $low_c] metal_eco_address_low]
 set control [gate and2 [list $low $address_9] metal_eco_control]
 
 # next state: loaded by a write to CONTROL, cleared by the core reset
-set control_write [gate and2 [list $control [dict get $signals write]] metal_eco_control_write]
-set control_write_n [gate inv [list $control_write] metal_eco_control_write_n]
+set control_write_n [gate nand2 [list $control [dict get $signals write]] metal_eco_control_write_n]
+set control_write [gate inv [list $control_write_n] metal_eco_control_write]
 set next_n [gate ao22 [list $control_write [dict get $signals data_n] $control_write_n $freeze_n] \
   metal_eco_next_n [centre $flop]]
 set next [gate inv [list $next_n] metal_eco_next [centre $flop]]
@@ -244,24 +264,31 @@ set read_freeze [gate and3 [list $control [dict get $signals write_n] $freeze] m
 insert_gate or2 [dict get $signals read_bit] [list $read_freeze] metal_eco_read_data_1
 
 # events: an event register samples none when freeze will be 1 in the cycle that counts it. The
-# inverted next state fans out through a buffer near each group of event registers.
+# inverted next state reaches the event gates through a root buffer and a buffer for each square of
+# the grouping pitch that holds some of them, put at their mean place.
+set pitch [expr {$::env(METAL_GROUP_PITCH) * [$block getDbUnitsPerMicron]}]
 set groups [dict create]
-foreach inst $events {
-  lassign [centre $inst] x y
-  set pitch [expr {$::env(METAL_GROUP_PITCH) * [$block getDbUnitsPerMicron]}]
-  dict lappend groups [expr {int($x / $pitch)}]_[expr {int($y / $pitch)}] $inst
+foreach entry $gates {
+  lassign [centre [lindex $entry 2]] x y
+  dict lappend groups [expr {int($x / $pitch)}]_[expr {int($y / $pitch)}] $entry
 }
+set next_n_root [gate buf [list $next_n] metal_eco_next_n_root [centre $flop]]
 set index 0
 dict for {key members} $groups {
-  set group_place [mean_place [lmap inst $members {[$inst findITerm D] getNet}]]
-  set next_n_copy [gate buf [list $next_n] metal_eco_next_n_$key $group_place]
-  foreach inst $members {
+  set x 0
+  set y 0
+  foreach entry $members {
+    lassign [centre [lindex $entry 2]] gx gy
+    set x [expr {$x + $gx}]
+    set y [expr {$y + $gy}]
+  }
+  set count [llength $members]
+  set next_n_copy [gate buf [list $next_n_root] metal_eco_next_n_$key [list [expr {$x / $count}] [expr {$y / $count}]]]
+  foreach entry $members {
+    lassign $entry inst kind spare
     set data_pin [$inst findITerm D]
     set sampled [$data_pin getNet]
     set gated [odb::dbNet_create $block metal_eco_event_$index]
-    set kind [expr {[llength [dict get $free and2]] ? "and2" : "and3"}]
-    set spare [take_spare $kind {*}[centre $inst]]
-    $inst setDoNotTouch 0
     $data_pin disconnect
     $data_pin connect $gated
     dict set changed_nets [$sampled getName] $sampled

@@ -879,7 +879,7 @@ $(METAL_ECO)/final/dsv_top.def: $(METAL_ECO)/inputs.sha
 	METAL_SLOW_LIBS="$(call dsv_corner_libs,SS) $(TOP_ECO_SLOW_LIBS)" METAL_FAST_LIBS="$(call dsv_corner_libs,FF) $(TOP_ECO_FAST_LIBS)" \
 	  METAL_START_ODB=$(call eco_results,dsv_top)/6_final.odb METAL_SDC=$(BUILD)/dsv_top/flow.sdc \
 	  METAL_LAYER_RC=$(PROJECT_ROOT)/flow/eco/dsv_top_layer_rc.tcl DSV_KIT_UPDATE=$(KIT_UPDATE) \
-	  METAL_RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules METAL_READ_NET="u_registers.access_read_data[1]" METAL_GROUP_PITCH=24 \
+	  METAL_RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules METAL_READ_NET="u_registers.access_read_data[1]" METAL_GROUP_PITCH=48 \
 	  METAL_SIGNAL_LAYERS=$(call config_value,dsv_top,MIN_ROUTING_LAYER)-$(call config_value,dsv_top,MAX_ROUTING_LAYER) \
 	  METAL_CLOCK_LAYERS=M4-$(call config_value,dsv_top,MAX_ROUTING_LAYER) \
 	  METAL_DRC_REPORT=$(METAL_ECO)/route_drc.rpt METAL_ODB=$(metal_eco_results)/5_2_route.odb \

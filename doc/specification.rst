@@ -1206,10 +1206,14 @@ The clusters are placed after global placement, ahead of the scan stitching,
 by ``flow/spare_cells.tcl``. It reads the rows, the macros and the hard
 placement blockages from the database and lays a square grid of 24 um over
 the core. Each grid square takes one cluster at the free spot nearest its
-centre, in two rows and clear of the macros by 2 um. A spot that lies in a
-channel between two macros (within 12 um of both) is used only at every
-second grid point, because the channels carry the trunk repeaters and are
-where the global route is tightest. Detailed placement then legalizes the
+centre, tried in steps of 1.5 um up to 12 um each way, in two rows and clear
+of the macros by 2 um. A square with no free spot takes none, so a square
+over a slice or an SRAM gives its cluster to a channel beside it if one lies
+in reach. No cluster goes where four macros lie within 24 um, which is where
+two channels cross: their trunk repeaters crowd the global route there, and a
+first placement with clusters at the crossing of the top's channels
+overflowed on 3,128 gcell edges against 739 without them. Clusters can sit in
+the slice's channels between the banks. Detailed placement then legalizes the
 clusters with the rest.
 
 The grid follows from the wire that a fix can afford. A spare gate put into
@@ -1218,10 +1222,13 @@ back. At the slow corner an ``OR2x2`` slows by 2.6 ps per fF, and a signal
 wire after the kit update has 0.19 fF and 32 ohm per um, so a wire of length
 d costs about 0.49 d + 0.0031 d^2 ps. Allowing 50 ps of the 1,000 ps period
 for the two wires gives d = 40 um. Every standard cell that is not a spare
-must lie within 40 um (Manhattan) of a cluster. A 24 um grid meets that in
-the band and the slice's rows, where the farthest point of a square is 24 um
-from its centre, and the channels' every second point meets it along their
-length.
+must lie within 40 um (Manhattan) of a cluster. A 24 um grid leaves room for
+that, since the farthest point of a square is 24 um from its centre, and a
+cluster leaves the centre only where a macro or a crossing is in the way. The derivation takes an ``x2`` driver. The
+``x1`` kinds slow by about twice as much per fF, so a fix on a path with
+little slack should use the ``x2`` kinds (``INVx2``, ``BUFx2``, ``AND2x2``,
+``OR2x2``). The targets script measures the reach on each level's final
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -1230,14 +1237,17 @@ length.
      - Clusters
      - Spare cells
      - Share of the level's cells
+     - Farthest cell from a cluster
    * - ``dsv_slice``
      - SLICE_CLUSTERS
      - SLICE_SPARES
      - SLICE_SHARE
+     - SLICE_REACH
    * - ``dsv_top``
      - TOP_CLUSTERS
      - TOP_SPARES
      - TOP_SHARE
+     - TOP_REACH
 
 The spares count among the placed cells, and the cell and area figures are
 given with and without them. The kit update's ECO holds every spare as it

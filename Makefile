@@ -240,8 +240,21 @@ scan-chains-fault: $(SCAN_SIM)/fault_placed/dsv_slice.v
 	  fi
 
 # committed pictures of the placed and routed levels
-images: picture-slice picture-top picture-routed-slice picture-routed-top
+# the metal ECO's new and rerouted nets, highlighted over the cells' outlines; highlighting needs the
+# viewer's own mode
+METAL_PICTURE_HIDE = Nets/Power Nets/Ground Nets/Clock Nets/Signal Misc/Instances/Pins Misc/Instances/Blockages \
+  {Instances/Physical/Fill cell} Instances/StdCells/Sequential Instances/StdCells/Combinational
+
+.PHONY: picture-metal-eco
+picture-metal-eco: build/dsv_top_metal_eco/final/dsv_top.def
+	PICTURE_LEFS="$(picture_lefs) build/dsv_slice_eco/views/dsv_slice.lef" PICTURE_DEF=$< \
+	  PICTURE_PNG=build/dsv_top_metal_eco/wiring.png PICTURE_RESOLUTION=0.06 PICTURE_NETS="metal_eco_*" \
+	  PICTURE_HIDE="$(METAL_PICTURE_HIDE)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit flow/picture.tcl \
+	  > build/dsv_top_metal_eco/picture.log 2>&1
+
+images: picture-slice picture-top picture-routed-slice picture-routed-top picture-metal-eco
 	mkdir -p doc/images
+	cp build/dsv_top_metal_eco/wiring.png doc/images/dsv_top_metal_eco_wiring.png
 	cp build/dsv_slice/placed.png doc/images/dsv_slice_placed.png
 	cp build/dsv_top/placed.png doc/images/dsv_top_placed.png
 	cp build/dsv_slice/routed.png doc/images/dsv_slice_routed.png

@@ -238,15 +238,18 @@ def check_level(args):
     check_pins(report, level, layout, groups)
 
     # scan flops and clock gates
+    # the spare clusters' flops come on top of the synthesized ones
     masters = [c["master"] for c in components]
-    scan = sum(1 for m in masters if m.startswith("SDFH"))
+    spares = sum(1 for c in components if c["master"].startswith("SDFH") and c["name"].startswith("spare_"))
+    scan = sum(1 for m in masters if m.startswith("SDFH")) - spares
     plain = sum(1 for m in masters if m.startswith("DFFHQN"))
     clears = sum(1 for m in masters if m.startswith("DFFASRHQN"))
     gates = sum(1 for m in masters if m.startswith("ICG"))
     synth_flops = count_masters(args.netlist, "DFFHQN")
     synth_gates = count_masters(args.netlist, "ICG")
     report.check("scan flops", plain == 0 and scan == synth_flops and scan > 0,
-                 f"{scan} scan flops for {synth_flops} synthesized, {plain} plain flops left, {clears} with a clear")
+                 f"{scan} scan flops for {synth_flops} synthesized and {spares} spare, {plain} plain flops left, "
+                 f"{clears} with a clear")
     report.check("clock gates", gates == synth_gates and gates > 0, f"{gates} placed, {synth_gates} synthesized")
 
     # flavours: sequential cells LVT, no xp33 or DFFHQx4 cells, a bounded SLVT share

@@ -15,7 +15,15 @@ in the same way, against the requirements and the specification, before the
 layout that carries them was taken (U1 to U5). That review also worked
 through, without a fault, a synchronous clear behind a new gate, registers on
 the ports' paths, shift and capture through the gates, equivalence with
-``scan_en`` at 0 and the lengths and heads of the new chains. Each was worked through a concrete failing case. The fix column gives
+``scan_en`` at 0 and the lengths and heads of the new chains. The spare
+cells of release 1.3 and the counter freeze taken on them as a metal-only ECO
+were reviewed by a reviewer who had no part in the plan, from the
+specification and the interface specification alone and without running a
+tool (V1 to V11). That review found the freeze's cycle rules, its reset rows,
+the CONTROL decode, the read path, the polarity of the event gates and the
+reach arithmetic correct, and no banned cell among the spares. For V1 to V11
+the fix column begins with the disposition, which is fixed, accepted (kept as
+it is, for the reason given) or open. Each was worked through a concrete failing case. The fix column gives
 the rule as it now stands in the Bangka-DSV specification. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
 Results of those runs are kept with the runs.
@@ -318,3 +326,147 @@ Results of those runs are kept with the runs.
      - minor
      - The settings stand in the top's configuration with their reasons.
      - runs r120 and r123
+   * - V1
+     - The AO22 that selects the inverted next state of freeze had no
+       complement of the write to CONTROL. With that input tied low the hold
+       term vanishes and freeze is set in every cycle without a write. Wired
+       to freeze alone, a write of 2 from freeze 0 never sets it.
+     - serious
+     - Fixed. The specification had left out a gate that the change makes. A
+       NAND2 of the CONTROL decode and the write strobe gives the inverted
+       write to CONTROL, and an inverter gives the write (specification,
+       Metal-only ECO).
+     - sign-off's equiv and gatesim of ``dsv_top_metal_eco`` in the release
+       run
+   * - V2
+     - The scan flops have only QN, and the plan assumed the phase that each
+       tapped flop stores. An inverted address flop decodes the wrong
+       address, and an inverted event register counts in every frozen cycle.
+       A reset tap on the wrong output of the core reset synchronizer holds
+       freeze at 0 or clears it on an untimed edge.
+     - moderate
+     - Accepted. The change takes QN of named registers and the output of
+       the AO22 in the synchronous output's bypass
+       (``u_core_reset_core.u_sync_bypass.u_mux``), which is the synchronized
+       core reset, active low. The bypass cell's inverter is on its select.
+       A wrong phase or tap fails sign-off's equiv, which proves the layout
+       register by register against the patched RTL.
+     - sign-off's equiv of ``dsv_top_metal_eco`` (passed on a trial build)
+       and the release run
+   * - V3
+     - If the write strobe marked a transfer present rather than a write
+       performed, freeze would load at the start of a drain wait and events
+       would be lost before the write. A CONTROL read in the cycle where the
+       core reset's errors have begun and freeze is not yet cleared could
+       return bit 1 with an error.
+     - moderate
+     - Fixed in the specification. The strobe ``u_registers.write`` is
+       ``access_valid & access_write``, and the bridge holds
+       ``access_valid`` low while ``access_hold`` is high and while the core
+       reset is asserted, so it marks the performed write. A transfer that
+       the bridge refuses in a core reset loads its read word with 0 and the
+       error, never from ``access_read_data``.
+     - sign-off's equiv, and test=core_reset,freeze on the patched copy (a
+       write held by a drain, a core reset while frozen)
+   * - V4
+     - The bridge's address, write flag and write data were taken as
+       ``apb_clk`` registers, which would make the decode into freeze and the
+       buffers to the 20 event registers new crossings into ``core_clk``. No
+       pass criteria were stated for the ECO's timing.
+     - moderate
+     - Accepted. ``access_address``, ``access_write`` and
+       ``access_write_data`` are ``core_clk`` registers, loaded from the held
+       transfer when the core starts it, so every new path runs from
+       ``core_clk`` to ``core_clk``. The criteria are the metal ECO's
+       targets, +15 ps of setup at sign-off, +10 ps in flat timing and no
+       negative hold. A trial build gave +28.5 ps of setup and +9.5 ps of
+       hold in sign-off's slack check.
+     - sign-off's crossings and slack of ``dsv_top_metal_eco``, make
+       targets-metal-eco
+   * - V5
+     - An AO22x1 drove the inverter and a buffer in each square over a net
+       of 100 um or more, and the decode, taken first, could use up the AND2
+       cells near the event registers, so that some event gates came from
+       beyond the 40 um reach.
+     - moderate
+     - Fixed in the change. The event gates take the nearest free AND2 or
+       AND3 ahead of the decode, and the inverted next state reaches them
+       through a root buffer and then a buffer for each 48 um square that
+       holds some of them. On a trial build the flat timing of the metal ECO
+       top went from -67.2 ps with a flat fan-out from the AO22 to +11.2 ps.
+     - sign-off's slack and electrical checks of ``dsv_top_metal_eco``, make
+       flat-timing-metal-eco
+   * - V6
+     - The 40 um reach rests on an x2 driver at 2.6 ps per fF. Six of the
+       kinds are x1 cells, which slow by about twice as much, and nothing
+       measured the reach.
+     - moderate
+     - Accepted as a limit. An x1 spare at the full reach costs more than
+       50 ps, so a fix on a path with little slack should use the x2 kinds
+       (``AND2x2``, ``OR2x2``, ``BUFx2``, ``INVx2``). The limit is listed
+       among the weaknesses in Bangka-DSV verification, section Metal ECO
+       design.
+     - the spare reach row of make targets, targets-eco and
+       targets-metal-eco, on every level's final layout
+   * - V7
+     - The grid rule (every second grid point in a channel) left open where
+       a square over a slice or an SRAM puts its cluster, so the top's row
+       channel could collect clusters and the slice's could land among the
+       SRAM pins.
+     - moderate
+     - Fixed. The reviewed text described an older channel rule, and the
+       specification now gives the rule as built. A square with no free spot
+       takes no cluster, and no cluster goes where four macros lie within
+       24 um. The SRAM pin channels are not excluded, so the slice's clusters
+       can sit in the 12.8 um channels between the banks.
+     - the targets' spare rows, and the release run's DRC
+   * - V8
+     - The spare counts were placeholders, the scan chain lengths left the
+       spare flops out, and nothing listed which spares remain after the
+       freeze.
+     - moderate
+     - Fixed. The spare counts and the chain lengths, spare flops included,
+       are taken from the release run. The metal ECO record lists every
+       spare that the freeze used and the count of each kind.
+     - the release run, make metal-eco-record
+   * - V9
+     - The spares are dont-touch but not fixed, so clock tree synthesis,
+       repair legalization and the kit-update ECO can move them, and no check
+       holds them in place.
+     - minor to moderate
+     - Open. Dont-touch stops sizing and removal, not moves. The metal ECO's
+       frozen check compares its base layers with the kit-update ECO's
+       database, but no check compares the spares' places in the base layout
+       with those after the kit-update ECO.
+     - none
+   * - V10
+     - The plan named no checks of the metal ECO beyond timing and
+       equivalence, such as the masks that may change, DRC, LVS, antenna,
+       the equivalence settings for unused spares and scan, or new ATPG
+       patterns.
+     - moderate
+     - Accepted. Sign-off runs all its checks on ``dsv_top_metal_eco``, DRC,
+       LVS, antenna (as the level's configuration allows), grid and IR among
+       them. Its frozen check keeps every cell and fill cell in place, and
+       the metal ECO record lists the wiring changed on each metal and cut
+       layer. Equiv holds ``scan_en`` and ``scan_mode`` at 0, the patched RTL
+       gates the event registers' data inputs as the layout does, and the
+       unused spares lie outside every output's cone. ATPG is not part of
+       this project, whose scan is checked by chain trace and shift
+       simulation.
+     - sign-off of ``dsv_top_metal_eco`` in the release run, make
+       scan-shift-metal-eco
+   * - V11
+     - The documents left out what software sees. An invalidate clears
+       freeze, the ECO design can only be told apart by a write that
+       freezes, a freeze write can hold the bus through a drain, and the
+       cycle of a slice event was not defined.
+     - minor
+     - Fixed in the interface specification (Registers, CONTROL). A driver
+       that keeps freeze writes 3 to invalidate. Software tells the designs
+       apart by writing 2, reading bit 1 and writing 0. A freeze write waits
+       for a drain like any CONTROL write. An event's cycle is the one in
+       which it enters the top's event register.
+     - test=core_reset,freeze (a write of 1 that clears freeze, a write of 2
+       read back, a write held by a drain). Counters 2, 3, 4 and 7 are not
+       compared cycle by cycle at the freeze's edges.

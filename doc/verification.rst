@@ -424,3 +424,234 @@ checks. Started from all ones in two states, every bench run fails at its
 first check, because the reset pin is low from time zero and the reset
 synchronizers' asynchronous clear sees no falling edge. Silicon clears on the
 level, and no run of the project starts that way.
+
+Metal ECO design
+================
+
+The counter freeze exists only in the metal ECO design. Its RTL, testbench
+and model changes are the patches in ``eco/``, which ``make
+metal-eco-source`` applies to a copy under the build folder, so the base
+design's bench stays as it is. The copy's model knows CONTROL bit 1, and its
+109 tests pass on the copy (``make metal-eco-model-test``). All twelve runs
+of the copy's bench passed in the four-state simulator (``make
+metal-eco-bench``) and in the sign-off command's bench check.
+
+Freeze test
+-----------
+
+The copy's bench adds ``+test=freeze``. It runs after ``+test=core_reset``
+in one run of the runs list, ``+test=core_reset,freeze``, in which the bench
+performs the named tests one after the other. The sign-off command takes at
+most twelve runs of a bench and the list already has twelve, so the freeze
+test joins the run whose reset cases it extends. The test consists of the
+following parts, in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - checks
+   * - idle freeze
+     - A write of 2 reads back as 2, also after two writes answered with an
+       error. While 150 requests are then served, every counter reads the
+       same twice in a row and again once the block is idle. Counters 0 and
+       1 equal the requests accepted before the freeze, and counters 2, 3
+       and 4 add up to counter 0. A write of 0 reads back as 0, and counting
+       resumes from the frozen values.
+   * - freeze in a stream
+     - With a request handed over in every cycle, a write of 3 sets freeze
+       and starts an invalidate. The bench takes the write's cycle W as
+       three cycles before ``req_ready`` falls for the drain, and requires
+       request handshakes in cycles W - 1 to W + 2 and returns in W - 1 and
+       W. Counters 0 and 1 must equal the handshakes before cycle W, and
+       CONTROL must read 2 once the invalidate is done. A write of 1 then
+       clears freeze in cycle C, found in the same way, and counters 0 and 1
+       must add exactly the handshakes from cycle C on.
+   * - write held by a drain
+     - With one miss waiting at an L1 of 600 cycles' latency, a write of 1
+       starts an invalidate and a write of 2 follows. The write of 2 must
+       take at least 10 wait states, the fill that the drain waits for must
+       return during them, and counter 1 must count that return.
+   * - write of 3 while frozen
+     - The invalidate completes and CONTROL reads 2.
+   * - core reset while frozen
+     - A core reset with requests in flight, stray beats on the edges after
+       the release and a request waiting for ``req_ready``. CONTROL reads 0
+       afterwards, exactly three stray beats are sampled on the four edges
+       after the release and none is counted, and the counters equal the
+       bench's own counts before and after more traffic.
+   * - APB reset while frozen
+     - Freeze and every counter are kept through an APB reset, and the first
+       transfer after the release reads CONTROL as 2. After a write of 0 and
+       new traffic the counters equal the bench's counts.
+
+Checks of the level
+-------------------
+
+``make signoff-metal-eco`` signs off ``dsv_top_metal_eco`` with every check
+of the sign-off command, then runs the project's own checks of the level
+(``make own-checks-metal-eco``), its targets and its record. The trial
+figures below come from trial builds of the change, not from the release
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 22 16
+
+   * - check
+     - what it holds
+     - trial build
+     - release run
+   * - frozen
+     - base layers (every cell and fill cell in its place), pins, pin order
+       and outline as in the kit-update ECO's DEF
+     - passed
+     - RELEASE_FIGURE
+   * - equiv
+     - the final netlist, register by register, against the synthesis of the
+       patched RTL, with ``scan_en`` and ``scan_mode`` at 0
+     - passed
+     - RELEASE_FIGURE
+   * - structure, placement
+     - the netlist's structure and a legal placement
+     - passed
+     - RELEASE_FIGURE
+   * - design, bench, coverage, mutants
+     - the patched copy and its twelve runs
+     - passed, lines 99.8%, branches 99.6%, 29 of 30 mutants caught (20 of
+       20 in control logic)
+     - RELEASE_FIGURE
+   * - rtl, gatesim
+     - the final netlist against the patched RTL, and the patched bench on
+       the synthesized and final netlists
+     - no trial result
+     - RELEASE_FIGURE
+   * - slack
+     - every mode and corner on the kit update's extraction
+     - +28.5 ps setup, +9.5 ps hold (the slack check alone)
+     - RELEASE_FIGURE
+   * - crossings, electrical, DRC, LVS, antenna, grid, IR and the rest
+     - the level's crossings, electrical rules and physical checks
+     - no trial result
+     - RELEASE_FIGURE
+   * - ``make scan-shift-metal-eco``
+     - every chain of the metal ECO netlist, with the ECO slice, traced and
+       shifted
+     - no trial result
+     - RELEASE_FIGURE
+   * - ``make reset-x-metal-eco``
+     - the four-state reset simulation on the patched RTL
+     - no trial result
+     - RELEASE_FIGURE
+   * - ``make flat-timing-metal-eco``
+     - flat timing of the metal ECO top with the ECO slice
+     - +11.2 ps setup at the top, +19.4 ps across the slice boundary,
+       +28.3 ps in the slice, +10.4 ps hold
+     - RELEASE_FIGURE
+   * - ``make targets-metal-eco``
+     - the metal ECO's targets, listed below
+     - no trial result
+     - RELEASE_FIGURE
+
+The surviving mutant on the patched copy is the one listed above as a
+D32F_S8X24 tile's key formed without the doubled tile offset, drawn there as
+``head_format == FMT_D32F_S8X24`` held at 0 in ``dsv_distributor``.
+
+``make metal-eco-record`` writes the metal ECO record from the start and
+final DEFs and both sign-off reports: the spares used by kind with the pins
+taken off the tie net and the outputs connected, every rerouted net, the
+wiring removed and added on each metal and cut layer, and the figures before
+and after. ``make metal-eco-record-fault`` writes the record of a small case
+and must see it stop on a missing layout, a DEF cut off in its nets and a
+via that the technology does not define.
+
+CI runs the design, bench, coverage and mutants checks of the metal ECO top
+on the patched copy, together with ``make targets-fault-metal-eco`` and
+``make metal-eco-record-fault``.
+
+Targets
+-------
+
+Release 1.3 adds spare rows to the targets of every level (``make targets``,
+``targets-eco`` and ``targets-metal-eco``). The cell and cell area targets
+are judged without the spares, and the figures with them are given for
+information.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - row
+     - target
+   * - spare cells
+     - 1% to 3% of the level's cells, with the count by master
+   * - banned spare cells
+     - none of the cells that the kit update bans
+   * - spare reach
+     - every other standard cell within ``DSV_SPARE_REACH`` (40 um,
+       Manhattan) of the mean origin of a cluster's cells, on the level's
+       final layout
+   * - spare flops on a scan chain
+     - every spare flop a scan flop, with SI off the tie net and QN
+       connected
+
+``make targets-metal-eco`` judges ``dsv_top_metal_eco`` against the
+kit-update ECO top it started from. Sign-off's setup slack must be at least
++15 ps, flat setup slack at least +10 ps, and hold slack at least 0 in both.
+No cell may be added, removed, resized or moved (fill, tap and decap cells
+are compared by master and place), changed instances stay under 6%, pins and
+macros stay as they were, and no banned cell is used. The spare rows above
+apply as well.
+
+The fault runs (``make targets-fault``, ``targets-fault-eco`` and
+``targets-fault-metal-eco``) read small layouts in ``tests/cases/targets``
+and pass only when every row fails with a measured figure. Each of the three
+saw every row fail. The spare rows fail as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - case
+     - fault
+   * - slice
+     - no spare cell, so 0% and no cluster or spare flop to judge
+   * - top
+     - one cluster holds 4 of the 9 cells (44%), its inverter is an xp33
+       cell, it lies about 40 um from the logic against the case's reach of
+       32 um, and its flop is a plain flop
+   * - slice after the ECO
+     - a cluster of 3 spares among 8 cells (38%), a spare flop that is an
+       SLVT scan flop with SI on the tie net, and a reach of 1.3 um against
+       1 um
+   * - top after the metal ECO
+     - a cell added, a spare removed, a cell resized and two cells moved,
+       with the top's spare rows failing as after the ECO
+
+Weaknesses
+----------
+
+The reach assumes an x2 driver. The x1 kinds (``NAND2x1``, ``NOR2x1``,
+``NOR3x1``, ``AND3x1``, ``AO22x1``, ``XOR2x1``) slow by about twice as much
+per fF, so an x1 spare at the full 40 um costs more than the 50 ps allowed
+for the two wires. A fix on a path with little slack should use the x2 kinds.
+The spare reach row measures distance only, and no timing run has sampled an
+x1 spare at the full reach (design review V6).
+
+The spares are not fixed in place. Dont-touch stops sizing and removal, not
+moves, so the clock tree, repair legalization and the kit-update ECO can
+shift a spare. The metal ECO's frozen check compares it with the kit-update
+ECO's database, so the metal ECO itself moves none, but no check compares the
+spares' places in the base layout with those after the kit-update ECO
+(design review V9, open).
+
+The bench sees the ports only. It finds a CONTROL write's cycle from the fall
+of ``req_ready`` three cycles later, which only a write that starts an
+invalidate gives, so the cycle rules are checked exactly only for writes of 3
+and 1, and only on counters 0 and 1, whose events show at the ports.
+Counters 2, 3, 4 and 7, whose events reach the top's event register one cycle
+after the slice's stage 3, are checked by their sums and counts at the test's
+checkpoints, not cycle by cycle at the freeze's edges. Writes of 2 and 0 are
+checked for their effect, not their cycle. The spare gates themselves are
+checked by sign-off's equiv and gatesim, not by the RTL bench.

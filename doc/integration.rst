@@ -87,10 +87,11 @@ shift, with both clocks at 10 ns. In shift the reset pins pass the
 synchronizers to the registers and are timed against the shift clock like
 the other inputs, ``core_rst_n`` arriving within 10% of the period after the
 clock edge and ``apb_rst_n`` within 1%. Chains 0 to 15 run on ``core_clk`` and hold
-1,745 or 1,746 flops each, 1,232 of a slice's and then 513 or 514 of the
-top's. Chain 16 runs on ``apb_clk`` and holds 78 flops. Every flop inverts
-along a chain, so the chains of odd length (all core chains but 7 and 15)
-return their input inverted after their length in clocks.
+RELEASE_FIGURE flops each, RELEASE_FIGURE of a slice's and then
+RELEASE_FIGURE of the top's, spare flops included. Chain 16 runs on
+``apb_clk`` and holds 78 flops, since no spare flop is on ``apb_clk``. Every
+flop inverts along a chain, so a chain of odd length returns its input
+inverted after its length in clocks.
 
 The 96 copies
 =============
@@ -121,9 +122,10 @@ Views handed off
 
 ``make handoff`` collects the views of both routed levels before the kit
 update's ECO into ``build/handoff/baseline`` and after it into
-``build/handoff/eco``, one folder a level, with their SHA-256 sums and the ECO
-record. The ECO views are timed and extracted on the kit update's wire
-capacitance. The ECO leaves the slice as it was, so its ECO layout and
+``build/handoff/eco``, one folder a level, and the metal ECO top into
+``build/handoff/metal_eco/dsv_top``, with their SHA-256 sums, the ECO record
+and the metal ECO record. The ECO and metal ECO views are timed and extracted
+on the kit update's wire capacitance. The ECO leaves the slice as it was, so its ECO layout and
 netlist equal the baseline's and only its timing views and parasitics
 differ. The timing views are
 written from the routed layouts on extracted wires, one corner a session, so
@@ -202,6 +204,66 @@ taken off the gate's arcs (``flow/resolved_sdc.py`` writes it under
      - ``eco/eco_record.rst``
      - each level's sign-off figures before and after the ECO, and the
        instances that the ECO changed
+   * - metal ECO record
+     - ``metal_eco/metal_eco_record.rst``
+     - the spares that the counter freeze used, the nets rerouted, the
+       wiring changed on each layer, and the figures before and after
+
+Metal ECO design
+================
+
+The chip takes the metal ECO top, ``build/handoff/metal_eco/dsv_top``, with
+the ECO slice, ``build/handoff/eco/dsv_slice``. The metal ECO top is the
+kit-update ECO top with the counter freeze wired on its spare cells, so only
+it has CONTROL bit 1 (interface specification, Registers). The kit-update ECO
+top reads that bit as 0 and ignores writes to it. Both tops have the same
+cells in the same places, fill included, and the same pins, pin order and
+outline, which sign-off's frozen check holds, so the two differ in the metal
+and via layers alone.
+
+The metal ECO folder holds the same views as the others: GDS, LEF, Liberty at
+SS, FF and TT, the final netlist, the sign-off extraction, the SDC as written
+and resolved for each mode and corner, and the pin order. The metal ECO
+changes no constraint, so its written SDC files are those of ``dsv_top``. Its
+GDS holds the ECO slice at the four places, and its timing views and
+resolved files were written with the ECO slice's views, so time it with the
+Liberty of ``build/handoff/eco/dsv_slice``.
+
+Spare cells
+-----------
+
+Both levels keep spare cells for later changes in the metal layers. Each
+cluster holds the 15 LVT cells listed in the Bangka-DSV specification,
+section Spare cells, with every input tied low, the gates dont-touch and the
+flop on a ``core_clk`` scan chain. The counter freeze used spares of the top
+alone. The metal ECO record lists each spare it used by name, with the count
+of each kind used and placed, so the next change starts from that list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - used by the freeze
+     - left
+   * - ``dsv_slice``, each copy
+     - RELEASE_FIGURE
+     - RELEASE_FIGURE
+     - none
+     - RELEASE_FIGURE
+   * - ``dsv_top``
+     - RELEASE_FIGURE
+     - RELEASE_FIGURE
+     - RELEASE_FIGURE
+     - RELEASE_FIGURE
+
+On the trial build the slice held 20 clusters (300 cells) and the top 54
+(810 cells), and the freeze used 37 to 39 of the top's. It took ``AND2``,
+``AND3``, ``INV``, ``NAND2``, ``AO22``, ``OR2`` and ``BUF`` cells and one
+``SDFH`` flop, and no ``NOR2``, ``NOR3`` or ``XOR2``. Its gates came from the
+clusters nearest the event registers and the APB bridge, so those clusters
+are short of the kinds it used. A change in the slice alters all four copies.
 
 Neighbours
 ==========

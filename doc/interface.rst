@@ -316,7 +316,15 @@ and ignore writes.
        base design it reads 0 and ignores writes. In the metal ECO design
        every write loads it, and while it is 1 the counters hold their
        values and drop the events (specification, Counter freeze (metal
-       ECO)).
+       ECO)). A write of 1 clears freeze, so a driver that keeps the
+       counters frozen invalidates with a write of 3. Software tells the
+       designs apart by writing 2 and reading bit 1, then writes 0, because
+       the metal ECO design is frozen by that test. A freeze write waits for
+       a drain like any CONTROL write, for as long as the misses at the L1
+       take. The cycle of an event in the freeze
+       rules is the cycle at the top's event register, which a slice's
+       events (counters 2, 3, 4 and 7) reach one cycle after the slice's
+       stage 3.
    * - 0x204
      - STATUS
      - RO

@@ -87,8 +87,8 @@ shift, with both clocks at 10 ns. In shift the reset pins pass the
 synchronizers to the registers and are timed against the shift clock like
 the other inputs, ``core_rst_n`` arriving within 10% of the period after the
 clock edge and ``apb_rst_n`` within 1%. Chains 0 to 15 run on ``core_clk`` and hold
-RELEASE_FIGURE flops each, RELEASE_FIGURE of a slice's and then
-RELEASE_FIGURE of the top's, spare flops included. Chain 16 runs on
+1,756 or 1,757 flops each, 1,237 of a slice's and then 519 or 520 of the
+top's, spare flops included (run r136). Chain 16 runs on
 ``apb_clk`` and holds 78 flops, since no spare flop is on ``apb_clk``. Every
 flop inverts along a chain, so a chain of odd length returns its input
 inverted after its length in clocks.
@@ -248,15 +248,15 @@ of each kind used and placed, so the next change starts from that list.
      - used by the freeze
      - left
    * - ``dsv_slice``, each copy
-     - RELEASE_FIGURE
-     - RELEASE_FIGURE
+     - 20
+     - 300
      - none
-     - RELEASE_FIGURE
+     - 300
    * - ``dsv_top``
-     - RELEASE_FIGURE
-     - RELEASE_FIGURE
-     - RELEASE_FIGURE
-     - RELEASE_FIGURE
+     - 54
+     - 810
+     - 39 (trial run r134)
+     - 771
 
 On the trial build the slice held 20 clusters (300 cells) and the top 54
 (810 cells), and the freeze used 37 to 39 of the top's. It took ``AND2``,

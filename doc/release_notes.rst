@@ -28,6 +28,11 @@ its release commit on eight threads, and stays buildable from that commit.
      - 0b21a54
      - r124 to r127
      - Runs r114 to r123: area and power recovery at the top
+   * - 1.3
+     - 9a24ea5
+     - 0b21a54 (base); ``eco/`` patches for the metal ECO
+     - r135 to r139
+     - Runs r128 to r139: spare cells and the metal-only freeze ECO
 
 Release 1.0
 ===========
@@ -300,3 +305,26 @@ the top's cells are repeaters on the wires between the band and the slices'
 pins, whose lengths the floorplan fixes. The sign-off command's release bars
 (``--release``) were not run, because these items and the global-route
 overflow are pending.
+
+Release 1.3
+===========
+
+Release 1.3 was made from commit 9a24ea5. The base design's RTL is still
+release 1.1's (0b21a54), and no file of ``tb/`` changed. ``make signoff``
+took RELEASE_MINUTES minutes on eight threads from a clean checkout, and
+``make handoff`` took HANDOFF_MINUTES minutes after it.
+
+Both levels carry spare cells: clusters of 15 LVT cells and a tie cell on a
+24 um grid, placed after global placement and chained with the other flops.
+The slice holds 300 spare cells (1.53% of its cells), the top
+810 (2.41%). The kit update's ECO was taken again on the new base
+by the same scripts and holds every spare as it is.
+
+The counter freeze, bit 1 of CONTROL, is a metal-only ECO at the top, the
+new level ``dsv_top_metal_eco``. It starts from the kit update's ECO
+database of the top, uses 39 spare cells and routes 88 nets
+again, and adds, removes and moves no cell. Its RTL, testbench and model
+changes are the patches in ``eco/``, and sign-off proves the layout equal to
+the patched RTL's synthesis.
+
+

@@ -1239,15 +1239,15 @@ layout.
      - Share of the level's cells
      - Farthest cell from a cluster
    * - ``dsv_slice``
-     - SLICE_CLUSTERS
-     - SLICE_SPARES
-     - SLICE_SHARE
-     - SLICE_REACH
+     - 20
+     - 300
+     - 1.53% of 19,555 (run r135)
+     - 23.8 um
    * - ``dsv_top``
-     - TOP_CLUSTERS
-     - TOP_SPARES
-     - TOP_SHARE
-     - TOP_REACH
+     - 54
+     - 810
+     - 2.41% of 33,651 (run r136)
+     - 44.7 um in r136, 36.5 um with firm spares (r140)
 
 The spares count among the placed cells, and the cell and area figures are
 given with and without them. The kit update's ECO holds every spare as it

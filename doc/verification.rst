@@ -506,53 +506,53 @@ run.
    * - frozen
      - base layers (every cell and fill cell in its place), pins, pin order
        and outline as in the kit-update ECO's DEF
-     - passed
-     - RELEASE_FIGURE
+     - passed (r132)
+     - passed (r139)
    * - equiv
      - the final netlist, register by register, against the synthesis of the
        patched RTL, with ``scan_en`` and ``scan_mode`` at 0
-     - passed
-     - RELEASE_FIGURE
+     - passed (r132)
+     - passed (r139)
    * - structure, placement
      - the netlist's structure and a legal placement
-     - passed
-     - RELEASE_FIGURE
+     - passed (r132)
+     - passed (r139)
    * - design, bench, coverage, mutants
      - the patched copy and its twelve runs
      - passed, lines 99.8%, branches 99.6%, 29 of 30 mutants caught (20 of
-       20 in control logic)
-     - RELEASE_FIGURE
+       20 in control logic), also in CI
+     - passed (r139)
    * - rtl, gatesim
      - the final netlist against the patched RTL, and the patched bench on
        the synthesized and final netlists
-     - no trial result
-     - RELEASE_FIGURE
+     - rtl passed (r132); gatesim not run
+     - passed (r139)
    * - slack
      - every mode and corner on the kit update's extraction
-     - +28.5 ps setup, +9.5 ps hold (the slack check alone)
-     - RELEASE_FIGURE
+     - +28.5 ps setup, +9.5 ps hold (r134, the slack check alone)
+     - passed (r139)
    * - crossings, electrical, DRC, LVS, antenna, grid, IR and the rest
      - the level's crossings, electrical rules and physical checks
-     - no trial result
-     - RELEASE_FIGURE
+     - routing passed (r132); electrical passed (r131); the rest not run
+     - passed (r139)
    * - ``make scan-shift-metal-eco``
      - every chain of the metal ECO netlist, with the ECO slice, traced and
        shifted
-     - no trial result
-     - RELEASE_FIGURE
+     - passed (r132)
+     - passed (r139)
    * - ``make reset-x-metal-eco``
      - the four-state reset simulation on the patched RTL
-     - no trial result
-     - RELEASE_FIGURE
+     - passed (r132)
+     - passed (r139)
    * - ``make flat-timing-metal-eco``
      - flat timing of the metal ECO top with the ECO slice
      - +11.2 ps setup at the top, +19.4 ps across the slice boundary,
-       +28.3 ps in the slice, +10.4 ps hold
-     - RELEASE_FIGURE
+       +28.3 ps in the slice, +10.4 ps hold (r134)
+     - passed (r139)
    * - ``make targets-metal-eco``
      - the metal ECO's targets, listed below
      - no trial result
-     - RELEASE_FIGURE
+     - passed (r139)
 
 The surviving mutant on the patched copy is the one listed above as a
 D32F_S8X24 tile's key formed without the doubled tile offset, drawn there as

@@ -1,7 +1,9 @@
 # spare cells for metal-only changes, in clusters on a square grid over the rows. A cluster goes to
 # the free spot nearest its square's centre, so that no cell of the design is further from one than
-# the reach. Inputs are tied low and outputs stay open. The flop is a scan flop on the core clock, so
-# the chains and the clock tree take it in. The gates are kept from sizing and removal.
+# the reach, and its gates are placed firm there: legalization once moved the clusters of the top's
+# narrow column channel up to 48 um into the band. The flop stays movable, since repair may size it.
+# Inputs are tied low and outputs stay open. The flop is a scan flop on the core clock, so the chains
+# and the clock tree take it in. The gates are kept from sizing and removal.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,6 +55,15 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+# cells already fixed, such as the taps, by the row they stand in
+set fixed [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" || [$inst getPlacementStatus] eq "LOCKED"
+      || ([$inst isFixed] && ![[$inst getMaster] isBlock])} {
+    set box [$inst getBBox]
+    dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
@@ -91,7 +102,8 @@ set row_width [expr {$width / 2 + $site * 4}]
 
 # a spot is free when both rows span it and nothing overlaps it
 proc free_spot {x y} {
-  upvar rows rows obstacles obstacles row_width row_width row_height row_height row_origin row_origin
+  upvar rows rows obstacles obstacles row_width row_width row_height row_height row_origin row_origin \
+    fixed fixed
   set y_lo [expr {$row_origin + (($y - $row_origin) / $row_height) * $row_height}]
   set y_hi [expr {$y_lo + $row_height}]
   set x_lo [expr {$x - $row_width / 2}]
@@ -103,6 +115,15 @@ proc free_spot {x y} {
   set upper [row_span $rows $y_hi $x_lo $x_hi]
   if {$lower eq {} || $upper eq {}} {
     return {}
+  }
+  foreach row_y [list $y_lo $y_hi] {
+    if {![dict exists $fixed $row_y]} continue
+    foreach span [dict get $fixed $row_y] {
+      lassign $span a b
+      if {$x_lo < $b && $a < $x_hi} {
+        return {}
+      }
+    }
   }
   return [list $lower $upper $x_lo]
 }
@@ -203,7 +224,7 @@ for {set column 0} {$column < $columns} {incr column} {
       set x [expr {$row_x_lo + (($x - $row_x_lo + $site - 1) / $site) * $site}]
       $inst setOrient $orient
       $inst setLocation $x $y_lo
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus [expr {[string match SDF* [[$inst getMaster] getName]] ? "PLACED" : "FIRM"}]
       lset cursor $which [expr {$x + [[$inst getMaster] getWidth]}]
     }
     lappend centres [list [expr {$x_lo + $row_width / 2}] [lindex $lower 1]]

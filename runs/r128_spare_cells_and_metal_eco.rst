@@ -109,7 +109,7 @@ RTL and flat timing (hold +10.4 ps).
 Release run
 -----------
 
-RELEASE_RUN
+Runs r135 to r139, from 9a24ea5, gave SIGNOFF PASS at all five levels; make signoff exited 2 because the spare reach at the top missed (44.7 um, 121 cells beyond 40 um): legalization had moved the column channel clusters into the band. Run r140 placed the spare gates firm: reach 36.5 um, but the global route overflowed on 2,476 edges (cap 2,222), at the east row channel mouth where cluster spare_07_03 now stays.
 
 Not checked
 -----------

@@ -24,47 +24,67 @@ integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-This is release 1.2 of Bangka-DSV, made from its release commit d74ca58 by
-runs r124 to r127. Its RTL is release 1.1's, frozen at 0b21a54 and
-unchanged. Releases 1.0 (commit cae059a) and 1.1 (commit 0b21a54) each stay
-buildable from their own commit. What changed in each release, and why, is
-in [doc/release_notes.rst](doc/release_notes.rst). Release 1.2 takes back
-area and power at the top: 31,634 cells of its own against 37,371 and
-22.49 mW against 26.25 mW on the workload.
+Release 1.2 (commit d74ca58, runs r124 to r127) is the latest release, and
+releases 1.0 (cae059a) and 1.1 (0b21a54) also stay buildable from their
+commits. What changed in each release is in
+[doc/release_notes.rst](doc/release_notes.rst).
+
+Release 1.3 is in progress: spare cells at both levels, and the counter
+freeze (CONTROL bit 1) taken at the top as a metal-only ECO, the level
+`dsv_top_metal_eco`. Its first release run, from commit 9a24ea5 (runs r135
+to r139), gave SIGNOFF PASS at all five levels, the metal ECO level included
+(r135 to r139), but `make targets` missed the spare reach at the top: legalization had
+moved five clusters of the narrow column channel up to 48 um into the band,
+which left 121 of 32,841 cells up to 44.7 um from a cluster against 40 um. With the
+spare gates placed firm (run r140, in main) the reach is 36.5 um, but the
+top's global route then overflows on 2,476 edges against the cap of 2,222,
+so the release run is to be made again after that is mended. The base design's RTL is still release
+1.1's, and no file of `tb/` changed.
 
 ### Open items
 
-None of these misses a target of the requirements.
-
-- Global-route overflow: the top's global route ends with an overflow
-  total of 1,011 (r125, 2,222 in release 1.1), which the detailed router
-  clears. Its target of 0 is listed in `signoff/pending`, and the design
-  review's case R17 stays open.
-- Cells and area: the top's own cells (31,634 against 30,760), the block's
-  (109,874 against 109,000) and the top's cell area (5,528.6 against
-  5,460 um2) miss release 1.2's targets after three approaches, and stand
-  in `signoff/pending` with what limits them (run record Runs r114 to r123).
+- Release 1.3: the release run and `make handoff` from a commit with firm
+  spare gates, and the figures of the kit-update and metal ECO levels from it.
+- Global-route overflow: the top's global route ends with an overflow total
+  of 850 (r136), which the detailed router clears; the target of 0 is listed
+  in `signoff/pending`, and the design review's case R17 stays open.
+- Cells and area, counted without the spares: the top's own cells (32,841
+  against 30,760), the block's (109,861 against 109,000) and the top's cell
+  area (5,603.9 against 5,460 um2) miss release 1.2's targets, and stand in
+  `signoff/pending` with what limits them.
+- The spare cells' places are not compared between the base and the kit
+  update's ECO database (design review, case V9).
 - Release bars: the sign-off command's `--release` bars were not run,
-  because these items are pending.
+  because items are pending.
 - Estimates: setup and hold of paths that start or end at a bank or metadata
   SRAM, the SRAMs' power and the IR drop rest on the SRAMs' typical-only
   Liberty view (below).
 
 | area | state |
 |---|---|
-| specification, interface, design review | written; R17 open; release 1.2's top changes reviewed (U1 to U5) |
+| specification, interface, design review | written; R17 open; release 1.2's top changes reviewed (U1 to U5); the spare plan and the freeze change reviewed (V1 to V11, V9 open) |
 | reference model | every fill rule and the D24 to FP32 rule, tested on all 2^24 inputs |
 | Murphi models | both pass; thirteen fault variants fail as they should |
-| RTL | frozen at 0b21a54 for releases 1.1 and 1.2, `OUTSTANDING_MISSES` = 12 |
-| testbench | twelve runs, passing in both simulators; coverage and mutants pass at both levels, in CI; a scan-mode reset bench since the release |
-| scan | 4 chains a slice and 17 at the top, stitched by location and laid by clock leaf; every chain traced and shifted before and after the ECO |
+| RTL | frozen at 0b21a54 for releases 1.1 to 1.3, `OUTSTANDING_MISSES` = 12; the counter freeze is a patch in `eco/`, applied to a copy for the metal ECO |
+| testbench | twelve runs, passing in both simulators; coverage and mutants pass at both levels and on the metal ECO's patched copy (freeze test in the patched bench), in CI; a scan-mode reset bench |
+| scan | 4 chains a slice and 17 at the top, stitched by location and laid by clock leaf, spare flops included; every chain traced and shifted on every layout |
 | layout | slice r32, top r125, routed to GDS with no router violation |
 | whole sign-off | SIGNOFF PASS, slice r124, top r125 |
 | kit-update ECO | slice r126 (no change), top r127 (1.82% of its cells), SIGNOFF PASS |
 | project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on both layouts and their ECOs, and each fails on its bad input |
 | hand-off views | GDS, LEF, Liberty, netlist, sign-off extraction, SDC (as written, and resolved for each mode and corner) and pin order of both levels before and after the ECO, and the ECO record, by `make handoff` |
+| spare cells | 20 clusters (300 cells, 1.53%) in the slice and 54 (810 cells, 2.41%) at the top (r135, r136); at the top 121 cells lay beyond the 40 um reach in that run, fixed since (r140) |
+| metal ECO | `dsv_top_metal_eco`: 39 spares connected, 88 nets routed again, no cell added, removed or moved; on a trial layout (r134) sign-off's frozen, equiv, structure, placement and slack checks passed (setup +28.5 ps, hold +9.5 ps), flat timing +11.2 ps; whole sign-off pending with the release run |
 
 ## Targets and results
+
+Release 1.3's first release run (commit 9a24ea5) gave, for the levels with
+spare cells: the slice setup +36.3 ps and hold +11.5 ps (r135), the top setup
++36.9 ps and hold +8.9 ps (r136), flat setup +36.0 ps inside a slice, +34.4 ps
+across the boundary and +55.6 ps inside the top with flat hold +9.8 ps, the
+top's own power 22.61 mW (150.71 less 4 x 32.02), and a global-route overflow
+of 850. Every target of release 1.2 held there but the open ones listed above,
+and the spare reach at the top missed. The table below is release 1.2's.
 
 The figures are those of release 1.2's run from commit d74ca58 (runs r124 to
 r127). The slice's layout is that of run r32, rebuilt byte for byte by every

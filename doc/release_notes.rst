@@ -311,8 +311,8 @@ Release 1.3
 
 Release 1.3 was made from commit 9a24ea5. The base design's RTL is still
 release 1.1's (0b21a54), and no file of ``tb/`` changed. ``make signoff``
-took RELEASE_MINUTES minutes on eight threads from a clean checkout, and
-``make handoff`` took HANDOFF_MINUTES minutes after it.
+gave SIGNOFF PASS at all five levels (runs r135 to r139) but exited 2, because the targets missed the spare reach at the top.
+
 
 Both levels carry spare cells: clusters of 15 LVT cells and a tie cell on a
 24 um grid, placed after global placement and chained with the other flops.

@@ -178,6 +178,7 @@ module dsv_top_tb;
   longint l1_ready_floor;
   bit l1_random_order;
   bit [7:0] l1_bogus_ids [$];
+  bit [7:0] l1_last_id [4];
   int l1_bogus_sent;
   int l1_requests;
   int l1_in_flight;
@@ -474,6 +475,7 @@ module dsv_top_tb;
                          fill.id, fill.address, fill.count));
         end
         l1_slice_outstanding[fill.id[5:4]]++;
+        l1_last_id[fill.id[5:4]] = fill.id;
         l1_slice_requests[fill.id[5:4]]++;
         l1_slice_last_request[fill.id[5:4]] = cycle;
         if (l1_slice_outstanding[fill.id[5:4]] > l1_slice_max[fill.id[5:4]]) begin
@@ -1705,6 +1707,43 @@ module dsv_top_tb;
       wait_idle();
       if (l1_bogus_ids.size() != 0) fail("bogus beats never sent");
       check_counters("credits");
+
+      // a beat on a free id at each offset around the refill request that takes that id next: it is
+      // dropped and counted, and the fill is built from its own beats alone
+      configure_l1(8, 8, 2, 2, 0, 1'b0);
+      for (int round = 0; round < 2; round++) begin
+        int f;
+        f = (round == 0) ? 3 : 0;
+        for (int delay = 0; delay < 24; delay++) begin
+          bit [23:0] tile;
+          tile = fresh_tile(0, 4096, surface[f]);
+          used_tile[tile + 24'd1] = 1'b1;
+          set_mode(surface[f], tile, 3, 1'b0);
+          set_mode(surface[f], tile + 24'd1, 3, 1'b0);
+
+          // the odd neighbour loads the metadata word, so the fetch follows the miss by a set time
+          void'(queue_request(2 * f, tile + 24'd1, any_quad(), 4'hf));
+          wait_idle();
+          void'(queue_request(2 * f + model::random_range(0, 1), tile, any_quad(), 4'hf));
+          wait_cycles(delay);
+          l1_bogus_ids.push_back(l1_last_id[0]);
+          wait_idle();
+          while (l1_bogus_ids.size() > 0) @(posedge core_clk);
+        end
+      end
+
+      // the same around metadata fetches, on tiles whose metadata word is not loaded
+      for (int delay = 0; delay < 30; delay++) begin
+        bit [23:0] tile;
+        tile = fresh_tile(0, 4096, surface[0]);
+        set_mode(surface[0], tile, 3, 1'b0);
+        void'(queue_request(0, tile, any_quad(), 4'hf));
+        wait_cycles(delay);
+        l1_bogus_ids.push_back(META_ID);
+        wait_idle();
+        while (l1_bogus_ids.size() > 0) @(posedge core_clk);
+      end
+      check_counters("stray ids");
     endtask
 
     // a short core reset that falls a set time after an apb edge

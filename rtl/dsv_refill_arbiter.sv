@@ -386,11 +386,21 @@ module dsv_refill_arbiter
     beat_data_q <= rfr_data;
   end
 
+  // the id table is set on the edge that launches a request and read a cycle after a beat is sampled,
+  // so it leads the port by two edges. A beat sampled on the launch edge or on the transfer edge, whose
+  // id equals the one being launched or the one on the port, is marked early and is not outstanding
+  logic beat_early_q;
+
+  always_ff @(posedge core_clk) begin
+    beat_early_q <= (credit_use & (rfr_id == request_word[RFQ_ID_LSB +: 8]))
+                  | (rfq_valid & (rfr_id == rfq_data[RFQ_ID_LSB +: 8]));
+  end
+
   assign beat_slice = beat_id_q[5:4];
   assign beat_entry = beat_id_q[ENTRY_BITS-1:0];
   assign tile_id = (beat_id_q[7:6] == 2'b00) & ({4'b0, beat_id_q[3:0]} < 8'(OUTSTANDING_MISSES));
-  assign tile_beat = beat_valid_q & tile_id & outstanding[beat_slice][beat_entry];
-  assign meta_id_beat = beat_valid_q & (beat_id_q == META_ID) & meta_outstanding;
+  assign tile_beat = beat_valid_q & ~beat_early_q & tile_id & outstanding[beat_slice][beat_entry];
+  assign meta_id_beat = beat_valid_q & ~beat_early_q & (beat_id_q == META_ID) & meta_outstanding;
   assign beat_index = received[beat_slice][beat_entry];
   assign beat_dropped = beat_valid_q & ~tile_beat & ~meta_id_beat;
 

@@ -62,22 +62,24 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata* apb_pready apb_p
 
 # resets, each on the clock of its own domain. scan_mode holds the synchronizers' asynchronous clear high,
 # so the pins reach no asynchronous pin here. Through the open bypass they reach data inputs and the
-# slices' reset, which are timed for setup and hold like those of any other input. The core reset arrives
-# as the scan enable does, at 10% of the period. The APB reset's paths into the core domain take the bound
-# between the clocks below, which also counts its input delay, so it arrives at 1% of the period
+# slices' reset, which are timed for setup and hold like those of any other input, the APB reset's paths
+# into the core domain included. Both arrive as the scan enable does, at 10% of the period
 set_input_delay {*}$core_outside -max 1000 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$apb_outside -max 100 [get_ports apb_rst_n]
+set_input_delay {*}$apb_outside -max 1000 [get_ports apb_rst_n]
 set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
 
 # apb to core: the bridge's request level enters a two-flop synchronizer, and the held write, address
 # and data words are read by the core only after that synchronizer has seen the request, so they are
-# bounded to one core period and have no hold relation between the clocks
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# bounded to one core period and have no hold relation between the clocks. The bound starts at the APB
+# domain's registers alone, so that paths from the ports keep their setup and hold checks
+set apb_registers [all_registers -clock apb_clk]
+set_max_delay 1000 -ignore_clock_latency -from $apb_registers -to [get_clocks core_clk]
+set_false_path -hold -from $apb_registers -to [get_clocks core_clk]
 
 # core to apb: the acknowledge enters a two-flop synchronizer, and the held read word and error bit
 # are read by the APB side only after that synchronizer has seen the acknowledge, so they are bounded
 # the same way
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set core_registers [all_registers -clock core_clk]
+set_max_delay 1000 -ignore_clock_latency -from $core_registers -to [get_clocks apb_clk]
+set_false_path -hold -from $core_registers -to [get_clocks apb_clk]

@@ -103,6 +103,30 @@ foreach name $::env(RESET_PORTS) {
     fail "$name reaches $strays endpoints that are no asynchronous clear"
   }
 
+  # where the pin passes the bypass, every data pin that it reaches keeps its hold check
+  if {!$clear_only} {
+    set held {}
+    foreach end [find_timing_paths -from $port -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+      dict set held [get_full_name [$end pin]] [$end slack]
+    }
+    set unheld 0
+    foreach {pin slack} $ends {
+      if {[dict exists $clear_pins $pin] || [get_ports -quiet $pin] ne ""} continue
+      if {![dict exists $held $pin]} {
+        incr unheld
+        if {$unheld <= 10} {
+          fail "$name to $pin: no hold check"
+        }
+      } elseif {[dict get $held $pin] < 0} {
+        fail "$name to $pin: hold slack [slack_text [dict get $held $pin]]"
+      }
+    }
+    puts "  hold checks: [dict size $held] endpoints, $unheld data or macro pins without one"
+    if {$unheld > 10} {
+      fail "$name reaches [expr {$unheld - 10}] more data or macro pins without a hold check"
+    }
+  }
+
   if {[llength $bypass_pins] > 0} {
     set through [find_timing_paths -from $port -through $bypass_pins -path_delay max -unconstrained \
       -group_path_count 100000 -endpoint_path_count 1]

@@ -62,8 +62,7 @@ name = "scan_*"
 input_pct = [0, 10]
 output_pct = [0, 40]
 
-# in shift mode the reset pins pass the synchronizers' bypass and are timed like other inputs; the APB
-# reset's paths into the core domain share the one-period bound between the clocks with its input delay
+# in shift mode the reset pins pass the synchronizers' bypass and are timed like other inputs
 [[timing.port]]
 name = "core_rst_n"
 modes = ["shift"]
@@ -72,7 +71,7 @@ input_pct = [0, 10]
 [[timing.port]]
 name = "apb_rst_n"
 modes = ["shift"]
-input_pct = [0, 1]
+input_pct = [0, 10]
 
 [[mode]]
 name = "func"

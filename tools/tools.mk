@@ -627,13 +627,13 @@ flat-timing-fault:
 # paths from the reset pins of the top in each mode at the slow corner, one session a mode, on the
 # synthesized netlist unless RESET_PATHS_NETLIST names another (a routed one with RESET_PATHS_SPEF); the
 # functional mode passes only when every path ends at a synchronizer's asynchronous clear and none passes
-# a bypass cell
+# a bypass cell, and the shift mode only when every data pin that a reset pin reaches keeps its hold check
 RESET_PATHS = $(BUILD)/reset_paths
 RESET_PATHS_NETLIST ?= $(TOP_SYNTH)/dsv_top.v
 RESET_PATHS_SPEF ?=
 reset_paths = RESET_LIBS="$(dsv_ss_libs) $(TOP_MACRO_LIBS)" RESET_NETLIST=$(1) RESET_SPEF=$(RESET_PATHS_SPEF) RESET_TOP=dsv_top \
   RESET_PORTS="core_rst_n apb_rst_n" RESET_MODE=$(2) RESET_EXPECT=$(3) RESET_REPORT=$(4).paths \
-  RESET_SDC="$(PROJECT_ROOT)/constraints/dsv_top.$(2).sdc $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc" \
+  RESET_SDC="$(if $(5),$(5),$(PROJECT_ROOT)/constraints/dsv_top.$(2).sdc) $(PROJECT_ROOT)/constraints/dsv_top.scan.sdc" \
   $(LAYPNR) -threads 4 -exit $(PROJECT_ROOT)/flow/reset_paths.tcl > $(4).log 2>&1
 
 .PHONY: reset-paths reset-paths-fault
@@ -652,11 +652,23 @@ $(RESET_PATHS)/fault/dsv_top.v: $(RESET_PATHS_NETLIST)
 	  /\);/ { mux = 0 } { print } END { if (tied == 0) exit 1 }' $< > $@.new
 	mv $@.new $@
 
-reset-paths-fault: $(RESET_PATHS)/fault/dsv_top.v
+# the shift constraints with the hold check taken off every path from the APB clock into the core clock,
+# the APB reset's paths through the bypass included
+$(RESET_PATHS)/fault/dsv_top.shift.sdc: $(PROJECT_ROOT)/constraints/dsv_top.shift.sdc
+	mkdir -p $(@D)
+	cat $< > $@.new
+	echo 'set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]' >> $@.new
+	mv $@.new $@
+
+reset-paths-fault: $(RESET_PATHS)/fault/dsv_top.v $(RESET_PATHS)/fault/dsv_top.shift.sdc $(RESET_PATHS_NETLIST)
 	if $(call reset_paths,$<,func,clear_only,$(RESET_PATHS)/fault/func); then \
 	  echo "reset-paths-fault: the tied bypass passed, but must fail"; exit 1; fi
 	grep -E "^FAIL: .*(passes the bypass|no asynchronous clear)" $(RESET_PATHS)/fault/func.log
 	@echo "reset-paths-fault: the tied bypass failed the functional check, as it must"
+	if $(call reset_paths,$(RESET_PATHS_NETLIST),shift,any,$(RESET_PATHS)/fault/shift,$(RESET_PATHS)/fault/dsv_top.shift.sdc); then \
+	  echo "reset-paths-fault: the shift mode without the APB reset's hold check passed, but must fail"; exit 1; fi
+	grep -E "^FAIL: apb_rst_n .*no hold check" $(RESET_PATHS)/fault/shift.log
+	@echo "reset-paths-fault: the shift mode without the APB reset's hold check failed, as it must"
 
 # tool-neutral names for the main Makefile
 .PHONY: equivalence-slice

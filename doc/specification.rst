@@ -1209,12 +1209,11 @@ the core. Each grid square takes one cluster at the free spot nearest its
 centre, tried in steps of 1.5 um up to 12 um each way, in two rows and clear
 of the macros by 2 um. A square with no free spot takes none, so a square
 over a slice or an SRAM gives its cluster to a channel beside it if one lies
-in reach. No cluster goes where four macros lie within 24 um, which is where
-two channels cross: their trunk repeaters crowd the global route there, and a
-first placement with clusters at the crossing of the top's channels
-overflowed on 3,128 gcell edges against 739 without them. Clusters can sit in
-the slice's channels between the banks. Detailed placement then legalizes the
-clusters with the rest.
+in reach. No cluster goes where four macros lie within 24 um in the slice or
+30 um at the top, which is where two channels cross and their trunk
+repeaters crowd the global route. The gates are placed firm, and the
+clusters' flops are legalized with the rest. Clusters can sit in the slice's
+channels between the banks.
 
 The grid follows from the wire that a fix can afford. A spare gate put into
 a path adds its own delay and two wires, from the driver to the cluster and

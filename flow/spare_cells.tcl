@@ -129,8 +129,8 @@ proc free_spot {x y} {
 }
 
 # where two channels cross, their trunk repeaters crowd the global route, so no cluster goes where
-# four macros lie within twice the channel gap
-set gap [expr {round($::env(DSV_SPARE_CHANNEL) * $dbu)}]
+# four macros lie within the crossing radius
+set crossing [expr {round($::env(DSV_SPARE_CROSSING) * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -183,7 +183,7 @@ for {set column 0} {$column < $columns} {incr column} {
     }
     if {$spot eq {}} continue
     lassign $spot lower upper x_lo
-    if {[macros_near $macros [expr {$x_lo + $row_width / 2}] [lindex $lower 1] [expr {2 * $gap}]] >= 4} continue
+    if {[macros_near $macros [expr {$x_lo + $row_width / 2}] [lindex $lower 1] $crossing] >= 4} continue
     set name [format "%s_%02d_%02d" $prefix $column $line]
 
     # tie cell and members, alternating between the two rows

@@ -55,7 +55,7 @@ export DSV_SPARE_CELLS
 export DSV_SPARE_PITCH = 24
 export DSV_SPARE_REACH = 40
 export DSV_SPARE_HALO = 2
-export DSV_SPARE_CHANNEL = 12
+export DSV_SPARE_CROSSING = 24
 export DSV_SPARE_CLOCK = core_clk
 
 # clock tree: LVT buffers and a bound on skew, since the tree builder otherwise spends skew on

@@ -67,7 +67,9 @@ export DSV_SPARE_CELLS
 export DSV_SPARE_PITCH = 24
 export DSV_SPARE_REACH = 40
 export DSV_SPARE_HALO = 2
-export DSV_SPARE_CHANNEL = 12
+# no cluster at the channels' crossing: one 27 um east of it, in the mouth of the east row channel, held
+# the global route's overflow at 2,476 edges once the gates were placed firm (run r140)
+export DSV_SPARE_CROSSING = 30
 export DSV_SPARE_CLOCK = core_clk
 
 # clock tree: LVT buffers and a bound on skew; the slices' clock pins stay sinks of the tree, which

@@ -85,8 +85,8 @@ it.
 For test, ``scan_en`` and ``scan_mode`` are 0 in functional use and 1 in
 shift, with both clocks at 10 ns. In shift the reset pins pass the
 synchronizers to the registers and are timed against the shift clock like
-the other inputs, ``core_rst_n`` arriving within 10% of the period after the
-clock edge and ``apb_rst_n`` within 1%. Chains 0 to 15 run on ``core_clk`` and hold
+the other inputs, each arriving within 10% of the period after the edge of
+its own domain's clock. Chains 0 to 15 run on ``core_clk`` and hold
 1,756 or 1,757 flops each, 1,237 of a slice's and then 519 or 520 of the
 top's, spare flops included (run r136). Chain 16 runs on
 ``apb_clk`` and holds 78 flops, since no spare flop is on ``apb_clk``. Every

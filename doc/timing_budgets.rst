@@ -27,13 +27,13 @@ Common terms
    * - derate on the SRAMs, which have a typical view only
      - 0.90 early, 1.10 late
    * - bound on each crossing
-     - ``set_max_delay 1000 -ignore_clock_latency`` and no hold check
+     - ``set_max_delay 1000 -ignore_clock_latency`` and no hold check, from
+       the registers of the launching domain in shift mode
    * - reset inputs in functional mode
      - the same bound to the synchronizers' asynchronous clear, and no hold
        check
    * - reset inputs in shift mode
-     - input delay of 10% of the period at ``core_rst_n`` and 1% at
-       ``apb_rst_n``, setup and hold checked
+     - input delay of 10% of the period, setup and hold checked
 
 SRAMs with a typical view only
 ------------------------------
@@ -184,17 +184,20 @@ In shift mode ``scan_mode`` is 1, which holds the synchronizers' clear high,
 so no path from a reset pin ends at an asynchronous pin. Through the open
 bypass the pins reach the data inputs of the registers that they reset and
 the slices' ``core_rst_n``. These paths are timed against the shift clock
-like those of any other input, for setup and hold. ``core_rst_n`` arrives at
-10% of the period, as ``scan_en`` does. The APB reset's paths into the core
-domain, through ``u_apb_reset_core``, take the one-period bound between the
-clocks, which also counts the pin's input delay, so ``apb_rst_n`` arrives at
-1% of the period.
+like those of any other input, for setup and hold. Both pins arrive at 10%
+of the period, as ``scan_en`` does, each on the clock of its own domain. The
+APB reset's paths into the core domain, through ``u_apb_reset_core``, are
+timed the same way against ``core_clk``, because the shift mode's bound
+between the clocks starts at the launching domain's registers and covers no
+port.
 
 ``make reset-paths`` lists the end points and slack that the timer sees from
 each reset pin on the synthesized top in both modes. It fails when a
 functional path ends anywhere but at an asynchronous clear or passes a bypass
-cell, and ``make reset-paths-fault`` shows that it does so on a netlist whose
-bypass selects are tied to 1.
+cell, and when a data or macro pin that a reset pin reaches in shift mode has
+no hold check. ``make reset-paths-fault`` shows that it fails on a netlist
+whose bypass selects are tied to 1, and on shift constraints that take the
+hold check off the paths from ``apb_clk`` into ``core_clk``.
 
 Margins in the layout
 ---------------------

@@ -129,7 +129,7 @@ proc free_spot {x y} {
 }
 
 # where two channels cross, their trunk repeaters crowd the global route, so no cluster goes where
-# four macros lie within the crossing radius
+# four macros lie within the crossing radius; a square there takes its nearest spot outside it
 set crossing [expr {round($::env(DSV_SPARE_CROSSING) * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
@@ -179,11 +179,14 @@ for {set column 0} {$column < $columns} {incr column} {
     foreach offset $offsets {
       lassign $offset distance dx dy
       set spot [free_spot [expr {$x_centre + $dx}] [expr {$y_centre + $dy}]]
-      if {$spot ne {}} break
+      if {$spot ne {}} {
+        lassign $spot lower upper x_lo
+        if {[macros_near $macros [expr {$x_lo + $row_width / 2}] [lindex $lower 1] $crossing] < 4} break
+        set spot {}
+      }
     }
     if {$spot eq {}} continue
     lassign $spot lower upper x_lo
-    if {[macros_near $macros [expr {$x_lo + $row_width / 2}] [lindex $lower 1] $crossing] >= 4} continue
     set name [format "%s_%02d_%02d" $prefix $column $line]
 
     # tie cell and members, alternating between the two rows

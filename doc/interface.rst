@@ -423,8 +423,9 @@ Where requests meet
        holds also when they come through the depth and stencil views of one
        surface, because both planes are filled together.
    * - one address through two tile indices (two views with different bases)
-     - The tiles are cached separately, in the slices their tile indices
-       select, with one fetch each.
+     - Tile indices that select one slice share one slot and one fetch,
+       because the key is the address. Tile indices in different slices are
+       cached separately, with one fetch each.
    * - a hit on a pending tile
      - The request joins the pending miss and returns after the fill has
        completed. If the fill completes in the cycle of the join, the

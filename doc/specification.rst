@@ -650,9 +650,9 @@ Resets
 ======
 
 ``core_rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously and
-released through ``dsv_reset_sync``. There are four synchronizers: the core
-reset into ``core_clk`` and into ``apb_clk``, and the APB reset into
-``apb_clk`` and into ``core_clk``. Each has two outputs.
+released through ``dsv_reset_sync``. There are three synchronizers: the core
+reset into ``core_clk``, and the APB reset into ``apb_clk`` and into
+``core_clk``. Each has two outputs.
 
 .. list-table:: Reset synchronizer outputs
    :header-rows: 1

@@ -230,7 +230,9 @@ pulse when the request leaves the L1's request queue. Since that is well
 before the beats return, up to 48 tile fills and one metadata fetch can be
 outstanding at once. Beat k of a request holds the 32 bytes at byte address
 (beat address + k) x 32. Every outstanding id is distinct, and an id is
-reused only after the last beat of its request.
+reused only after the last beat of its request. An id is outstanding from the
+edge after the one that transfers its request until its last beat, so a beat
+sampled on or before the transfer edge is not outstanding.
 
 Registers
 =========
@@ -329,7 +331,9 @@ and ignore writes.
      - STATUS
      - RO
      - 
-     - [0] idle, [1] drain in progress
+     - [0] idle, [1] drain in progress, 1 from the completion of a COMMIT or
+       of a CONTROL write with bit 0 set until that drain has acted or a
+       core reset has dropped it
    * - 0x300 + 4 i
      - COUNTER(i), i = 0 to 7
      - RO
@@ -374,8 +378,10 @@ An APB write that starts a drain (COMMIT, CONTROL with bit 0 set) completes
 once the action is latched, not after the drain. While a drain is in
 progress, writes to the staging registers, COMMIT and CONTROL wait with
 ``apb_pready`` low until the drain has acted, and every other access
-completes as usual. The number of wait states of a transfer is not fixed,
-because the request and acknowledge each cross two synchronizers.
+completes as usual. At the nominal clocks a transfer has exactly four wait
+states unless it waits for a drain, for the clear after an APB reset or for
+the end of an APB reset. At other clock ratios the number differs, because
+the request and acknowledge each cross two synchronizers.
 
 APB transfers and core reset
 ----------------------------
@@ -456,7 +462,8 @@ Where requests meet
        invalidate. Software must invalidate after such a change. Without it a
        request returns old or new values depending on whether its tile was
        cached, and which tiles are cached is not specified.
-   * - two views of one surface with different clear values or formats
+   * - two views of one surface with different formats, metadata bases or
+       clear values
      - Not allowed. A tile holds the values of whichever view missed on it
        first.
    * - surface memory or metadata changed while tiles are cached
@@ -519,16 +526,14 @@ What each reset clears is listed in the Bangka-DSV specification, section
 Resets. A core reset keeps the descriptors and staging registers, and an APB
 reset keeps the caches and counters.
 
-After a core reset, ``req_ready`` rises a few cycles after the release, once
-the synchronized reset has ended and no APB reset holds the port. A request in
-the first cycle that ``req_ready`` is high is accepted and handled like any
-other. It misses, because the tags and metadata valid bits are clear, and the
-block has all 8 refill credits. The reset ends in the core domain on the
-fourth ``core_clk`` edge after ``core_rst_n`` rises. A beat sampled on a later
-edge is dropped and counted in counter 6, since no id is outstanding, and one
-sampled earlier is dropped without being counted. An APB transfer after the
-APB side has seen the release completes normally, and the bridge never
-replays a transfer from before the reset.
+After a core reset, ``req_ready`` rises on the fifth ``core_clk`` edge after
+``core_rst_n`` rises, unless an APB reset or its clear holds the port. A
+request in the first cycle that ``req_ready`` is high is accepted and handled
+like any other. It misses, because the tags and metadata valid bits are
+clear, and the block has all 8 refill credits. The reset ends in the core
+domain on the fourth ``core_clk`` edge after ``core_rst_n`` rises. A beat
+sampled on a later edge is dropped and counted in counter 6, since no id is
+outstanding, and one sampled earlier is dropped without being counted.
 
 The sampler keeps running through an APB reset alone, so ``req_ready`` is
 driven from the APB reset's fully synchronous version in ``core_clk``. It is
@@ -536,7 +541,11 @@ low from the third ``core_clk`` edge after ``apb_rst_n`` falls. A request
 accepted before then is served with the descriptor that was in effect,
 because the descriptors are cleared only after the drain.
 
-After an APB reset, the first APB transfer waits until the core has drained
+The APB reset ends in the APB domain on the fourth ``apb_clk`` edge after
+``apb_rst_n`` rises. A transfer may start on any edge after ``apb_rst_n``
+rises. One whose access phase begins earlier is held with ``apb_pready`` low
+until then, and then completes normally. The bridge never replays a transfer
+from before the reset. The first APB transfer waits until the core has drained
 and cleared the descriptors, then takes effect, so a write in the first cycle
 after release is never lost to the clear. ``req_ready`` rises once the clear is
 done and the synchronized reset has ended. A request accepted then uses the
@@ -572,6 +581,6 @@ D32F_S8X24 beats and relies on the order and no-interleave rules. It asserts
 that the register is empty at each even beat of such a fill, so a simulation
 with an L1 that breaks the rule stops there.
 
-Software must give every view of one surface the same format and clear
-values, and invalidate after changing them or the surface's memory or
-metadata.
+Software must give every view of one surface the same format, metadata base
+and clear values, and invalidate after changing them or the surface's memory
+or metadata.

@@ -537,9 +537,10 @@ follows.
        message (entry, view, tile) goes to the top.
 
 The victim is a slot that is neither pending nor named by a queued or
-replaying request. The replacement state is a not-recently-used bit per slot
+replaying request. A slot that is neither valid nor pending is taken before
+any valid slot. The replacement state is a not-recently-used bit per slot
 or a round-robin pointer, the designers' choice, and the reference model
-accepts any slot that the rule allows.
+accepts any slot that is neither pending nor named.
 
 In a cycle with an allocation the lookup register is not loaded, and the
 buffer head is compared again in the next cycle against the new key. Two
@@ -585,8 +586,9 @@ always reaches the slice before the first beat of its entry.
 The metadata group address is G = (``meta_base`` + (tile >> 1)) >> 2, 30 bits,
 eight entries per group. The index is G[7:0] and the tag G[29:8]. A miss
 fetches one beat at beat address G >> 3 with id 0x80 and takes 32-bit word
-G[2:0] of it. The victim way is an invalid one, else the way named by a
-round-robin bit.
+G[2:0] of it. The victim way is an invalid one, else the way named by one
+round-robin bit shared by all sets, which changes after each fill into a set
+whose two ways are valid.
 
 The refill request carries the beat address (byte address [31:5]), the beat
 count (1 to 16) and an id. A tile fill uses id ``{2'b00, slice[1:0],
@@ -642,9 +644,9 @@ arbiter are idle and no id is outstanding at the L1, so no miss is open while
 a descriptor changes. A drain that waited for the skid alone would break the
 ordering rule for misses.
 
-Clear values belong to the surface. Every
-view of one surface must hold the same format and clear values, and software
-must invalidate after changing them or the surface's contents.
+Clear values belong to the surface. Every view of one surface must hold the
+same format, metadata base and clear values, and software must invalidate
+after changing them or the surface's contents.
 
 Resets
 ======

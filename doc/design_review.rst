@@ -279,15 +279,19 @@ Results of those runs are kept with the runs.
        holds all four credits.
      - every testbench run (``credit_overflow`` in the distributor), test=credits
    * - T5
-     - A slice whose banks are held by a fill blocks the skid's head one
-       cycle longer for each credit it returns, so hits to the other slices
-       lose rate under a refill.
+     - Misses to one slice slow hits to every slice. The refill arbiter
+       takes one miss at a time and holds it through a metadata fetch, so
+       when a slice's misses come faster than that its miss entries run out,
+       it stops taking requests, and the distributor's single head stalls
+       the request port for all four slices.
      - minor
      - None needed, because the rate limit applies to hits without
-       contention. The rate of hits under a refill fell from 555 to 497
-       quads per 1,000 cycles (``hit_quads_per_kcycle_under_refill``).
-     - test=misses, the sign-off bench figures of r59 and of the release
-       run r91
+       contention. The README and the interface specification (section
+       Requests and returns) state the limit. With one raw miss in 25
+       requests, each also a metadata miss, at an L1 latency of 20 to 40
+       cycles, hits run at 497 quads per 1,000 cycles
+       (``hit_quads_per_kcycle_under_refill``).
+     - test=misses, the sign-off bench figures of runs r124 to r127
    * - U1
      - The power recovery pass gives away every path's slack beyond the
        setup margin, and the kit-update ECO repairs to 25 ps, so every path

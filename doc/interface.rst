@@ -194,6 +194,11 @@ handshake edge with ``ret_ready`` high, and each extra read cycle of a
 conflict adds one (specification, Conflicts and contention). A miss adds the
 metadata lookup, the L1's latency, the decode and the replay, and has no
 bound. One quad per cycle is accepted and returned on hits without contention.
+The refill arbiter takes one miss at a time and holds it through a metadata
+fetch. When a slice's misses come faster, its miss entries run out and the
+request port stalls for every slice (``test=misses`` in runs r124 to r127: 497
+hit quads per 1,000 cycles with one raw miss in 25 requests, each also a
+metadata miss, at an L1 latency of 20 to 40 cycles).
 
 Refill link
 ===========

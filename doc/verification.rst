@@ -268,7 +268,8 @@ All twelve runs take about 6 seconds together, after a build of about 30
 seconds, and all pass on the RTL of this commit. The sign-off command's
 function checks were run on both levels with
 ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``,
-and every check passed. The figures below are from those runs.
+and every check passed. The figures below are the bench figures that the
+release 1.2 sign-off recorded at all four levels (runs r124 to r127).
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +287,7 @@ and every check passed. The figures below are from those runs.
      - 612
      - 612
    * - ``hit_quads_per_kcycle_under_refill``
-     - 507
+     - 497
      - reported only
 
 Two checks were seen to fail on altered copies of the RTL (a wrong exponent

@@ -140,6 +140,12 @@ a footprint inside one 4x2 block is one read, which includes every aligned
 quad, while footprints across blocks need two or four reads. The rate and
 latency targets hold for every quad without such contention.
 
+The refill arbiter takes one miss at a time and holds it through a metadata
+fetch. When a slice's misses come faster, its miss entries run out and the
+request port stalls for every slice (`test=misses` in runs r124 to r127: 497
+hit quads per 1,000 cycles with one raw miss in 25 requests, each also a
+metadata miss, at an L1 latency of 20 to 40 cycles).
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:

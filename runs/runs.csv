@@ -147,3 +147,16 @@ r124,dsv_slice,release 1.2 sign-off from a clean clone of d74ca58,30.9,0,11.0,-,
 r125,dsv_top,release 1.2 sign-off from a clean clone of d74ca58,41.9,0,5.9,1011,0,5528.6,31634,r114_area_power_recovery.rst
 r126,dsv_slice_eco,release 1.2 kit-update ECO sign-off,23.6,0,11.8,-,0,3358.2,19560,r114_area_power_recovery.rst
 r127,dsv_top_eco,release 1.2 kit-update ECO sign-off,34.0,0,8.9,-,0,5541.0,31841,r114_area_power_recovery.rst
+r128,dsv_top,global route: spare clusters at every 24 um grid point,29.2,-,-,3128,-,-,-,r128_spare_cells_and_metal_eco.rst
+r129,dsv_top,global route: spare clusters at every second grid point in the channels,39.1,-,-,3171,-,-,-,r128_spare_cells_and_metal_eco.rst
+r130,dsv_top,global route: no spare cluster where four macros lie within 24 um,59.5,-,-,739,-,-,-,r128_spare_cells_and_metal_eco.rst
+r131,dsv_top_metal_eco,sign-off timing: freeze gates the event registers' outputs through OR2 spares,-136,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
+r132,dsv_top_metal_eco,sign-off timing: AO22x1 to a buffer for each 24 um square of event registers (flat setup at the top -18.2),-2.2,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
+r133,dsv_top_metal_eco,flat timing: AO22x1 to a buffer for each 48 um square of event gates (flat setup at the top -67.2; sign-off not run),-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
+r134,dsv_top_metal_eco,sign-off timing: event gates taken first; root buffer; a buffer a 48 um square (flat setup at the top +11.2 and hold +10.4),28.5,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
+r135,dsv_slice,release 1.3 sign-off from 9a24ea5,-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
+r136,dsv_top,release 1.3 sign-off from 9a24ea5 (spare reach 44.7 um against 40 um),-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
+r137,dsv_slice_eco,release 1.3 kit-update ECO sign-off,-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
+r138,dsv_top_eco,release 1.3 kit-update ECO sign-off,-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
+r139,dsv_top_metal_eco,release 1.3 metal ECO sign-off,-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
+r140,dsv_top,global route: spare gates placed firm (spare reach 36.5 um),-,-,-,2476,-,-,-,r128_spare_cells_and_metal_eco.rst

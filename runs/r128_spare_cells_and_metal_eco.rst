@@ -1,4 +1,4 @@
-Runs r128 to r139: spare cells and the metal-only freeze ECO
+Runs r128 to r140: spare cells and the metal-only freeze ECO
 ============================================================
 
 Estimates: setup at SS, hold at FF and power in this record include the
@@ -109,7 +109,38 @@ RTL and flat timing (hold +10.4 ps).
 Release run
 -----------
 
-Runs r135 to r139, from 9a24ea5, gave SIGNOFF PASS at all five levels; make signoff exited 2 because the spare reach at the top missed (44.7 um, 121 cells beyond 40 um): legalization had moved the column channel clusters into the band. Run r140 placed the spare gates firm: reach 36.5 um, but the global route overflowed on 2,476 edges (cap 2,222), at the east row channel mouth where cluster spare_07_03 now stays.
+Runs r135 to r139, from 9a24ea5, gave SIGNOFF PASS at all five levels
+(r135 the slice, r136 the top, r137 and r138 their kit-update ECOs, r139 the
+metal ECO). make signoff exited 2 because the spare reach at the top missed
+(44.7 um, 121 cells beyond 40 um): legalization had moved the column channel
+clusters into the band. Run r140 placed the spare gates firm: reach 36.5 um,
+but the global route overflowed on 2,476 edges (cap 2,222), at the east row
+channel mouth where cluster spare_07_03 now stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Setup (ps)
+     - Hold (ps)
+     - Overflow
+     - Cells (without spares)
+     - Area (um2)
+   * - r135
+     - ``dsv_slice``
+     - +36.3
+     - +11.5
+     - 
+     - 19,555 (19,255)
+     - 
+   * - r136
+     - ``dsv_top``
+     - +36.9
+     - +8.9
+     - 850
+     - 33,651 (32,841)
+     - 5,695.0 (5,603.9)
 
 Not checked
 -----------

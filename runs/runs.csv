@@ -154,8 +154,8 @@ r131,dsv_top_metal_eco,sign-off timing: freeze gates the event registers' output
 r132,dsv_top_metal_eco,sign-off timing: AO22x1 to a buffer for each 24 um square of event registers (flat setup at the top -18.2),-2.2,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
 r133,dsv_top_metal_eco,flat timing: AO22x1 to a buffer for each 48 um square of event gates (flat setup at the top -67.2; sign-off not run),-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
 r134,dsv_top_metal_eco,sign-off timing: event gates taken first; root buffer; a buffer a 48 um square (flat setup at the top +11.2 and hold +10.4),28.5,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
-r135,dsv_slice,release 1.3 sign-off from 9a24ea5,-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
-r136,dsv_top,release 1.3 sign-off from 9a24ea5 (spare reach 44.7 um against 40 um),-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
+r135,dsv_slice,release 1.3 sign-off from 9a24ea5,36.3,-,11.5,-,-,-,19555,r128_spare_cells_and_metal_eco.rst
+r136,dsv_top,release 1.3 sign-off from 9a24ea5 (spare reach 44.7 um against 40 um),36.9,-,8.9,850,-,5695.0,33651,r128_spare_cells_and_metal_eco.rst
 r137,dsv_slice_eco,release 1.3 kit-update ECO sign-off,-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
 r138,dsv_top_eco,release 1.3 kit-update ECO sign-off,-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
 r139,dsv_top_metal_eco,release 1.3 metal ECO sign-off,-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst

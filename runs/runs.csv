@@ -160,3 +160,9 @@ r137,dsv_slice_eco,release 1.3 kit-update ECO sign-off,-,-,-,-,-,-,-,r128_spare_
 r138,dsv_top_eco,release 1.3 kit-update ECO sign-off,-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
 r139,dsv_top_metal_eco,release 1.3 metal ECO sign-off,-,-,-,-,-,-,-,r128_spare_cells_and_metal_eco.rst
 r140,dsv_top,global route: spare gates placed firm (spare reach 36.5 um),-,-,-,2476,-,-,-,r128_spare_cells_and_metal_eco.rst
+r141,dsv_top,global placement: crossing radius 30 um (spare reach 43.1 um; stopped),-,-,-,-,-,-,-,r141_refill_ids_and_shift_reset_hold.rst
+r142,dsv_slice,sign-off from 9b6fadb (arbiter mend in the bench),41.4,-,13.4,-,-,3389.4,19748,r141_refill_ids_and_shift_reset_hold.rst
+r143,dsv_top,sign-off from 9b6fadb (FAIL: shift hold -182.6 from apb_rst_n; spare flop clock slew),44.4,-,-182.6,2809,0,5605.0,32064,r141_refill_ids_and_shift_reset_hold.rst
+r144,dsv_slice_eco,kit-update ECO sign-off from 9b6fadb,36.6,-,13.8,-,-,3389.4,19748,r141_refill_ids_and_shift_reset_hold.rst
+r145,dsv_top_eco,kit-update ECO sign-off from 9b6fadb (FAIL: shift hold -193.1; spare flop clock slew),31.0,-,-193.1,-,0,5616.7,32283,r141_refill_ids_and_shift_reset_hold.rst
+r146,dsv_top_metal_eco,metal ECO sign-off from 9b6fadb (FAIL: shift hold -193.0; spare flop clock slew),28.7,-,-193.0,-,0,5616.7,32283,r141_refill_ids_and_shift_reset_hold.rst

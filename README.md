@@ -29,33 +29,45 @@ releases 1.0 (cae059a) and 1.1 (0b21a54) also stay buildable from their
 commits. What changed in each release is in
 [doc/release_notes.rst](doc/release_notes.rst).
 
-Release 1.3 is in progress: spare cells at both levels, and the counter
-freeze (CONTROL bit 1) taken at the top as a metal-only ECO, the level
-`dsv_top_metal_eco`. Its first release run, from commit 9a24ea5 (runs r135
-to r139), gave SIGNOFF PASS at all five levels, the metal ECO level included
-(r135 to r139), but `make targets` missed the spare reach at the top: legalization had
-moved five clusters of the narrow column channel up to 48 um into the band,
-which left 121 of 32,841 cells up to 44.7 um from a cluster against 40 um. With the
-spare gates placed firm (run r140, in main) the reach is 36.5 um, but the
-top's global route then overflows on 2,476 edges against the cap of 2,222,
-so the release run is to be made again after that is mended. The base design's RTL is still release
-1.1's, and no file of `tb/` changed.
+Release 1.3 is in progress: spare cells at both levels, the counter freeze
+(CONTROL bit 1) taken at the top as a metal-only ECO (the level
+`dsv_top_metal_eco`), and two repairs. The refill arbiter no longer takes a
+beat on a free id that is sampled on or before the edge that transfers its
+request (interface specification, Refill link), and the shift mode now times
+`apb_rst_n`'s paths into the core domain for setup and hold, at 10% of the
+period.
+
+The last whole run, from commit 9b6fadb (runs r142 to r146, run record
+`runs/r141_refill_ids_and_shift_reset_hold.rst`), gave SIGNOFF PASS for the
+slice and its ECO level, and SIGNOFF FAIL for the top, its kit-update ECO and
+its metal ECO. Each top level fails on the same two items: hold in shift
+mode at 51 end points behind `apb_rst_n` (-182.6 ps at SS on the top, r143),
+which the old constraints left unchecked and the layout never repaired, and
+the clock slew at TT of two spare flops (72.5 ps against 60). Every other
+check passed at every level, the new bench included.
 
 ### Open items
 
-- Release 1.3: the release run and `make handoff` from a commit with firm
-  spare gates, and the figures of the kit-update and metal ECO levels from it.
+- Shift-mode hold of `apb_rst_n`'s paths into `core_clk`: 51 end points miss
+  by up to 193.1 ps (r145) at the three top levels. They need a scripted hold
+  repair on the routed top, timed in shift mode, and then the ECO levels and
+  sign-off again.
+- Clock slew at TT on `spare_12_08`'s flops at the three top levels (r143,
+  r145, r146).
 - Global-route overflow: the top's global route ends with an overflow total
-  of 850 (r136), which the detailed router clears; the target of 0 is listed
-  in `signoff/pending`, and the design review's case R17 stays open.
-- Cells and area, counted without the spares: the top's own cells (32,841
-  against 30,760), the block's (109,861 against 109,000) and the top's cell
-  area (5,603.9 against 5,460 um2) miss release 1.2's targets, and stand in
-  `signoff/pending` with what limits them.
+  of 2,809 (r143), over release 1.2's cap of 2,222, which `make targets`
+  fails; the detailed router clears it. The target of 0 is listed in
+  `signoff/pending`, and the design review's case R17 stays open.
+- Cells and area, counted without the spares: the top's own cells (31,239
+  against 30,760, r143), the block's (109,031 against 109,000) and the top's
+  cell area (5,512.4 against 5,460 um2) miss release 1.2's targets, and stand
+  in `signoff/pending` with what limits them.
+- `make handoff` and the pictures were not run on this layout; the hand-off
+  of release 1.2 is the last one made.
 - The spare cells' places are not compared between the base and the kit
   update's ECO database (design review, case V9).
 - Release bars: the sign-off command's `--release` bars were not run,
-  because items are pending.
+  because items are open.
 - Estimates: setup and hold of paths that start or end at a bank or metadata
   SRAM, the SRAMs' power and the IR drop rest on the SRAMs' typical-only
   Liberty view (below).
@@ -65,26 +77,24 @@ so the release run is to be made again after that is mended. The base design's R
 | specification, interface, design review | written; R17 open; release 1.2's top changes reviewed (U1 to U5); the spare plan and the freeze change reviewed (V1 to V11, V9 open) |
 | reference model | every fill rule and the D24 to FP32 rule, tested on all 2^24 inputs |
 | Murphi models | both pass; thirteen fault variants fail as they should |
-| RTL | frozen at 0b21a54 for releases 1.1 to 1.3, `OUTSTANDING_MISSES` = 12; the counter freeze is a patch in `eco/`, applied to a copy for the metal ECO |
-| testbench | twelve runs, passing in both simulators; coverage and mutants pass at both levels and on the metal ECO's patched copy (freeze test in the patched bench), in CI; a scan-mode reset bench |
+| RTL | release 1.1's (0b21a54) with the refill arbiter's id mend (c8ef3ac), `OUTSTANDING_MISSES` = 12; the counter freeze is a patch in `eco/`, applied to a copy for the metal ECO |
+| testbench | twelve runs, passing in both simulators (`test=credits` with beats on a free id around its request); coverage and mutants pass at both levels and on the metal ECO's patched copy (freeze test in the patched bench), in CI; a scan-mode reset bench |
 | scan | 4 chains a slice and 17 at the top, stitched by location and laid by clock leaf, spare flops included; every chain traced and shifted on every layout |
-| layout | slice r32, top r125, routed to GDS with no router violation |
-| whole sign-off | SIGNOFF PASS, slice r124, top r125 |
-| kit-update ECO | slice r126 (no change), top r127 (1.82% of its cells), SIGNOFF PASS |
+| layout | release 1.2: slice r32, top r125; release 1.3 (9b6fadb): slice r142, top r143, routed to GDS with no router violation |
+| whole sign-off | release 1.2: SIGNOFF PASS, slice r124, top r125; 9b6fadb: SIGNOFF PASS slice r142, SIGNOFF FAIL top r143 (shift hold behind `apb_rst_n`, spare flop clock slew) |
+| kit-update ECO | release 1.2: slice r126 (no change), top r127 (1.82% of its cells), SIGNOFF PASS; 9b6fadb: slice r144 SIGNOFF PASS, top r145 (517 instances changed) SIGNOFF FAIL on the same two items |
 | project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on both layouts and their ECOs, and each fails on its bad input |
 | hand-off views | GDS, LEF, Liberty, netlist, sign-off extraction, SDC (as written, and resolved for each mode and corner) and pin order of both levels before and after the ECO, and the ECO record, by `make handoff` |
-| spare cells | 20 clusters (300 cells, 1.53%) in the slice and 54 (810 cells, 2.41%) at the top (r135, r136); at the top 121 cells lay beyond the 40 um reach in that run, fixed since (r140) |
-| metal ECO | `dsv_top_metal_eco`: 39 spares connected, 88 nets routed again, no cell added, removed or moved; on a trial layout (r134) sign-off's frozen, equiv, structure, placement and slack checks passed (setup +28.5 ps, hold +9.5 ps), flat timing +11.2 ps; whole sign-off pending with the release run |
+| spare cells | 20 clusters (300 cells) in the slice and 55 (825 cells, 2.56%) at the top, gates placed firm, none within 30 um of four slices at the top; reach 24.3 um in the slice and 29.9 um at the top (r142 to r146) |
+| metal ECO | `dsv_top_metal_eco`: spares connected by metal alone, no cell added, removed, resized or moved (r146); SIGNOFF FAIL on the shift hold behind `apb_rst_n` and the spare flops' clock slew, which it takes over from the ECO top; setup +28.7 ps |
 
 ## Targets and results
 
-Release 1.3's first release run (commit 9a24ea5) gave, for the levels with
-spare cells: the slice setup +36.3 ps and hold +11.5 ps (r135), the top setup
-+36.9 ps and hold +8.9 ps (r136), flat setup +36.0 ps inside a slice, +34.4 ps
-across the boundary and +55.6 ps inside the top with flat hold +9.8 ps, the
-top's own power 22.61 mW (150.71 less 4 x 32.02), and a global-route overflow
-of 850. Every target of release 1.2 held there but the open ones listed above,
-and the spare reach at the top missed. The table below is release 1.2's.
+The table below is release 1.2's. Release 1.3's last whole run (commit
+9b6fadb, runs r142 to r146) gave the slice setup +41.4 ps and hold +13.4 ps,
+the top setup +44.4 ps and functional hold +8.0 ps with shift hold -182.6 ps,
+and a global-route overflow of 2,809. Its figures are in the run record
+`runs/r141_refill_ids_and_shift_reset_hold.rst` and `runs/runs.csv`.
 
 The figures are those of release 1.2's run from commit d74ca58 (runs r124 to
 r127). The slice's layout is that of run r32, rebuilt byte for byte by every
@@ -105,7 +115,7 @@ figures (runs r90 to r93) are in the release notes.
 | top cell area | at most 5,460 um2 | 5,528.6 um2 (5,934.2 in release 1.1), open (pending) | r125 | 5,541.0 um2, open (pending) | r127 |
 | top's own power on the workload (estimate) | at most 24.9 mW | 22.49 mW (151.12 less 4 x 32.16; 26.25 mW in release 1.1) | r124, r125 | 22.60 mW (151.32 less 4 x 32.18) | r126, r127 |
 | top global route | no overflowed gcell edge; release 1.2: at most 2,222 | overflow total 1,011 (2,222 in release 1.1); 0 is open (pending) | r125 | | |
-| reset false paths | none to data pins or the slices' reset, in either mode or in flat timing | none; `make reset-paths` shows only the synchronizers' clears in the functional mode | r125 | the same | r127 |
+| reset false paths | none to data pins or the slices' reset, in either mode or in flat timing | none; `make reset-paths` shows only the synchronizers' clears in the functional mode, and a hold check at every data pin that a reset pin reaches in shift mode (on 9b6fadb's synthesized top) | r125 | the same | r127 |
 | setup and hold uncertainty | 30 ps, 8 ps | in both levels' constraints; sign-off's sdc check passes | r124, r125 | the same | r126, r127 |
 | port budgets | req 450, ret 500, rfr 400, rfq 450 ps, APB 4 ns | from the mean clock arrival; sign-off's constrained check passes | r125 | the same | r127 |
 | hit rate | 1,000 quads per 1,000 cycles | 1,000, also within one tile | bench, test=workload (r125) | RTL unchanged | |

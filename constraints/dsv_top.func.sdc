@@ -66,18 +66,22 @@ set_input_delay 0 {*}$apb_outside [get_ports apb_rst_n]
 
 # apb to core: the bridge's request level enters a two-flop synchronizer, and the held write, address
 # and data words are read by the core only after that synchronizer has seen the request, so they are
-# bounded to one core period and have no hold relation between the clocks
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# bounded to one core period and have no hold relation between the clocks. The bound starts at the APB
+# domain's registers alone, as in the shift mode, so that the layout, which leaves scan_mode free,
+# repairs the APB reset's paths through the open bypass into the core domain for setup and hold
+set apb_registers [all_registers -clock apb_clk]
+set_max_delay 1000 -ignore_clock_latency -from $apb_registers -to [get_clocks core_clk]
+set_false_path -hold -from $apb_registers -to [get_clocks core_clk]
 
 # core to apb: the acknowledge enters a two-flop synchronizer, and the held read word and error bit
 # are read by the APB side only after that synchronizer has seen the acknowledge, so they are bounded
 # the same way
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set core_registers [all_registers -clock core_clk]
+set_max_delay 1000 -ignore_clock_latency -from $core_registers -to [get_clocks apb_clk]
+set_false_path -hold -from $core_registers -to [get_clocks apb_clk]
 
 # with scan_mode at 0 the bypass cells pass the synchronizers' own stages, so the reset pins reach logic
 # only through the synchronizers' asynchronous clear. The assertion is bounded to one core period there
 # and has no removal check
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] -to [all_registers -async_pins]
-set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}] -to [all_registers -async_pins]

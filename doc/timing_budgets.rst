@@ -163,7 +163,8 @@ and the held words beside it (address and write data toward the core, read
 word and error bit toward the APB side) are sampled only after that
 synchronizer has seen the level. Each direction is therefore bounded to one
 ``core_clk`` period with ``set_max_delay -ignore_clock_latency`` and has no
-hold check between the clocks.
+hold check between the clocks. In both modes the bound and the hold exception
+start at the launching domain's registers, so that they cover no port.
 
 The reset inputs ``core_rst_n`` and ``apb_rst_n`` each have an input delay on
 the clock of their own domain. Each reset synchronizer clears its first two
@@ -187,9 +188,11 @@ the slices' ``core_rst_n``. These paths are timed against the shift clock
 like those of any other input, for setup and hold. Both pins arrive at 10%
 of the period, as ``scan_en`` does, each on the clock of its own domain. The
 APB reset's paths into the core domain, through ``u_apb_reset_core``, are
-timed the same way against ``core_clk``, because the shift mode's bound
-between the clocks starts at the launching domain's registers and covers no
-port.
+timed the same way against ``core_clk``, because the bound between the
+clocks covers no port. The layout leaves ``scan_mode`` free, so its repair
+sees these paths through the open bypass and repairs their hold: the APB
+reset is launched at the APB tree's mean arrival, about 200 ps ahead of the
+core registers' clock.
 
 ``make reset-paths`` lists the end points and slack that the timer sees from
 each reset pin on the synthesized top in both modes. It fails when a

@@ -205,9 +205,11 @@ hold check off the paths from ``apb_clk`` into ``core_clk``.
 Margins in the layout
 ---------------------
 
-The layout repairs hold at the slow and fast corners, the fast one binding,
-with a margin of 15 ps after the clock tree and at global routing, and of
-10 ps after detailed routing on extracted wires. Extraction took about 12 ps
+The slice's layout repairs hold at the slow and fast corners, the fast one
+binding, with a margin of 15 ps after the clock tree and at global routing,
+and of 10 ps after detailed routing on extracted wires. The top's repairs
+hold to 5 ps after the tree and after detailed routing, and setup to 35 ps
+and 30 ps, which its layout configuration explains. Extraction took about 12 ps
 off the hold slack that the estimates at global routing gave, and the slice
 loses a few more picoseconds when it is timed flat inside the top, so the
 routed slice keeps at least 10 ps. The banks add a hold requirement of 50 ps
@@ -216,9 +218,12 @@ repaired to a slack of 0 at SS.
 
 The clock tree of each level is built with at most 25 ps of skew, so that the
 registers on port paths stay within the 30 ps of the mean arrival that the
-port budgets assume. The banks and the metadata SRAMs are clocked from leaves
-of the register tree, and the top's tree balances the slices by the clock
-tree delay of their views.
+port budgets assume. The slice's banks are clocked from leaves of the
+register tree. Each of the top's metadata SRAMs has a leaf buffer of its own
+beside its clock pin, driven by the net above the nearest register leaf, so
+that it is clocked at the registers' depth and no register leaf carries the
+wire to it. The top's tree balances the slices by the clock tree delay of
+their views.
 
 Flat timing
 -----------

@@ -29,7 +29,11 @@ proc clock_leaves {block root_name} {
   return $leaves
 }
 
-# macro clock pins onto the nearest leaf
+# macro clock pins onto the nearest leaf. Where DSV_MACRO_LEAF_BUFFER names a buffer, each pin gets a
+# leaf of its own instead: that buffer, beside the pin, driven by the net that drives the nearest leaf's
+# buffer, so that the macro is clocked at the depth of the registers and no register leaf carries the
+# wire to a macro
+set macro_leaves 0
 foreach entry $::released_clock_pins {
   lassign $entry inst_name pin_name root_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -46,16 +50,49 @@ foreach entry $::released_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  if {[info exists ::env(DSV_MACRO_LEAF_BUFFER)]} {
-    set driver [[$best getFirstOutput] getInst]
-    set master [[ord::get_db] findMaster $::env(DSV_MACRO_LEAF_BUFFER)]
-    if {$master eq "NULL"} {
-      error "no master $::env(DSV_MACRO_LEAF_BUFFER)"
-    }
-    $driver swapMaster $master
+  if {$best eq ""} {
+    error "no leaf of $root_name for $inst_name/$pin_name"
   }
-  puts "$inst_name/$pin_name on [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its driver"
+  set units [$block getDbUnitsPerMicron]
+  if {![info exists ::env(DSV_MACRO_LEAF_BUFFER)]} {
+    $iterm connect $best
+    puts "$inst_name/$pin_name on [$best getName], [expr {$best_distance / double($units)}] um from its driver"
+    continue
+  }
+  set master [[ord::get_db] findMaster $::env(DSV_MACRO_LEAF_BUFFER)]
+  if {$master eq "NULL"} {
+    error "no master $::env(DSV_MACRO_LEAF_BUFFER)"
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent ""
+  foreach input [$leaf_buffer getITerms] {
+    if {[$input isInputSignal]} {
+      set parent [$input getNet]
+    }
+  }
+  if {$parent eq "" || $parent eq "NULL"} {
+    error "leaf buffer [$leaf_buffer getName] has no input net"
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_${macro_leaves}_$root_name]
+  set leaf [odb::dbNet_create $block clknet_macro_${macro_leaves}_$root_name]
+  $leaf setSigType CLOCK
+  foreach buffer_pin [$buffer getITerms] {
+    if {[$buffer_pin isInputSignal]} {
+      $buffer_pin connect $parent
+    } elseif {[$buffer_pin isOutputSignal]} {
+      $buffer_pin connect $leaf
+    }
+  }
+  $iterm connect $leaf
+  # west of the pin, clear of the macro's halo; the detailed placement below legalizes it
+  $buffer setLocation [expr {int($pin_x - 4 * $units - [$master getWidth])}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  incr macro_leaves
+  puts "$inst_name/$pin_name on [$leaf getName], from [$parent getName] that drives [$leaf_buffer getName],\
+    [expr {$best_distance / double($units)}] um from the pin"
+}
+if {$macro_leaves > 0} {
+  global_connect
 }
 
 # scan chains in the order of the tree's leaves: each chain within its own flops, or, where

@@ -81,8 +81,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # the metadata SRAMs' clock pins join the register tree once it is built, and timing is repaired
 # after the constraints are read again against the tree
 export DSV_MACRO_CLOCK_PINS = fakeram_256x64/clk
-# a leaf that takes a macro's clock pin gets the largest tree buffer, because a BUFx4 leaf with 17 flops
-# and a metadata SRAM reached 88 ps of clock slew at TT, against a limit of 60 ps (run r89)
+# each metadata SRAM's clock pin gets a leaf buffer of its own beside the pin, driven by the net above
+# the nearest register leaf. Hung on that leaf, a BUFx4 leaf with 17 flops and an SRAM reached 88 ps of
+# clock slew at TT (run r89), and a BUFx12f leaf that took both SRAMs, the nearer 5 um and the other
+# 30 um from it, 72.5 ps at a spare flop 30 um away on its other side (run r143), against 60 ps
 export DSV_MACRO_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export DSV_FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(DSV_ROOT)/flow/release_macro_clocks.tcl

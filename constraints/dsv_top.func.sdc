@@ -75,10 +75,11 @@ set_false_path -hold -from $apb_registers -to [get_clocks core_clk]
 
 # core to apb: the acknowledge enters a two-flop synchronizer, and the held read word and error bit
 # are read by the APB side only after that synchronizer has seen the acknowledge, so they are bounded
-# the same way
-set core_registers [all_registers -clock core_clk]
-set_max_delay 1000 -ignore_clock_latency -from $core_registers -to [get_clocks apb_clk]
-set_false_path -hold -from $core_registers -to [get_clocks apb_clk]
+# the same way. No core_clk port reaches the APB domain, so the bound starts at the clock: named by
+# the core registers, it would put every core register's enable on an excepted path, and synthesis
+# gates no such enable
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # with scan_mode at 0 the bypass cells pass the synchronizers' own stages, so the reset pins reach logic
 # only through the synchronizers' asynchronous clear. The assertion is bounded to one core period there

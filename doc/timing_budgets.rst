@@ -163,8 +163,13 @@ and the held words beside it (address and write data toward the core, read
 word and error bit toward the APB side) are sampled only after that
 synchronizer has seen the level. Each direction is therefore bounded to one
 ``core_clk`` period with ``set_max_delay -ignore_clock_latency`` and has no
-hold check between the clocks. In both modes the bound and the hold exception
-start at the launching domain's registers, so that they cover no port.
+hold check between the clocks. From ``apb_clk`` into ``core_clk`` the bound
+and the hold exception start at the APB domain's registers in both modes, so
+that they cover no port. From ``core_clk`` into ``apb_clk`` they start at the
+core registers in shift mode and at the clock in the functional mode, where
+no ``core_clk`` port reaches the APB domain: named by the core registers, the
+exception would put every core register's enable on an excepted path, and
+synthesis gates no such enable.
 
 The reset inputs ``core_rst_n`` and ``apb_rst_n`` each have an input delay on
 the clock of their own domain. Each reset synchronizer clears its first two

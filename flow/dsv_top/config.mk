@@ -31,6 +31,9 @@ export PIN_LAYERS_V = M5 M7
 export IO_PLACER_H = $(PIN_LAYERS_H)
 export IO_PLACER_V = $(PIN_LAYERS_V)
 export PRE_FLOORPLAN_TCL = $(DSV_ROOT)/flow/dont_use.tcl
+# the nets that the metal ECO connects to, which synthesis keeps too, stay as synthesized with their
+# drivers: the repair behind the tree had restructured the register file's write strobe (run r155)
+export DSV_KEEP_NETS = u_registers.write u_registers.access_read_data[1]
 export POST_FLOORPLAN_TCL = $(DSV_ROOT)/flow/scan_swap.tcl
 
 # slices in a 2x2 array under the band, metadata SRAMs at its east end, a keep-out of 2 um around each

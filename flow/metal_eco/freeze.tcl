@@ -271,16 +271,32 @@ insert_gate or2 [dict get $signals read_bit] [list $read_freeze] metal_eco_read_
 
 # events: an event register samples none when freeze will be 1 in the cycle that counts it. The
 # inverted next state reaches the event gates through a root buffer and a buffer for each square of
-# the grouping pitch that holds some of them, put at their mean place.
+# the grouping pitch that holds some of them, or for each eight of them, put at their mean place.
+set group_size 8
 set pitch [expr {$::env(METAL_GROUP_PITCH) * [$block getDbUnitsPerMicron]}]
 set groups [dict create]
 foreach entry $gates {
   lassign [centre [lindex $entry 2]] x y
   dict lappend groups [expr {int($x / $pitch)}]_[expr {int($y / $pitch)}] $entry
 }
+# a square's gates are taken eight at a time in order of place, each eight behind a buffer of its own,
+# since one BUFx2 behind 16 gates left the freeze 36 ps short of the clock (run r156); four at a time
+# loaded the root buffer more than they saved, and so did a second root buffer (run r156)
+set chunks [dict create]
+dict for {key members} $groups {
+  set ordered [lsort -command {apply {{a b} {
+    lassign [centre [lindex $a 2]] ax ay
+    lassign [centre [lindex $b 2]] bx by
+    expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+  }}} $members]
+  for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+    set suffix [expr {$first == 0 ? "" : "_[expr {$first / $group_size}]"}]
+    dict set chunks $key$suffix [lrange $ordered $first [expr {$first + $group_size - 1}]]
+  }
+}
 set next_n_root [gate buf [list $next_n] metal_eco_next_n_root [centre $flop]]
 set index 0
-dict for {key members} $groups {
+dict for {key members} $chunks {
   set x 0
   set y 0
   foreach entry $members {

@@ -166,3 +166,18 @@ r143,dsv_top,sign-off from 9b6fadb (FAIL: shift hold -182.6 from apb_rst_n; spar
 r144,dsv_slice_eco,kit-update ECO sign-off from 9b6fadb,36.6,-,13.8,-,-,3389.4,19748,r141_refill_ids_and_shift_reset_hold.rst
 r145,dsv_top_eco,kit-update ECO sign-off from 9b6fadb (FAIL: shift hold -193.1; spare flop clock slew),31.0,-,-193.1,-,0,5616.7,32283,r141_refill_ids_and_shift_reset_hold.rst
 r146,dsv_top_metal_eco,metal ECO sign-off from 9b6fadb (FAIL: shift hold -193.0; spare flop clock slew),28.7,-,-193.0,-,0,5616.7,32283,r141_refill_ids_and_shift_reset_hold.rst
+r147,dsv_top,route from d0bb278 and 9e1ce5d (reset paths seen by the repair; SRAM clock leaves),34.2,-,9.5,3285,-,-,-,r147_reset_hold_repair_and_macro_leaves.rst
+r148,dsv_top,route as r147 with crossing radius 36 um (rejected),32.9,0,8.4,3607,-,-,-,r147_reset_hold_repair_and_macro_leaves.rst
+r149,dsv_top,sign-off from 4bd9877 (SIGNOFF PASS; targets fail: own power 26.64 mW with no clock gate; stopped),34.2,-,9.5,3285,0,5827.96,36649,r147_reset_hold_repair_and_macro_leaves.rst
+r150,dsv_top,route from be6dbe3 (clock gates back),42.6,-,7.3,3483,-,-,32384,r147_reset_hold_repair_and_macro_leaves.rst
+r151,dsv_slice,sign-off from cd36a05,41.4,-,13.4,-,0,3389.4,19748,r147_reset_hold_repair_and_macro_leaves.rst
+r152,dsv_top,sign-off from cd36a05,42.6,-,7.3,3483,0,5601.1,32384,r147_reset_hold_repair_and_macro_leaves.rst
+r153,dsv_slice_eco,kit-update ECO sign-off from cd36a05,36.6,-,13.8,-,0,3389.4,19748,r147_reset_hold_repair_and_macro_leaves.rst
+r154,dsv_top_eco,kit-update ECO sign-off from cd36a05,32.3,-,9.4,-,0,5613.2,32612,r147_reset_hold_repair_and_macro_leaves.rst
+r155,dsv_top_metal_eco,metal ECO from cd36a05 (stopped: u_registers.write not in the layout),-,-,-,-,-,-,-,r147_reset_hold_repair_and_macro_leaves.rst
+r156,dsv_top,route from 6ccefb7 (kept nets) with its ECO levels; metal ECO setup -36.3 then -5.1 with 8 gates a buffer,62.2,-,7.1,270,-,-,33798,r147_reset_hold_repair_and_macro_leaves.rst
+r157,dsv_slice,sign-off from acb68f0,41.4,-,13.4,-,0,3389.4,19748,r147_reset_hold_repair_and_macro_leaves.rst
+r158,dsv_top,sign-off from acb68f0,62.2,-,7.1,270,0,5718.8,33798,r147_reset_hold_repair_and_macro_leaves.rst
+r159,dsv_slice_eco,kit-update ECO sign-off from acb68f0,36.6,-,13.8,-,0,3389.4,19748,r147_reset_hold_repair_and_macro_leaves.rst
+r160,dsv_top_eco,kit-update ECO sign-off from acb68f0,38.2,-,9.2,-,0,5731.2,34056,r147_reset_hold_repair_and_macro_leaves.rst
+r161,dsv_top_metal_eco,metal ECO sign-off from bda4c6e (FAIL: setup -5.1 on the freeze path; flat -43.6),-5.1,-,9.2,-,0,5731.2,34056,r147_reset_hold_repair_and_macro_leaves.rst

@@ -28,11 +28,12 @@ its release commit on eight threads, and stays buildable from that commit.
      - 0b21a54
      - r124 to r127
      - Runs r114 to r123: area and power recovery at the top
-   * - 1.3
-     - 9a24ea5
-     - 0b21a54 (base); ``eco/`` patches for the metal ECO
-     - r135 to r139
-     - Runs r128 to r139: spare cells and the metal-only freeze ECO
+   * - 1.3 (not yet made)
+     - 
+     - c8ef3ac (base); ``eco/`` patches for the metal ECO
+     - r157 to r161 (last whole run)
+     - Runs r147 to r161: the APB reset's shift-mode hold repaired in the
+       layout, and the SRAMs' own clock leaves
 
 Release 1.0
 ===========
@@ -309,22 +310,25 @@ overflow are pending.
 Release 1.3
 ===========
 
-Release 1.3 was made from commit 9a24ea5. The base design's RTL is still
-release 1.1's (0b21a54), and no file of ``tb/`` changed. ``make signoff``
-gave SIGNOFF PASS at all five levels (runs r135 to r139) but exited 2, because the targets missed the spare reach at the top.
-
+Release 1.3 is not yet made. Its last whole run, from commits acb68f0 and
+bda4c6e (runs r157 to r161), gave SIGNOFF PASS at four levels and SIGNOFF
+FAIL at the metal ECO level on the setup of its freeze path. The base
+design's RTL is release 1.1's with the refill arbiter's id mend (c8ef3ac),
+and the testbench's ``test=credits`` ends with beats on a free id around its
+request.
 
 Both levels carry spare cells: clusters of 15 LVT cells and a tie cell on a
 24 um grid, placed after global placement and chained with the other flops.
-The slice holds 300 spare cells (1.53% of its cells), the top
-810 (2.41%). The kit update's ECO was taken again on the new base
-by the same scripts and holds every spare as it is.
+The slice holds 300 spare cells (1.52% of its cells), the top 825 (2.44%,
+run r158). The kit update's ECO is taken again on the new base by the same
+scripts and holds every spare as it is.
 
 The counter freeze, bit 1 of CONTROL, is a metal-only ECO at the top, the
 new level ``dsv_top_metal_eco``. It starts from the kit update's ECO
-database of the top, uses 39 spare cells and routes 88 nets
-again, and adds, removes and moves no cell. Its RTL, testbench and model
-changes are the patches in ``eco/``, and sign-off proves the layout equal to
-the patched RTL's synthesis.
+database of the top and adds, removes and moves no cell. Its RTL, testbench
+and model changes are the patches in ``eco/``, and sign-off proves the
+layout equal to the patched RTL's synthesis.
 
-
+In shift mode ``apb_rst_n`` arrives at 10% of the period and its paths into
+the core domain are timed for setup and hold; the layout repairs them. Each
+metadata SRAM is clocked from a leaf buffer of its own.

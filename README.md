@@ -12,11 +12,14 @@ placed four times, and the top `dsv_top`.
 
 ![routed top](doc/images/dsv_top_routed.png)
 
-The picture shows the routed top of release 1.2 (run r125) without its supply
-grid: the band with the two metadata SRAMs at its east end over the 2x2 array
+The picture shows the routed top of commit acb68f0 (run r158; drawn by `make
+images` from the same layout, byte for byte, rebuilt in the working tree)
+without its supply grid: the band with the two metadata SRAMs at its east end over the 2x2 array
 of slices, and the signal wiring, where the south slices' buses run down over
 the north slices on M7 into the channel between the rows. Both levels as
-placed and as routed are drawn in `doc/images`.
+placed and as routed are drawn in `doc/images` (the slice's pictures are
+those of its layout of run r32, which every run since rebuilds byte for
+byte), with the metal ECO's wiring (`dsv_top_metal_eco_wiring.png`, bda4c6e).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -33,37 +36,40 @@ Release 1.3 is in progress: spare cells at both levels, the counter freeze
 (CONTROL bit 1) taken at the top as a metal-only ECO (the level
 `dsv_top_metal_eco`), and two repairs. The refill arbiter no longer takes a
 beat on a free id that is sampled on or before the edge that transfers its
-request (interface specification, Refill link), and the shift mode now times
-`apb_rst_n`'s paths into the core domain for setup and hold, at 10% of the
-period.
+request (interface specification, Refill link), and `apb_rst_n`'s paths into
+the core domain are timed for setup and hold in shift mode, at 10% of the
+period, and repaired in the layout.
 
-The last whole run, from commit 9b6fadb (runs r142 to r146, run record
-`runs/r141_refill_ids_and_shift_reset_hold.rst`), gave SIGNOFF PASS for the
-slice and its ECO level, and SIGNOFF FAIL for the top, its kit-update ECO and
-its metal ECO. Each top level fails on the same two items: hold in shift
-mode at 51 end points behind `apb_rst_n` (-182.6 ps at SS on the top, r143),
-which the old constraints left unchecked and the layout never repaired, and
-the clock slew at TT of two spare flops (72.5 ps against 60). Every other
-check passed at every level, the new bench included.
+The last whole run, from commits acb68f0 and bda4c6e (runs r157 to r161, run record
+`runs/r147_reset_hold_repair_and_macro_leaves.rst`), gave SIGNOFF PASS for
+the slice (r157), the top (r158), the slice's ECO level (r159) and the top's
+ECO level (r160), each with every target met or listed as pending. The metal ECO
+level (r161, from bda4c6e, whose only change is the metal ECO's script) gave
+SIGNOFF FAIL on one item: setup at SS on the freeze path from the register
+file's write strobe through the spare gates to a slice-event counter,
+5.1 ps short of the clock. Every other check of sign-off passed at that
+level; the project's flat timing of it fails too (-43.6 ps at 10 end points).
 
 ### Open items
 
-- Shift-mode hold of `apb_rst_n`'s paths into `core_clk`: 51 end points miss
-  by up to 193.1 ps (r145) at the three top levels. They need a scripted hold
-  repair on the routed top, timed in shift mode, and then the ECO levels and
-  sign-off again.
-- Clock slew at TT on `spare_12_08`'s flops at the three top levels (r143,
-  r145, r146).
+- Metal ECO setup: the freeze path misses the clock by 5.1 ps at SS (r161),
+  and by 43.6 ps in the project's flat timing, which `make
+  targets-metal-eco` then fails. The
+  write strobe that it starts from arrives about 1.04 ns after the edge in
+  this top's layout, whose driver the layout keeps as synthesized, and six
+  spare gates follow it; the metal ECO's choice of spares alone came from
+  -36.3 to -5.1 ps (run record). A layout of the top that gives the strobe
+  more slack, and the two ECO levels again, are the next step.
 - Global-route overflow: the top's global route ends with an overflow total
-  of 2,809 (r143), over release 1.2's cap of 2,222, which `make targets`
-  fails; the detailed router clears it. The target of 0 is listed in
-  `signoff/pending`, and the design review's case R17 stays open.
-- Cells and area, counted without the spares: the top's own cells (31,239
-  against 30,760, r143), the block's (109,031 against 109,000) and the top's
-  cell area (5,512.4 against 5,460 um2) miss release 1.2's targets, and stand
+  of 270 (r158), under release 1.2's cap of 2,222 but not 0; the detailed
+  router clears it. The target of 0 is listed in `signoff/pending`, and the
+  design review's case R17 stays open.
+- Cells and area, counted without the spares: the top's own cells (32,973
+  against 30,760, r158), the block's (110,765 against 109,000) and the top's
+  cell area (5,625.9 against 5,460 um2) miss release 1.2's targets, and stand
   in `signoff/pending` with what limits them.
-- `make handoff` and the pictures were not run on this layout; the hand-off
-  of release 1.2 is the last one made.
+- `make handoff` and `make resolved-sdc` were not run on these layouts; the
+  hand-off of release 1.2 is the last one made.
 - The spare cells' places are not compared between the base and the kit
   update's ECO database (design review, case V9).
 - Release bars: the sign-off command's `--release` bars were not run,
@@ -80,21 +86,26 @@ check passed at every level, the new bench included.
 | RTL | release 1.1's (0b21a54) with the refill arbiter's id mend (c8ef3ac), `OUTSTANDING_MISSES` = 12; the counter freeze is a patch in `eco/`, applied to a copy for the metal ECO |
 | testbench | twelve runs, passing in both simulators (`test=credits` with beats on a free id around its request); coverage and mutants pass at both levels and on the metal ECO's patched copy (freeze test in the patched bench), in CI; a scan-mode reset bench |
 | scan | 4 chains a slice and 17 at the top, stitched by location and laid by clock leaf, spare flops included; every chain traced and shifted on every layout |
-| layout | release 1.2: slice r32, top r125; release 1.3 (9b6fadb): slice r142, top r143, routed to GDS with no router violation |
-| whole sign-off | release 1.2: SIGNOFF PASS, slice r124, top r125; 9b6fadb: SIGNOFF PASS slice r142, SIGNOFF FAIL top r143 (shift hold behind `apb_rst_n`, spare flop clock slew) |
-| kit-update ECO | release 1.2: slice r126 (no change), top r127 (1.82% of its cells), SIGNOFF PASS; 9b6fadb: slice r144 SIGNOFF PASS, top r145 (517 instances changed) SIGNOFF FAIL on the same two items |
+| layout | release 1.2: slice r32, top r125; release 1.3 (acb68f0): slice r157 (r32's layout, byte for byte), top r158, routed to GDS with no router violation |
+| whole sign-off | release 1.2: SIGNOFF PASS, slice r124, top r125; acb68f0: SIGNOFF PASS slice r157 and top r158 |
+| kit-update ECO | release 1.2: slice r126 (no change), top r127 (1.82% of its cells), SIGNOFF PASS; acb68f0: SIGNOFF PASS slice r159 and top r160 |
 | project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on both layouts and their ECOs, and each fails on its bad input |
 | hand-off views | GDS, LEF, Liberty, netlist, sign-off extraction, SDC (as written, and resolved for each mode and corner) and pin order of both levels before and after the ECO, and the ECO record, by `make handoff` |
-| spare cells | 20 clusters (300 cells) in the slice and 55 (825 cells, 2.56%) at the top, gates placed firm, none within 30 um of four slices at the top; reach 24.3 um in the slice and 29.9 um at the top (r142 to r146) |
-| metal ECO | `dsv_top_metal_eco`: spares connected by metal alone, no cell added, removed, resized or moved (r146); SIGNOFF FAIL on the shift hold behind `apb_rst_n` and the spare flops' clock slew, which it takes over from the ECO top; setup +28.7 ps |
+| spare cells | 20 clusters (300 cells) in the slice and 55 (825 cells, 2.44%) at the top, gates placed firm, none within 30 um of four slices at the top; reach 24.4 um in the slice and 29.5 um at the top (r157, r158) |
+| metal ECO | `dsv_top_metal_eco`: spares connected by metal alone, no cell added, removed, resized or moved (r161, 40 spares, 88 nets); SIGNOFF FAIL on setup, -5.1 ps at SS on the freeze path |
 
 ## Targets and results
 
 The table below is release 1.2's. Release 1.3's last whole run (commit
-9b6fadb, runs r142 to r146) gave the slice setup +41.4 ps and hold +13.4 ps,
-the top setup +44.4 ps and functional hold +8.0 ps with shift hold -182.6 ps,
-and a global-route overflow of 2,809. Its figures are in the run record
-`runs/r141_refill_ids_and_shift_reset_hold.rst` and `runs/runs.csv`.
+acb68f0, runs r157 to r161) gave the slice setup +41.4 ps and hold +13.4 ps
+(its layout unchanged), and the top setup +62.2 ps and hold +7.1 ps at FF in
+both modes (+26.7 ps in shift mode at SS), a clock slew of 31.2 ps at most,
+flat timing of +32.7 ps setup and +7.3 ps hold, the top's own power 22.63 mW,
+an IR drop of 1.97% for both levels together and a global-route overflow of
+270. After the kit-update ECO the top had setup +38.2 ps and hold +9.2 ps
+(1.88% of its instances changed), and flat timing +24.1 ps. Its figures are in the run
+record `runs/r147_reset_hold_repair_and_macro_leaves.rst` and
+`runs/runs.csv`.
 
 The figures are those of release 1.2's run from commit d74ca58 (runs r124 to
 r127). The slice's layout is that of run r32, rebuilt byte for byte by every
@@ -115,7 +126,7 @@ figures (runs r90 to r93) are in the release notes.
 | top cell area | at most 5,460 um2 | 5,528.6 um2 (5,934.2 in release 1.1), open (pending) | r125 | 5,541.0 um2, open (pending) | r127 |
 | top's own power on the workload (estimate) | at most 24.9 mW | 22.49 mW (151.12 less 4 x 32.16; 26.25 mW in release 1.1) | r124, r125 | 22.60 mW (151.32 less 4 x 32.18) | r126, r127 |
 | top global route | no overflowed gcell edge; release 1.2: at most 2,222 | overflow total 1,011 (2,222 in release 1.1); 0 is open (pending) | r125 | | |
-| reset false paths | none to data pins or the slices' reset, in either mode or in flat timing | none; `make reset-paths` shows only the synchronizers' clears in the functional mode, and a hold check at every data pin that a reset pin reaches in shift mode (on 9b6fadb's synthesized top) | r125 | the same | r127 |
+| reset false paths | none to data pins or the slices' reset, in either mode or in flat timing | none; `make reset-paths` shows only the synchronizers' clears in the functional mode, and a hold check at every data pin that a reset pin reaches in shift mode (on acb68f0's synthesized top) | r125 | the same | r127 |
 | setup and hold uncertainty | 30 ps, 8 ps | in both levels' constraints; sign-off's sdc check passes | r124, r125 | the same | r126, r127 |
 | port budgets | req 450, ret 500, rfr 400, rfq 450 ps, APB 4 ns | from the mean clock arrival; sign-off's constrained check passes | r125 | the same | r127 |
 | hit rate | 1,000 quads per 1,000 cycles | 1,000, also within one tile | bench, test=workload (r125) | RTL unchanged | |
@@ -169,10 +180,9 @@ chain checks, the equivalence proof of that netlist against the RTL, the paths
 that the timer sees from the top's reset pins in both modes (`make
 reset-paths`, with its fault run), the early sign-off of both levels, and the
 fault runs of the target and chain scripts.
-With an empty `HOME` and four threads, beside the release run, `make ci`
-passed in a clean clone of the release commit d74ca58 in 23 min 39 s. The
-commits after it change only the documents, the run records and the
-pictures.
+With an empty `HOME` and six threads, beside a sign-off run, `make ci`
+passed in a clean clone of bda4c6e in 15 min 37 s. The commits after it
+change only the documents, the run records and the pictures.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole sign-off of the slice and then of the top, then the project's own
@@ -180,9 +190,12 @@ checks (chain trace, scan shift, four-state reset and flat timing, each with
 its fault run) and last the targets, which read the flat timing figures
 (`make own-checks targets`). It then takes the kit update by ECO on both
 levels (`make eco`), signs off the ECO levels, runs their targets, flat
-timing and scan shift, and writes the ECO record (`make signoff-eco`). It
-runs outside CI and took 142 minutes on eight threads from a clean
-checkout of d74ca58. `make handoff` then collects the views in 14 minutes, after
+timing and scan shift, and writes the ECO record (`make signoff-eco`). Last
+it builds the metal ECO on the ECO top and signs it off with its own checks
+(`make signoff-metal-eco`). It runs outside CI; from a clean checkout of
+acb68f0 on eight threads it took about 70 minutes up to the metal ECO (runs r157
+to r160). `make images` draws the pictures after `make place-slice-full`,
+which writes the slice's placed layout that they read. `make handoff` then collects the views in 14 minutes, after
 `make resolved-sdc` has written the resolved constraints and checked each
 against its sign-off run (with `make resolved-sdc-fault`).
 `make cell-breakdown` counts the cells that each routed level gained after

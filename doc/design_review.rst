@@ -336,10 +336,11 @@ Results of those runs are kept with the runs.
        term vanishes and freeze is set in every cycle without a write. Wired
        to freeze alone, a write of 2 from freeze 0 never sets it.
      - serious
-     - Fixed. The specification had left out a gate that the change makes. A
-       NAND2 of the CONTROL decode and the write strobe gives the inverted
-       write to CONTROL, and an inverter gives the write (specification,
-       Metal-only ECO).
+     - Fixed. The specification had left out a gate that the change makes.
+       An AO22 first picks what a write would load (write data for CONTROL,
+       else freeze), and a second AO22 with an inverter of the write strobe
+       picks between that and freeze, so the hold term has its complement
+       (specification, Metal-only ECO).
      - sign-off's equiv and gatesim of ``dsv_top_metal_eco`` in the release
        run
    * - V2
@@ -394,10 +395,13 @@ Results of those runs are kept with the runs.
        beyond the 40 um reach.
      - moderate
      - Fixed in the change. The event gates take the nearest free AND2 or
-       AND3 ahead of the decode, and the inverted next state reaches them
-       through a root buffer and then a buffer for each 48 um square that
-       holds some of them. On a trial build the flat timing of the metal ECO
-       top went from -67.2 ps with a flat fan-out from the AO22 to +11.2 ps.
+       AND3 ahead of the decode, and each eight of them in a 48 um square
+       get a select of their own on the write strobe at their mean place
+       (specification, Metal-only ECO). On a trial build, a root buffer and
+       a buffer for each square took the flat timing of the metal ECO top
+       from -67.2 ps with a flat fan-out from the AO22 to +11.2 ps; on
+       release 1.3's layout, where the strobe comes later, they missed the
+       clock, and the selects replaced them (runs r161 to r164).
      - sign-off's slack and electrical checks of ``dsv_top_metal_eco``, make
        flat-timing-metal-eco
    * - V6

@@ -1288,17 +1288,25 @@ net:
    take spares further away.
 #. Three ``AND3`` gates, a fourth over them, an inverter and an ``AND2``
    decode CONTROL (address bits 11 to 2 equal to 0x080) from the bridge's
-   inverted address outputs. A ``NAND2`` with the write strobe gives the
-   inverted write to CONTROL, and an inverter the write itself.
-#. An ``AO22`` selects the inverted next state from the bridge's inverted
-   write data bit 1 or the flop's inverted output. An inverter and an
-   ``AND2`` with the synchronized core reset (the output of the reset
-   synchronizer's bypass cell, active low) drive the flop's data input.
-#. The inverted next state reaches the event gates through a root buffer and
-   a buffer for each 48 um square that holds some of the gates, so that an
-   event register samples none while freeze will be 1 in the cycle that adds
-   it. Gating the registers' outputs instead would put two gates at the head
-   of the counters' carry chains, where a trial missed setup by 136 ps.
+   inverted address outputs, and an inverter gives the decode's complement.
+#. An ``AO22`` selects what a write would load, inverted: the bridge's
+   inverted write data bit 1 for CONTROL, else the flop's inverted output.
+#. The write strobe comes last, so it passes only the final select: an
+   inverter rebuilds the strobe and an ``AO22`` chooses between that and
+   the flop's inverted output, which gives the inverted next state. One
+   such select beside the flop feeds an inverter and an ``AND2`` with the
+   synchronized core reset (the output of the reset synchronizer's bypass
+   cell, active low), which drive the flop's data input.
+#. The event gates are taken eight at a time, in order of place, within each
+   48 um square that holds some of them, and each eight has a select of its
+   own at their mean place, so that an event register samples none while
+   freeze will be 1 in the cycle that adds it. Gating the registers'
+   outputs instead would put two gates at the head of the counters' carry
+   chains, where a trial missed setup by 136 ps.
+#. The strobe reaches the selects through two inverters beside its driver,
+   one for the western half of them and one for the eastern, so that its
+   own net, which also enables clock gates, keeps its load. The selects
+   take their spares right after the event gates, ahead of the decode.
 #. An inverter, an ``AND3`` and an ``OR2`` put freeze into bit 1 of the read
    data for a read of CONTROL.
 

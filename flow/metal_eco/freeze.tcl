@@ -237,6 +237,69 @@ foreach inst $events {
   lappend gates [list $inst $kind [take_spare $kind $x $y]]
 }
 
+# the event gates, eight at a time in order of place within each square of the grouping pitch
+set group_size 8
+set pitch [expr {$::env(METAL_GROUP_PITCH) * [$block getDbUnitsPerMicron]}]
+set groups [dict create]
+foreach entry $gates {
+  lassign [centre [lindex $entry 2]] x y
+  dict lappend groups [expr {int($x / $pitch)}]_[expr {int($y / $pitch)}] $entry
+}
+set chunks [dict create]
+dict for {key members} $groups {
+  set ordered [lsort -command {apply {{a b} {
+    lassign [centre [lindex $a 2]] ax ay
+    lassign [centre [lindex $b 2]] bx by
+    expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+  }}} $members]
+  for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+    set suffix [expr {$first == 0 ? "" : "_[expr {$first / $group_size}]"}]
+    dict set chunks $key$suffix [lrange $ordered $first [expr {$first + $group_size - 1}]]
+  }
+}
+
+# the inverted next state of freeze is made where it is used: beside the flop, and at the mean place
+# of each eight event gates. The write strobe comes last, so it passes only the final select there:
+# an inverter rebuilds the strobe and an AO22 picks what a write would load (written_n, below) or the
+# flop's inverted output. The strobe reaches the selects through two inverters beside its driver, one
+# for the western half of them and one for the eastern, so that its own net, which also enables
+# clock gates, keeps its load. These spares are taken before the decode's, which is ready long before
+# the strobe. Behind a NAND2 of the decode, an inverter, an AO22, a root buffer and a buffer for each
+# eight, the freeze was 5 ps short of the clock (run r161); with the strobe spread to every select,
+# the enables lost 113 ps (run r163).
+set sites [list [list metal_eco_next_n [centre $flop]]]
+dict for {key members} $chunks {
+  set x 0
+  set y 0
+  foreach entry $members {
+    lassign [centre [lindex $entry 2]] gx gy
+    set x [expr {$x + $gx}]
+    set y [expr {$y + $gy}]
+  }
+  set count [llength $members]
+  lappend sites [list metal_eco_next_n_$key [list [expr {$x / $count}] [expr {$y / $count}]]]
+}
+set sites [lsort -integer -index {1 0} $sites]
+set half [expr {([llength $sites] + 1) / 2}]
+set strobe [dict get $signals write]
+set strobe_place [centre [[$strobe getFirstOutput] getInst]]
+set written_n [odb::dbNet_create $block metal_eco_written_n]
+set sides [list west [lrange $sites 0 [expr {$half - 1}]] east [lrange $sites $half end]]
+set strobe_n [dict create]
+foreach {side members} $sides {
+  if {[llength $members]} {
+    dict set strobe_n $side [gate inv [list $strobe] metal_eco_strobe_n_$side $strobe_place]
+  }
+}
+set selects [dict create]
+foreach {side members} $sides {
+  foreach site $members {
+    lassign $site name place
+    set rebuilt [gate inv [list [dict get $strobe_n $side]] ${name}_strobe $place]
+    dict set selects $name [gate ao22 [list $rebuilt $written_n [dict get $strobe_n $side] $freeze_n] $name $place]
+  }
+}
+
 # CONTROL at word 0: address bits 11 to 2 are 0x080
 set address_9 [gate inv [list [dict get $signals address_n9]] metal_eco_address_9]
 set low_a [gate and3 [list [dict get $signals address_n11] [dict get $signals address_n10] \
@@ -248,12 +311,13 @@ set low_c [gate and3 [list [dict get $signals address_n4] [dict get $signals add
 set low [gate and3 [list $low_a $low_b $low_c] metal_eco_address_low]
 set control [gate and2 [list $low $address_9] metal_eco_control]
 
+# what a write would load, inverted: the write data bit for CONTROL, else freeze
+set control_n [gate inv [list $control] metal_eco_control_n]
+connect_spare [take_spare ao22 {*}[centre $flop]] [list $control [dict get $signals data_n] $control_n $freeze_n] \
+  $written_n
+
 # next state: loaded by a write to CONTROL, cleared by the core reset
-set control_write_n [gate nand2 [list $control [dict get $signals write]] metal_eco_control_write_n]
-set control_write [gate inv [list $control_write_n] metal_eco_control_write]
-set next_n [gate ao22 [list $control_write [dict get $signals data_n] $control_write_n $freeze_n] \
-  metal_eco_next_n [centre $flop]]
-set next [gate inv [list $next_n] metal_eco_next [centre $flop]]
+set next [gate inv [list [dict get $selects metal_eco_next_n]] metal_eco_next [centre $flop]]
 set data [gate and2 [list [dict get $signals reset_n] $next] metal_eco_freeze_d [centre $flop]]
 set flop_data [$flop findITerm D]
 set tie [$flop_data getNet]
@@ -269,43 +333,10 @@ set freeze [gate inv [list $freeze_n] metal_eco_freeze [centre $flop]]
 set read_freeze [gate and3 [list $control [dict get $signals write_n] $freeze] metal_eco_read_freeze]
 insert_gate or2 [dict get $signals read_bit] [list $read_freeze] metal_eco_read_data_1
 
-# events: an event register samples none when freeze will be 1 in the cycle that counts it. The
-# inverted next state reaches the event gates through a root buffer and a buffer for each square of
-# the grouping pitch that holds some of them, or for each eight of them, put at their mean place.
-set group_size 8
-set pitch [expr {$::env(METAL_GROUP_PITCH) * [$block getDbUnitsPerMicron]}]
-set groups [dict create]
-foreach entry $gates {
-  lassign [centre [lindex $entry 2]] x y
-  dict lappend groups [expr {int($x / $pitch)}]_[expr {int($y / $pitch)}] $entry
-}
-# a square's gates are taken eight at a time in order of place, each eight behind a buffer of its own,
-# since one BUFx2 behind 16 gates left the freeze 36 ps short of the clock (run r156); four at a time
-# loaded the root buffer more than they saved, and so did a second root buffer (run r156)
-set chunks [dict create]
-dict for {key members} $groups {
-  set ordered [lsort -command {apply {{a b} {
-    lassign [centre [lindex $a 2]] ax ay
-    lassign [centre [lindex $b 2]] bx by
-    expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
-  }}} $members]
-  for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
-    set suffix [expr {$first == 0 ? "" : "_[expr {$first / $group_size}]"}]
-    dict set chunks $key$suffix [lrange $ordered $first [expr {$first + $group_size - 1}]]
-  }
-}
-set next_n_root [gate buf [list $next_n] metal_eco_next_n_root [centre $flop]]
+# events: an event register samples none when freeze will be 1 in the cycle that counts it
 set index 0
 dict for {key members} $chunks {
-  set x 0
-  set y 0
-  foreach entry $members {
-    lassign [centre [lindex $entry 2]] gx gy
-    set x [expr {$x + $gx}]
-    set y [expr {$y + $gy}]
-  }
-  set count [llength $members]
-  set next_n_copy [gate buf [list $next_n_root] metal_eco_next_n_$key [list [expr {$x / $count}] [expr {$y / $count}]]]
+  set next_n [dict get $selects metal_eco_next_n_$key]
   foreach entry $members {
     lassign $entry inst kind spare
     set data_pin [$inst findITerm D]
@@ -314,7 +345,7 @@ dict for {key members} $chunks {
     $data_pin disconnect
     $data_pin connect $gated
     dict set changed_nets [$sampled getName] $sampled
-    connect_spare $spare [expr {$kind eq "and2" ? [list $sampled $next_n_copy] : [list $sampled $next_n_copy $next_n_copy]}] $gated
+    connect_spare $spare [expr {$kind eq "and2" ? [list $sampled $next_n] : [list $sampled $next_n $next_n]}] $gated
     incr index
   }
 }

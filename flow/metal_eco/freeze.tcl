@@ -284,6 +284,9 @@ set half [expr {([llength $sites] + 1) / 2}]
 set strobe [dict get $signals write]
 set strobe_place [centre [[$strobe getFirstOutput] getInst]]
 set written_n [odb::dbNet_create $block metal_eco_written_n]
+# the flop's inverted output reaches the selects through a buffer beside it: the flop alone drove
+# them at 380 ps of slew against 320 (run r169)
+set freeze_n_far [gate buf [list $freeze_n] metal_eco_freeze_n_far [centre $flop]]
 set sides [list west [lrange $sites 0 [expr {$half - 1}]] east [lrange $sites $half end]]
 set strobe_n [dict create]
 foreach {side members} $sides {
@@ -296,7 +299,7 @@ foreach {side members} $sides {
   foreach site $members {
     lassign $site name place
     set rebuilt [gate inv [list [dict get $strobe_n $side]] ${name}_strobe $place]
-    dict set selects $name [gate ao22 [list $rebuilt $written_n [dict get $strobe_n $side] $freeze_n] $name $place]
+    dict set selects $name [gate ao22 [list $rebuilt $written_n [dict get $strobe_n $side] $freeze_n_far] $name $place]
   }
 }
 
@@ -311,10 +314,13 @@ set low_c [gate and3 [list [dict get $signals address_n4] [dict get $signals add
 set low [gate and3 [list $low_a $low_b $low_c] metal_eco_address_low]
 set control [gate and2 [list $low $address_9] metal_eco_control]
 
-# what a write would load, inverted: the write data bit for CONTROL, else freeze
+# what a write would load, inverted: the write data bit for CONTROL, else freeze; a buffer beside the
+# flop carries it to the selects, which an AO22 alone drove at 352 ps of slew (run r169)
 set control_n [gate inv [list $control] metal_eco_control_n]
+set written_raw [odb::dbNet_create $block metal_eco_written_raw]
 connect_spare [take_spare ao22 {*}[centre $flop]] [list $control [dict get $signals data_n] $control_n $freeze_n] \
-  $written_n
+  $written_raw
+connect_spare [take_spare buf {*}[centre $flop]] [list $written_raw] $written_n
 
 # next state: loaded by a write to CONTROL, cleared by the core reset
 set next [gate inv [list [dict get $selects metal_eco_next_n]] metal_eco_next [centre $flop]]

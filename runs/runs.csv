@@ -181,3 +181,12 @@ r158,dsv_top,sign-off from acb68f0,62.2,-,7.1,270,0,5718.8,33798,r147_reset_hold
 r159,dsv_slice_eco,kit-update ECO sign-off from acb68f0,36.6,-,13.8,-,0,3389.4,19748,r147_reset_hold_repair_and_macro_leaves.rst
 r160,dsv_top_eco,kit-update ECO sign-off from acb68f0,38.2,-,9.2,-,0,5731.2,34056,r147_reset_hold_repair_and_macro_leaves.rst
 r161,dsv_top_metal_eco,metal ECO sign-off from bda4c6e (FAIL: setup -5.1 on the freeze path; flat -43.6),-5.1,-,9.2,-,0,5731.2,34056,r147_reset_hold_repair_and_macro_leaves.rst
+r162,dsv_top_metal_eco,metal ECO trial: strobe into the final select; buffers kept (slack check only),14.3,-,9.2,-,-,-,-,r162_freeze_selects_at_the_event_gates.rst
+r163,dsv_top_metal_eco,metal ECO trial: a select at each eight event gates on the strobe itself (slack check only; clock gate enables -113.2),-113.2,-,9.2,-,-,-,-,r162_freeze_selects_at_the_event_gates.rst
+r164,dsv_top_metal_eco,metal ECO trial from a0ae29d: strobe through two inverters; selects' spares first (slack check only),38.2,-,9.2,-,-,-,-,r162_freeze_selects_at_the_event_gates.rst
+r165,dsv_slice,sign-off from a0ae29d,41.4,-,13.4,-,0,3389.4,19748,r162_freeze_selects_at_the_event_gates.rst
+r166,dsv_top,sign-off from a0ae29d,62.2,-,7.1,270,0,5718.8,33798,r162_freeze_selects_at_the_event_gates.rst
+r167,dsv_slice_eco,kit-update ECO sign-off from a0ae29d,36.6,-,13.8,-,0,3389.4,19748,r162_freeze_selects_at_the_event_gates.rst
+r168,dsv_top_eco,kit-update ECO sign-off from a0ae29d,38.2,-,9.2,-,0,5731.2,34056,r162_freeze_selects_at_the_event_gates.rst
+r169,dsv_top_metal_eco,metal ECO sign-off from a0ae29d (FAIL: slew 380 ps on two freeze nets),38.2,-,9.2,-,0,5731.2,34056,r162_freeze_selects_at_the_event_gates.rst
+r170,dsv_top_metal_eco,metal ECO trial from 762a649 (slack and electrical checks only),38.3,-,9.2,-,-,-,-,r162_freeze_selects_at_the_event_gates.rst

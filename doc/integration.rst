@@ -253,17 +253,18 @@ of each kind used and placed, so the next change starts from that list.
      - none
      - 300
    * - ``dsv_top``
-     - 54
-     - 810
-     - 39 (trial run r134)
-     - 771
+     - 55
+     - 825
+     - 50 (run r171)
+     - 775
 
-On the trial build the slice held 20 clusters (300 cells) and the top 54
-(810 cells), and the freeze used 37 to 39 of the top's. It took ``AND2``,
-``AND3``, ``INV``, ``NAND2``, ``AO22``, ``OR2`` and ``BUF`` cells and one
-``SDFH`` flop, and no ``NOR2``, ``NOR3`` or ``XOR2``. Its gates came from the
-clusters nearest the event registers and the APB bridge, so those clusters
-are short of the kinds it used. A change in the slice alters all four copies.
+In the whole run of release 1.3's layouts (runs r165 to r171) the slice held
+20 clusters (300 cells) and the top 55 (825 cells), and the freeze used 50 of
+the top's: 15 ``AND2``, 12 ``AND3``, 12 ``INV``, 7 ``AO22``, 2 ``BUF`` and one
+``OR2`` cell and one ``SDFH`` flop, and no ``NAND2``, ``NOR2``, ``NOR3`` or
+``XOR2``. Its gates came from the clusters nearest the event registers and
+the APB bridge, so those clusters are short of the kinds it used. A change in
+the slice alters all four copies.
 
 Neighbours
 ==========

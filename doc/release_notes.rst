@@ -31,9 +31,9 @@ its release commit on eight threads, and stays buildable from that commit.
    * - 1.3 (not yet made)
      - 
      - c8ef3ac (base); ``eco/`` patches for the metal ECO
-     - r157 to r161 (last whole run)
-     - Runs r147 to r161: the APB reset's shift-mode hold repaired in the
-       layout, and the SRAMs' own clock leaves
+     - r165 to r171 (last whole run)
+     - Runs r162 to r171: the freeze's next state selected beside the event
+       gates
 
 Release 1.0
 ===========
@@ -310,9 +310,10 @@ overflow are pending.
 Release 1.3
 ===========
 
-Release 1.3 is not yet made. Its last whole run, from commits acb68f0 and
-bda4c6e (runs r157 to r161), gave SIGNOFF PASS at four levels and SIGNOFF
-FAIL at the metal ECO level on the setup of its freeze path. The base
+Release 1.3 is not yet made. Its last whole run, from a clean clone of
+a0ae29d (runs r165 to r168) with the metal ECO level rebuilt at 762a649 in
+the same clone (run r171), gave SIGNOFF PASS at all five levels, with every
+target met or listed as pending. The base
 design's RTL is release 1.1's with the refill arbiter's id mend (c8ef3ac),
 and the testbench's ``test=credits`` ends with beats on a free id around its
 request.
@@ -320,14 +321,16 @@ request.
 Both levels carry spare cells: clusters of 15 LVT cells and a tie cell on a
 24 um grid, placed after global placement and chained with the other flops.
 The slice holds 300 spare cells (1.52% of its cells), the top 825 (2.44%,
-run r158). The kit update's ECO is taken again on the new base by the same
+run r166). The kit update's ECO is taken again on the new base by the same
 scripts and holds every spare as it is.
 
 The counter freeze, bit 1 of CONTROL, is a metal-only ECO at the top, the
 new level ``dsv_top_metal_eco``. It starts from the kit update's ECO
 database of the top and adds, removes and moves no cell. Its RTL, testbench
 and model changes are the patches in ``eco/``, and sign-off proves the
-layout equal to the patched RTL's synthesis.
+layout equal to the patched RTL's synthesis. The late write strobe passes
+only a final select beside each eight event gates (specification,
+Metal-only ECO).
 
 In shift mode ``apb_rst_n`` arrives at 10% of the period and its paths into
 the core domain are timed for setup and hold; the layout repairs them. Each

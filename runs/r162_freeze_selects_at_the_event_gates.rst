@@ -156,6 +156,11 @@ block's cells): setup +38.3 ps, hold +9.2 ps, flat timing +22.5 ps setup and
 of the level passed. The metal ECO level took about 32 minutes, and the four
 levels before it about 86.
 
+In the same clone after r171, ``make resolved-sdc`` wrote and checked the
+30 resolved constraint files against their sign-off runs (30 of 30 passed,
+and its fault run failed every bad input), and ``make handoff`` collected
+the views of every level (16 minutes for both).
+
 Not done
 --------
 

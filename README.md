@@ -12,14 +12,15 @@ placed four times, and the top `dsv_top`.
 
 ![routed top](doc/images/dsv_top_routed.png)
 
-The picture shows the routed top of commit acb68f0 (run r158; drawn by `make
-images` from the same layout, byte for byte, rebuilt in the working tree)
+The picture shows the routed top of commit acb68f0 (run r158, rebuilt byte
+for byte by run r166 at a0ae29d; drawn by `make images` from the same layout)
 without its supply grid: the band with the two metadata SRAMs at its east end over the 2x2 array
 of slices, and the signal wiring, where the south slices' buses run down over
 the north slices on M7 into the channel between the rows. Both levels as
 placed and as routed are drawn in `doc/images` (the slice's pictures are
 those of its layout of run r32, which every run since rebuilds byte for
-byte), with the metal ECO's wiring (`dsv_top_metal_eco_wiring.png`, bda4c6e).
+byte), with the metal ECO's wiring (`dsv_top_metal_eco_wiring.png`, run r171's
+layout at 762a649).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -40,36 +41,27 @@ request (interface specification, Refill link), and `apb_rst_n`'s paths into
 the core domain are timed for setup and hold in shift mode, at 10% of the
 period, and repaired in the layout.
 
-The last whole run, from commits acb68f0 and bda4c6e (runs r157 to r161, run record
-`runs/r147_reset_hold_repair_and_macro_leaves.rst`), gave SIGNOFF PASS for
-the slice (r157), the top (r158), the slice's ECO level (r159) and the top's
-ECO level (r160), each with every target met or listed as pending. The metal ECO
-level (r161, from bda4c6e, whose only change is the metal ECO's script) gave
-SIGNOFF FAIL on one item: setup at SS on the freeze path from the register
-file's write strobe through the spare gates to a slice-event counter,
-5.1 ps short of the clock. Every other check of sign-off passed at that
-level; the project's flat timing of it fails too (-43.6 ps at 10 end points).
+The last whole run, from a clean clone of a0ae29d (runs r165 to r169, run
+record `runs/r162_freeze_selects_at_the_event_gates.rst`), gave SIGNOFF PASS
+for the slice (r165), the top (r166), the slice's ECO level (r167) and the
+top's ECO level (r168), each with every target met or listed as pending; the
+layouts are those of runs r157 to r160, byte for byte. Its metal ECO level
+(r169) failed sign-off's electrical check alone, on the slew of two nets of
+the freeze. Commit 762a649 buffers them, and the metal ECO level, rebuilt and
+signed off in the same clone (r171), gave SIGNOFF PASS with every target
+met or listed as pending: setup +38.3 ps at SS and hold +9.2 ps, flat timing
++22.5 ps setup and +9.7 ps hold. All five levels are signed off.
 
 ### Open items
 
-- Metal ECO setup: the freeze path misses the clock by 5.1 ps at SS (r161),
-  and by 43.6 ps in the project's flat timing, which `make
-  targets-metal-eco` then fails. The
-  write strobe that it starts from arrives about 1.04 ns after the edge in
-  this top's layout, whose driver the layout keeps as synthesized, and six
-  spare gates follow it; the metal ECO's choice of spares alone came from
-  -36.3 to -5.1 ps (run record). A layout of the top that gives the strobe
-  more slack, and the two ECO levels again, are the next step.
 - Global-route overflow: the top's global route ends with an overflow total
-  of 270 (r158), under release 1.2's cap of 2,222 but not 0; the detailed
+  of 270 (r166), under release 1.2's cap of 2,222 but not 0; the detailed
   router clears it. The target of 0 is listed in `signoff/pending`, and the
   design review's case R17 stays open.
 - Cells and area, counted without the spares: the top's own cells (32,973
-  against 30,760, r158), the block's (110,765 against 109,000) and the top's
+  against 30,760, r166), the block's (110,765 against 109,000) and the top's
   cell area (5,625.9 against 5,460 um2) miss release 1.2's targets, and stand
   in `signoff/pending` with what limits them.
-- `make handoff` and `make resolved-sdc` were not run on these layouts; the
-  hand-off of release 1.2 is the last one made.
 - The spare cells' places are not compared between the base and the kit
   update's ECO database (design review, case V9).
 - Release bars: the sign-off command's `--release` bars were not run,
@@ -86,25 +78,30 @@ level; the project's flat timing of it fails too (-43.6 ps at 10 end points).
 | RTL | release 1.1's (0b21a54) with the refill arbiter's id mend (c8ef3ac), `OUTSTANDING_MISSES` = 12; the counter freeze is a patch in `eco/`, applied to a copy for the metal ECO |
 | testbench | twelve runs, passing in both simulators (`test=credits` with beats on a free id around its request); coverage and mutants pass at both levels and on the metal ECO's patched copy (freeze test in the patched bench), in CI; a scan-mode reset bench |
 | scan | 4 chains a slice and 17 at the top, stitched by location and laid by clock leaf, spare flops included; every chain traced and shifted on every layout |
-| layout | release 1.2: slice r32, top r125; release 1.3 (acb68f0): slice r157 (r32's layout, byte for byte), top r158, routed to GDS with no router violation |
-| whole sign-off | release 1.2: SIGNOFF PASS, slice r124, top r125; acb68f0: SIGNOFF PASS slice r157 and top r158 |
-| kit-update ECO | release 1.2: slice r126 (no change), top r127 (1.82% of its cells), SIGNOFF PASS; acb68f0: SIGNOFF PASS slice r159 and top r160 |
+| layout | release 1.2: slice r32, top r125; release 1.3 (acb68f0, rebuilt byte for byte at a0ae29d): slice r157 and r165 (r32's layout, byte for byte), top r158 and r166, routed to GDS with no router violation |
+| whole sign-off | release 1.2: SIGNOFF PASS, slice r124, top r125; a0ae29d: SIGNOFF PASS slice r165 and top r166 |
+| kit-update ECO | release 1.2: slice r126 (no change), top r127 (1.82% of its cells), SIGNOFF PASS; a0ae29d: SIGNOFF PASS slice r167 (no change) and top r168 (1.88% of its instances) |
 | project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on both layouts and their ECOs, and each fails on its bad input |
-| hand-off views | GDS, LEF, Liberty, netlist, sign-off extraction, SDC (as written, and resolved for each mode and corner) and pin order of both levels before and after the ECO, and the ECO record, by `make handoff` |
-| spare cells | 20 clusters (300 cells) in the slice and 55 (825 cells, 2.44%) at the top, gates placed firm, none within 30 um of four slices at the top; reach 24.4 um in the slice and 29.5 um at the top (r157, r158) |
-| metal ECO | `dsv_top_metal_eco`: spares connected by metal alone, no cell added, removed, resized or moved (r161, 40 spares, 88 nets); SIGNOFF FAIL on setup, -5.1 ps at SS on the freeze path |
+| hand-off views | GDS, LEF, Liberty, netlist, sign-off extraction, SDC (as written, and resolved for each mode and corner) and pin order of both levels before and after the ECO and of the metal ECO top, and the ECO and metal ECO records, by `make handoff` (made in the clone of the last whole run, after r171; `make resolved-sdc` checked all 30 resolved files against their sign-off runs) |
+| spare cells | 20 clusters (300 cells) in the slice and 55 (825 cells, 2.44%) at the top, gates placed firm, none within 30 um of four slices at the top; reach 24.4 um in the slice and 29.5 um at the top (r165, r166) |
+| metal ECO | `dsv_top_metal_eco`: spares connected by metal alone, no cell added, removed, resized or moved (762a649, r171: 50 spares, 105 nets in the record, 49 of them new); SIGNOFF PASS, setup +38.3 ps, hold +9.2 ps |
 
 ## Targets and results
 
-The table below is release 1.2's. Release 1.3's last whole run (commit
-acb68f0, runs r157 to r161) gave the slice setup +41.4 ps and hold +13.4 ps
-(its layout unchanged), and the top setup +62.2 ps and hold +7.1 ps at FF in
-both modes (+26.7 ps in shift mode at SS), a clock slew of 31.2 ps at most,
-flat timing of +32.7 ps setup and +7.3 ps hold, the top's own power 22.63 mW,
-an IR drop of 1.97% for both levels together and a global-route overflow of
-270. After the kit-update ECO the top had setup +38.2 ps and hold +9.2 ps
-(1.88% of its instances changed), and flat timing +24.1 ps. Its figures are in the run
-record `runs/r147_reset_hold_repair_and_macro_leaves.rst` and
+The table below is release 1.2's. Release 1.3's last whole run (a clean
+clone of a0ae29d, runs r165 to r168, which rebuilt acb68f0's layouts byte for
+byte) gave the slice setup +41.4 ps and hold +13.4 ps (its layout unchanged),
+and the top setup +62.2 ps and hold +7.1 ps at FF in both modes (+26.7 ps in
+shift mode at SS), a clock slew of 31.2 ps at most, flat timing of +32.7 ps
+setup and +7.3 ps hold, the top's own power 22.63 mW, an IR drop of 1.97% for
+both levels together and a global-route overflow of 270. After the kit-update
+ECO the top had setup +38.2 ps and hold +9.2 ps (1.88% of its instances
+changed), and flat timing +24.1 ps setup and +9.7 ps hold. The metal ECO
+top (762a649, run r171) had setup +38.3 ps and hold +9.2 ps, flat timing
++22.5 ps setup and +9.7 ps hold, and no cell added, removed, resized or
+moved. Its
+figures are in the run records `runs/r147_reset_hold_repair_and_macro_leaves.rst`
+and `runs/r162_freeze_selects_at_the_event_gates.rst`, and in
 `runs/runs.csv`.
 
 The figures are those of release 1.2's run from commit d74ca58 (runs r124 to
@@ -181,8 +178,9 @@ that the timer sees from the top's reset pins in both modes (`make
 reset-paths`, with its fault run), the early sign-off of both levels, and the
 fault runs of the target and chain scripts.
 With an empty `HOME` and six threads, beside a sign-off run, `make ci`
-passed in a clean clone of bda4c6e in 15 min 37 s. The commits after it
-change only the documents, the run records and the pictures.
+passed in a clean clone of fc4fa54 in 16 min 58 s. The commits after it
+change the metal ECO's script, which CI does not run, the documents and the
+run records.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole sign-off of the slice and then of the top, then the project's own
@@ -193,11 +191,12 @@ levels (`make eco`), signs off the ECO levels, runs their targets, flat
 timing and scan shift, and writes the ECO record (`make signoff-eco`). Last
 it builds the metal ECO on the ECO top and signs it off with its own checks
 (`make signoff-metal-eco`). It runs outside CI; from a clean checkout of
-acb68f0 on eight threads it took about 70 minutes up to the metal ECO (runs r157
-to r160). `make images` draws the pictures after `make place-slice-full`,
-which writes the slice's placed layout that they read. `make handoff` then collects the views in 14 minutes, after
+a0ae29d on eight threads it took about 86 minutes up to the metal ECO (runs
+r165 to r168) and about 32 more for the metal ECO level (r171). `make images` draws the pictures after `make place-slice-full`,
+which writes the slice's placed layout that they read. `make handoff` then collects the views in about 10 minutes, after
 `make resolved-sdc` has written the resolved constraints and checked each
-against its sign-off run (with `make resolved-sdc-fault`).
+against its sign-off run (with `make resolved-sdc-fault`), which took about
+6 (after r171).
 `make cell-breakdown` counts the cells that each routed level gained after
 synthesis, by class and cause, with each class's worst slack.
 `make congestion` counts and draws the top's global-route congestion, and

@@ -177,10 +177,8 @@ chain checks, the equivalence proof of that netlist against the RTL, the paths
 that the timer sees from the top's reset pins in both modes (`make
 reset-paths`, with its fault run), the early sign-off of both levels, and the
 fault runs of the target and chain scripts.
-With an empty `HOME` and six threads, beside a sign-off run, `make ci`
-passed in a clean clone of fc4fa54 in 16 min 58 s. The commits after it
-change the metal ECO's script, which CI does not run, the documents and the
-run records.
+With an empty `HOME`, `.ci/run` (eight threads) passed in a clean clone of
+aaaffc1 in 14 min 4 s; the commit after it changes only this README.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole sign-off of the slice and then of the top, then the project's own

@@ -320,9 +320,10 @@ request.
 
 Both levels carry spare cells: clusters of 15 LVT cells and a tie cell on a
 24 um grid, placed after global placement and chained with the other flops.
-The slice holds 300 spare cells (1.52% of its cells), the top 825 (2.44%,
-run r166). The kit update's ECO is taken again on the new base by the same
-scripts and holds every spare as it is.
+The slice holds 300 spare cells (1.52% of its cells, run r165), the top 825
+(2.44%, run r166), as the specification's section Spare cells gives them.
+The kit update's ECO is taken again on the new base by the same scripts and
+holds every spare as it is.
 
 The counter freeze, bit 1 of CONTROL, is a metal-only ECO at the top, the
 new level ``dsv_top_metal_eco``. It starts from the kit update's ECO

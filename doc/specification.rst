@@ -1242,13 +1242,13 @@ layout.
    * - ``dsv_slice``
      - 20
      - 300
-     - 1.53% of 19,555 (run r135)
-     - 23.8 um
+     - 1.52% of 19,748 (run r165)
+     - 24.4 um
    * - ``dsv_top``
-     - 54
-     - 810
-     - 2.41% of 33,651 (run r136)
-     - 44.7 um in r136, 36.5 um with firm spares (r140)
+     - 55
+     - 825
+     - 2.44% of 33,798 (run r166)
+     - 29.5 um
 
 The spares count among the placed cells, and the cell and area figures are
 given with and without them. The kit update's ECO holds every spare as it
@@ -1300,9 +1300,11 @@ net:
 #. The event gates are taken eight at a time, in order of place, within each
    48 um square that holds some of them, and each eight has a select of its
    own at their mean place, so that an event register samples none while
-   freeze will be 1 in the cycle that adds it. Gating the registers'
-   outputs instead would put two gates at the head of the counters' carry
-   chains, where a trial missed setup by 136 ps.
+   freeze will be 1 in the cycle that adds it. Two ``BUFx2`` beside the
+   flop carry the flop's inverted output and what a write would load (the
+   ``AO22`` above) to the selects. Gating the registers' outputs instead
+   would put two gates at the head of the counters' carry chains, where a
+   trial missed setup by 136 ps.
 #. The strobe reaches the selects through two inverters beside its driver,
    one for the western half of them and one for the eastern, so that its
    own net, which also enables clock gates, keeps its load. The selects

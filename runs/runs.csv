@@ -190,3 +190,4 @@ r167,dsv_slice_eco,kit-update ECO sign-off from a0ae29d,36.6,-,13.8,-,0,3389.4,1
 r168,dsv_top_eco,kit-update ECO sign-off from a0ae29d,38.2,-,9.2,-,0,5731.2,34056,r162_freeze_selects_at_the_event_gates.rst
 r169,dsv_top_metal_eco,metal ECO sign-off from a0ae29d (FAIL: slew 380 ps on two freeze nets),38.2,-,9.2,-,0,5731.2,34056,r162_freeze_selects_at_the_event_gates.rst
 r170,dsv_top_metal_eco,metal ECO trial from 762a649 (slack and electrical checks only),38.3,-,9.2,-,-,-,-,r162_freeze_selects_at_the_event_gates.rst
+r171,dsv_top_metal_eco,metal ECO sign-off from 762a649,38.3,-,9.2,-,0,5731.2,34056,r162_freeze_selects_at_the_event_gates.rst

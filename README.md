@@ -50,7 +50,8 @@ layouts are those of runs r157 to r160, byte for byte. Its metal ECO level
 the freeze. Commit 762a649 buffers them, and the metal ECO level, rebuilt and
 signed off in the same clone (r171), gave SIGNOFF PASS with every target
 met or listed as pending: setup +38.3 ps at SS and hold +9.2 ps, flat timing
-+22.5 ps setup and +9.7 ps hold. All five levels are signed off.
++22.5 ps setup and +9.7 ps hold. Every level gives SIGNOFF PASS, and the
+design is not signed off while the targets in `signoff/pending` are missed.
 
 ### Open items
 

@@ -221,5 +221,6 @@ Not done
 - The metal ECO's freeze path misses setup (r161). It needs a top whose
   write strobe has more slack, and the ECO levels again.
 - ``make handoff`` and ``make resolved-sdc`` were not run on these layouts.
-- The sign-off figures that ``--record`` wrote to ``runs/signoff.csv`` are
-  not committed, since no release was made.
+- The sign-off figures that ``--record`` wrote to ``runs/signoff.csv`` were
+  not committed with these runs; runs r172 to r176 recorded those of the
+  current layouts, and the file holds them (run record Runs r172 to r176).

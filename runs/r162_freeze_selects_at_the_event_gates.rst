@@ -164,5 +164,6 @@ the views of every level (16 minutes for both).
 Not done
 --------
 
-- The sign-off figures that ``--record`` wrote to ``runs/signoff.csv`` are
-  not committed, since no release was made.
+- The sign-off figures that ``--record`` wrote to ``runs/signoff.csv`` were
+  not committed with these runs; runs r172 to r176 recorded those of the
+  current layouts, and the file holds them (run record Runs r172 to r176).

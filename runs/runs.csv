@@ -191,3 +191,8 @@ r168,dsv_top_eco,kit-update ECO sign-off from a0ae29d,38.2,-,9.2,-,0,5731.2,3405
 r169,dsv_top_metal_eco,metal ECO sign-off from a0ae29d (FAIL: slew 380 ps on two freeze nets),38.2,-,9.2,-,0,5731.2,34056,r162_freeze_selects_at_the_event_gates.rst
 r170,dsv_top_metal_eco,metal ECO trial from 762a649 (slack and electrical checks only),38.3,-,9.2,-,-,-,-,r162_freeze_selects_at_the_event_gates.rst
 r171,dsv_top_metal_eco,metal ECO sign-off from 762a649,38.3,-,9.2,-,0,5731.2,34056,r162_freeze_selects_at_the_event_gates.rst
+r172,dsv_slice,sign-off from 109e6a0 (figures recorded),41.4,-,13.4,-,0,3389.4,19748,r172_recorded_sign_off_figures.rst
+r173,dsv_top,sign-off from 109e6a0 (figures recorded),62.2,-,7.1,270,0,5718.8,33798,r172_recorded_sign_off_figures.rst
+r174,dsv_slice_eco,kit-update ECO sign-off from 109e6a0 (figures recorded),36.6,-,13.8,-,0,3389.4,19748,r172_recorded_sign_off_figures.rst
+r175,dsv_top_eco,kit-update ECO sign-off from 109e6a0 (figures recorded),38.2,-,9.2,-,0,5731.2,34056,r172_recorded_sign_off_figures.rst
+r176,dsv_top_metal_eco,metal ECO sign-off from 109e6a0 (figures recorded),38.3,-,9.2,-,0,5731.2,34056,r172_recorded_sign_off_figures.rst

@@ -376,6 +376,10 @@ floorplan-check-top: $(BUILD)/dsv_top/global_place.def
 OPENROAD ?= openroad
 picture_lefs = $(dsv_cell_lefs) $(ASAP7_DIR)/lef/fakeram7_128x64.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
 
+# the slice's flow ends placement at its detailed placement (3_place), which the routed build keeps
+$(BUILD)/dsv_slice/placed.def: $(SLICE_FINAL)/dsv_slice.def
+	$(call export_routed,dsv_slice,3_place,placed)
+
 .PHONY: picture-slice picture-top
 picture-slice: $(BUILD)/dsv_slice/placed.def
 	PICTURE_LEFS="$(picture_lefs)" PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/dsv_slice/placed.png PICTURE_RESOLUTION=0.1 \

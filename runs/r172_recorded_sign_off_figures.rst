@@ -81,3 +81,13 @@ new).
 
 ``runs/signoff.csv`` now holds the figures that r172 to r176 wrote, for all
 five levels.
+
+Pictures
+--------
+
+``make images`` in the same clone after r176 drew the placed and routed top
+and the metal ECO's wiring byte for byte as committed before, and the slice
+as placed and as routed from its release 1.3 layout (with the spare cells),
+whose pictures replace those of run r32's layout. The placed slice's DEF is
+exported from the routed build's last placement stage, by a rule that this
+run added: before it, ``make images`` had no rule for that DEF and stopped.

@@ -13,14 +13,16 @@ placed four times, and the top `dsv_top`.
 ![routed top](doc/images/dsv_top_routed.png)
 
 The picture shows the routed top of commit acb68f0 (run r158, rebuilt byte
-for byte by run r166 at a0ae29d; drawn by `make images` from the same layout)
+for byte by run r166 at a0ae29d; drawn by `make images` from the same layout,
+and drawn again byte for byte from run r173's layout at 109e6a0)
 without its supply grid: the band with the two metadata SRAMs at its east end over the 2x2 array
 of slices, and the signal wiring, where the south slices' buses run down over
 the north slices on M7 into the channel between the rows. Both levels as
 placed and as routed are drawn in `doc/images` (the slice's pictures are
-those of its layout of run r32, which every run since rebuilds byte for
-byte), with the metal ECO's wiring (`dsv_top_metal_eco_wiring.png`, run r171's
-layout at 762a649).
+those of its release 1.3 layout, with the spare cells, drawn from run r172's
+layout at 109e6a0, whose figures equal r165's), with the metal ECO's
+wiring (`dsv_top_metal_eco_wiring.png`, run r171's layout at 762a649, drawn
+again byte for byte from r176's).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -81,7 +83,7 @@ off while the targets in `signoff/pending` are missed.
 | RTL | release 1.1's (0b21a54) with the refill arbiter's id mend (c8ef3ac), `OUTSTANDING_MISSES` = 12; the counter freeze is a patch in `eco/`, applied to a copy for the metal ECO |
 | testbench | twelve runs, passing in both simulators (`test=credits` with beats on a free id around its request); coverage and mutants pass at both levels and on the metal ECO's patched copy (freeze test in the patched bench), in CI; a scan-mode reset bench |
 | scan | 4 chains a slice and 17 at the top, stitched by location and laid by clock leaf, spare flops included; every chain traced and shifted on every layout |
-| layout | release 1.2: slice r32, top r125; release 1.3 (acb68f0, rebuilt byte for byte at a0ae29d): slice r157 and r165 (r32's layout, byte for byte), top r158 and r166, routed to GDS with no router violation |
+| layout | release 1.2: slice r32, top r125; release 1.3 (acb68f0, rebuilt byte for byte at a0ae29d): slice r157 and r165, top r158 and r166, routed to GDS with no router violation |
 | whole sign-off | release 1.2: SIGNOFF PASS, slice r124, top r125; a0ae29d: SIGNOFF PASS slice r165 and top r166; 109e6a0: SIGNOFF PASS at all five levels (r172 to r176), figures recorded in `runs/signoff.csv` |
 | kit-update ECO | release 1.2: slice r126 (no change), top r127 (1.82% of its cells), SIGNOFF PASS; a0ae29d: SIGNOFF PASS slice r167 (no change) and top r168 (1.88% of its instances) |
 | project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on both layouts and their ECOs, and each fails on its bad input |
@@ -109,8 +111,8 @@ and `runs/r162_freeze_selects_at_the_event_gates.rst`, and in
 `runs/runs.csv`.
 
 The figures are those of release 1.2's run from commit d74ca58 (runs r124 to
-r127). The slice's layout is that of run r32, rebuilt byte for byte by every
-run since. Timing is the sign-off command's, with extracted parasitics, 5%
+r127). Release 1.2's slice layout is that of run r32, which its runs rebuilt
+byte for byte. Timing is the sign-off command's, with extracted parasitics, 5%
 OCV and the uncertainty, the top counting the slices by their views. Flat
 timing is the project's own run of both routed netlists and parasitics
 together. Targets that sign-off does not judge come from `make targets`,

@@ -31,9 +31,10 @@ its release commit on eight threads, and stays buildable from that commit.
    * - 1.3 (not yet made)
      - 
      - c8ef3ac (base); ``eco/`` patches for the metal ECO
-     - r165 to r171; r172 to r176 (last whole run, figures recorded)
+     - r165 to r171; r172 to r176 (figures recorded); r177 to r181 (last
+       whole run, record checked)
      - Runs r162 to r171: the freeze's next state selected beside the event
-       gates; Runs r172 to r176: the sign-off figures of the current
+       gates; Runs r172 to r181: the sign-off figures of the current
        layouts recorded
 
 Release 1.0
@@ -311,11 +312,12 @@ overflow are pending.
 Release 1.3
 ===========
 
-Release 1.3 is not yet made. Its last whole run, from a clean clone of
-109e6a0 (runs r172 to r176), gave SIGNOFF PASS at all five levels, with every
-target met or listed as pending, and recorded its figures in
-``runs/signoff.csv``. They are those of runs r165 to r168 (a0ae29d) and of
-the metal ECO level rebuilt at 762a649 (run r171). The base
+Release 1.3 is not yet made. A whole run from a clean clone of 109e6a0
+(runs r172 to r176) recorded its figures in ``runs/signoff.csv``, and the
+last whole run, from a clean clone of 159b8f6 (runs r177 to r181), gave
+SIGNOFF PASS at all five levels with the record check, with every target
+met or listed as pending. The figures are those of runs r165 to r168
+(a0ae29d) and of the metal ECO level rebuilt at 762a649 (run r171). The base
 design's RTL is release 1.1's with the refill arbiter's id mend (c8ef3ac),
 and the testbench's ``test=credits`` ends with beats on a free id around its
 request.

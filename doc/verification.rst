@@ -494,8 +494,8 @@ Checks of the level
 of the sign-off command, then runs the project's own checks of the level
 (``make own-checks-metal-eco``), its targets and its record. The trial
 figures below come from trial builds of the change; the last column is the
-whole runs of 762a649 (run r171) and of 109e6a0 (run r176, the last), which
-gave the same results.
+whole runs of 762a649 (run r171), 109e6a0 (run r176) and 159b8f6 (run r181,
+the last), which gave the same results.
 
 .. list-table::
    :header-rows: 1
@@ -509,53 +509,53 @@ gave the same results.
      - base layers (every cell and fill cell in its place), pins, pin order
        and outline as in the kit-update ECO's DEF
      - passed (r132)
-     - passed (r171, r176)
+     - passed (r171, r176, r181)
    * - equiv
      - the final netlist, register by register, against the synthesis of the
        patched RTL, with ``scan_en`` and ``scan_mode`` at 0
      - passed (r132)
-     - passed (r171, r176)
+     - passed (r171, r176, r181)
    * - structure, placement
      - the netlist's structure and a legal placement
      - passed (r132)
-     - passed (r171, r176)
+     - passed (r171, r176, r181)
    * - design, bench, coverage, mutants
      - the patched copy and its twelve runs
      - passed, lines 99.8%, branches 99.6%, 29 of 30 mutants caught (20 of
        20 in control logic), also in CI
-     - passed (r171, r176)
+     - passed (r171, r176, r181)
    * - rtl, gatesim
      - the final netlist against the patched RTL, and the patched bench on
        the synthesized and final netlists
      - rtl passed (r132); gatesim not run
-     - passed (r171, r176)
+     - passed (r171, r176, r181)
    * - slack
      - every mode and corner on the kit update's extraction
      - +28.5 ps setup, +9.5 ps hold (r134, the slack check alone)
-     - passed (r171, r176): +38.3 ps setup, +9.2 ps hold
+     - passed (r171, r176, r181): +38.3 ps setup, +9.2 ps hold
    * - crossings, electrical, DRC, LVS, antenna, grid, IR and the rest
      - the level's crossings, electrical rules and physical checks
      - routing passed (r132); electrical passed (r131); the rest not run
-     - passed (r171, r176); antenna not applicable, since the kit has no antenna
+     - passed (r171, r176, r181); antenna not applicable, since the kit has no antenna
        rules
    * - ``make scan-shift-metal-eco``
      - every chain of the metal ECO netlist, with the ECO slice, traced and
        shifted
      - passed (r132)
-     - passed (r171, r176)
+     - passed (r171, r176, r181)
    * - ``make reset-x-metal-eco``
      - the four-state reset simulation on the patched RTL
      - passed (r132)
-     - passed (r171, r176)
+     - passed (r171, r176, r181)
    * - ``make flat-timing-metal-eco``
      - flat timing of the metal ECO top with the ECO slice
      - +11.2 ps setup at the top, +19.4 ps across the slice boundary,
        +28.3 ps in the slice, +10.4 ps hold (r134)
-     - passed (r171, r176): +22.5 ps setup, +9.7 ps hold
+     - passed (r171, r176, r181): +22.5 ps setup, +9.7 ps hold
    * - ``make targets-metal-eco``
      - the metal ECO's targets, listed below
      - no trial result
-     - passed (r171, r176)
+     - passed (r171, r176, r181)
 
 The surviving mutant on the patched copy is the one listed above as a
 D32F_S8X24 tile's key formed without the doubled tile offset, drawn there as

@@ -166,4 +166,4 @@ Not done
 
 - The sign-off figures that ``--record`` wrote to ``runs/signoff.csv`` were
   not committed with these runs; runs r172 to r176 recorded those of the
-  current layouts, and the file holds them (run record Runs r172 to r176).
+  current layouts, and the file holds them (run record Runs r172 to r181).

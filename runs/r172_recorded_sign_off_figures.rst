@@ -1,5 +1,5 @@
-Runs r172 to r176: the sign-off figures of the current layouts recorded
-=======================================================================
+Runs r172 to r181: the sign-off figures of the current layouts recorded, and checked from a clean checkout
+==========================================================================================================
 
 The sign-off command's record check holds each level's main figures (cell
 area, setup and hold slack, excepted end points, wire length and others)
@@ -81,6 +81,20 @@ new).
 
 ``runs/signoff.csv`` now holds the figures that r172 to r176 wrote, for all
 five levels.
+
+Check run
+---------
+
+One ``make signoff NUM_CORES=8``, with no ``SIGNOFF_ARGS``, from a clean
+clone of 159b8f6 (the commit of ``runs/signoff.csv``) with an empty ``HOME``,
+exited 0 after 97 minutes. Every level gave SIGNOFF PASS with the record
+check among its checks: ``dsv_slice`` (r177, 29 passed), ``dsv_top`` (r178,
+30), ``dsv_slice_eco`` (r179, 30), ``dsv_top_eco`` (r180, 31) and
+``dsv_top_metal_eco`` (r181, 31); the record check passed 21 of 21 items at
+each slice level and 22 of 22 at each top level. The figures were those of
+r172 to r176, the GDS of all five levels and the final DEFs of the ECO and
+metal ECO levels were byte for byte those of r172 to r176, and the three targets runs passed with
+their pending rows (0 of 47, 0 of 54 and 0 of 33 missed).
 
 Pictures
 --------

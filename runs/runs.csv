@@ -196,3 +196,8 @@ r173,dsv_top,sign-off from 109e6a0 (figures recorded),62.2,-,7.1,270,0,5718.8,33
 r174,dsv_slice_eco,kit-update ECO sign-off from 109e6a0 (figures recorded),36.6,-,13.8,-,0,3389.4,19748,r172_recorded_sign_off_figures.rst
 r175,dsv_top_eco,kit-update ECO sign-off from 109e6a0 (figures recorded),38.2,-,9.2,-,0,5731.2,34056,r172_recorded_sign_off_figures.rst
 r176,dsv_top_metal_eco,metal ECO sign-off from 109e6a0 (figures recorded),38.3,-,9.2,-,0,5731.2,34056,r172_recorded_sign_off_figures.rst
+r177,dsv_slice,sign-off from 159b8f6 (record checked),41.4,-,13.4,-,0,3389.4,19748,r172_recorded_sign_off_figures.rst
+r178,dsv_top,sign-off from 159b8f6 (record checked),62.2,-,7.1,270,0,5718.8,33798,r172_recorded_sign_off_figures.rst
+r179,dsv_slice_eco,kit-update ECO sign-off from 159b8f6 (record checked),36.6,-,13.8,-,0,3389.4,19748,r172_recorded_sign_off_figures.rst
+r180,dsv_top_eco,kit-update ECO sign-off from 159b8f6 (record checked),38.2,-,9.2,-,0,5731.2,34056,r172_recorded_sign_off_figures.rst
+r181,dsv_top_metal_eco,metal ECO sign-off from 159b8f6 (record checked),38.3,-,9.2,-,0,5731.2,34056,r172_recorded_sign_off_figures.rst

@@ -43,14 +43,17 @@ request (interface specification, Refill link), and `apb_rst_n`'s paths into
 the core domain are timed for setup and hold in shift mode, at 10% of the
 period, and repaired in the layout.
 
-The last whole run, one `make signoff` with `--record` from a clean clone of
-109e6a0 (runs r172 to r176, run record
-`runs/r172_recorded_sign_off_figures.rst`), gave SIGNOFF PASS for the slice
-(r172), the top (r173), the slice's ECO level (r174), the top's ECO level
-(r175) and the metal ECO level (r176), each with every target met or listed
-as pending, and wrote the figures that `runs/signoff.csv` holds, which the
-sign-off command's record check compares every later run with. Its figures
-are those of runs r165 to r171 (a0ae29d, with the metal ECO level rebuilt
+The figures in `runs/signoff.csv`, which the sign-off command's record check
+compares every run with, were written by one `make signoff` with `--record`
+from a clean clone of 109e6a0 (runs r172 to r176, run record
+`runs/r172_recorded_sign_off_figures.rst`). The last whole run, one `make
+signoff` with no arguments from a clean clone of 159b8f6, the commit of that
+file, with an empty `HOME` and eight threads (97 minutes, exit 0), gave
+SIGNOFF PASS, the record check included, for the slice (r177), the top
+(r178), the slice's ECO level (r179), the top's ECO level (r180) and the
+metal ECO level (r181), each with every target met or listed as pending, on
+the layouts of r172 to r176, byte for byte. The figures of both runs are
+those of runs r165 to r171 (a0ae29d, with the metal ECO level rebuilt
 at 762a649 after two of its nets were buffered; run record
 `runs/r162_freeze_selects_at_the_event_gates.rst`): the metal ECO level's
 setup +38.3 ps at SS and hold +9.2 ps, flat timing +22.5 ps setup and
@@ -84,7 +87,7 @@ off while the targets in `signoff/pending` are missed.
 | testbench | twelve runs, passing in both simulators (`test=credits` with beats on a free id around its request); coverage and mutants pass at both levels and on the metal ECO's patched copy (freeze test in the patched bench), in CI; a scan-mode reset bench |
 | scan | 4 chains a slice and 17 at the top, stitched by location and laid by clock leaf, spare flops included; every chain traced and shifted on every layout |
 | layout | release 1.2: slice r32, top r125; release 1.3 (acb68f0, rebuilt byte for byte at a0ae29d): slice r157 and r165, top r158 and r166, routed to GDS with no router violation |
-| whole sign-off | release 1.2: SIGNOFF PASS, slice r124, top r125; a0ae29d: SIGNOFF PASS slice r165 and top r166; 109e6a0: SIGNOFF PASS at all five levels (r172 to r176), figures recorded in `runs/signoff.csv` |
+| whole sign-off | release 1.2: SIGNOFF PASS, slice r124, top r125; a0ae29d: SIGNOFF PASS slice r165 and top r166; 109e6a0: SIGNOFF PASS at all five levels (r172 to r176), figures recorded in `runs/signoff.csv`; 159b8f6: SIGNOFF PASS at all five levels with the record check (r177 to r181) |
 | kit-update ECO | release 1.2: slice r126 (no change), top r127 (1.82% of its cells), SIGNOFF PASS; a0ae29d: SIGNOFF PASS slice r167 (no change) and top r168 (1.88% of its instances) |
 | project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on both layouts and their ECOs, and each fails on its bad input |
 | hand-off views | GDS, LEF, Liberty, netlist, sign-off extraction, SDC (as written, and resolved for each mode and corner) and pin order of both levels before and after the ECO and of the metal ECO top, and the ECO and metal ECO records, by `make handoff` (made in the clone of the last whole run, after r171; `make resolved-sdc` checked all 30 resolved files against their sign-off runs) |
@@ -95,7 +98,8 @@ off while the targets in `signoff/pending` are missed.
 
 The table below is release 1.2's. Release 1.3's whole run from a clean
 clone of a0ae29d (runs r165 to r168, which rebuilt acb68f0's layouts byte for
-byte), and the last whole run of 109e6a0 (runs r172 to r175) alike, gave
+byte), and the whole runs of 109e6a0 and 159b8f6 (runs r172 to r175 and
+r177 to r180) alike, gave
 the slice setup +41.4 ps and hold +13.4 ps (its layout unchanged), and the
 top setup +62.2 ps and hold +7.1 ps at FF in both modes (+26.7 ps in
 shift mode at SS), a clock slew of 31.2 ps at most, flat timing of +32.7 ps

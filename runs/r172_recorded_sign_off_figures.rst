@@ -105,3 +105,13 @@ as placed and as routed from its release 1.3 layout (with the spare cells),
 whose pictures replace those of run r32's layout. The placed slice's DEF is
 exported from the routed build's last placement stage, by a rule that this
 run added: before it, ``make images`` had no rule for that DEF and stopped.
+
+Hand-off
+--------
+
+In the clone of r177 to r181, ``make resolved-sdc`` wrote and checked the
+30 resolved constraint files against their sign-off runs (30 of 30 passed,
+and its fault run failed every bad input), and ``make handoff`` collected
+the views of every level; the two took 21 minutes together, beside a CI run.
+``.ci/run`` passed in a clean clone of 977146e with an empty ``HOME`` in
+11 min 21 s.

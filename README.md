@@ -90,7 +90,7 @@ off while the targets in `signoff/pending` are missed.
 | whole sign-off | release 1.2: SIGNOFF PASS, slice r124, top r125; a0ae29d: SIGNOFF PASS slice r165 and top r166; 109e6a0: SIGNOFF PASS at all five levels (r172 to r176), figures recorded in `runs/signoff.csv`; 159b8f6: SIGNOFF PASS at all five levels with the record check (r177 to r181) |
 | kit-update ECO | release 1.2: slice r126 (no change), top r127 (1.82% of its cells), SIGNOFF PASS; a0ae29d: SIGNOFF PASS slice r167 (no change) and top r168 (1.88% of its instances) |
 | project's own checks | targets, chain trace, scan shift, four-state reset and flat timing pass on both layouts and their ECOs, and each fails on its bad input |
-| hand-off views | GDS, LEF, Liberty, netlist, sign-off extraction, SDC (as written, and resolved for each mode and corner) and pin order of both levels before and after the ECO and of the metal ECO top, and the ECO and metal ECO records, by `make handoff` (made in the clone of the last whole run, after r171; `make resolved-sdc` checked all 30 resolved files against their sign-off runs) |
+| hand-off views | GDS, LEF, Liberty, netlist, sign-off extraction, SDC (as written, and resolved for each mode and corner) and pin order of both levels before and after the ECO and of the metal ECO top, and the ECO and metal ECO records, by `make handoff` (made in the clone of the last whole run, after r181; `make resolved-sdc` checked all 30 resolved files against their sign-off runs) |
 | spare cells | 20 clusters (300 cells) in the slice and 55 (825 cells, 2.44%) at the top, gates placed firm, none within 30 um of four slices at the top; reach 24.4 um in the slice and 29.5 um at the top (r165, r166) |
 | metal ECO | `dsv_top_metal_eco`: spares connected by metal alone, no cell added, removed, resized or moved (762a649, r171: 50 spares, 105 nets in the record, 49 of them new); SIGNOFF PASS, setup +38.3 ps, hold +9.2 ps |
 
@@ -188,7 +188,8 @@ that the timer sees from the top's reset pins in both modes (`make
 reset-paths`, with its fault run), the early sign-off of both levels, and the
 fault runs of the target and chain scripts.
 With an empty `HOME`, `.ci/run` (eight threads) passed in a clean clone of
-aaaffc1 in 14 min 4 s; the commit after it changes only this README.
+977146e in 11 min 21 s; the commits after it change only documents and run
+records.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole sign-off of the slice and then of the top, then the project's own
@@ -199,12 +200,12 @@ levels (`make eco`), signs off the ECO levels, runs their targets, flat
 timing and scan shift, and writes the ECO record (`make signoff-eco`). Last
 it builds the metal ECO on the ECO top and signs it off with its own checks
 (`make signoff-metal-eco`). It runs outside CI; from a clean checkout of
-a0ae29d on eight threads it took about 86 minutes up to the metal ECO (runs
-r165 to r168) and about 32 more for the metal ECO level (r171). `make images` draws the pictures after `make place-slice-full`,
-which writes the slice's placed layout that they read. `make handoff` then collects the views in about 10 minutes, after
-`make resolved-sdc` has written the resolved constraints and checked each
-against its sign-off run (with `make resolved-sdc-fault`), which took about
-6 (after r171).
+159b8f6 on eight threads it took 97 minutes (runs r177 to r181). `make
+images` draws the pictures from the built layouts, the placed slice from its
+last placement stage. `make handoff` collects the views, after `make
+resolved-sdc` has written the resolved constraints and checked each against
+its sign-off run (with `make resolved-sdc-fault`); the two took 21 minutes
+together after r181.
 `make cell-breakdown` counts the cells that each routed level gained after
 synthesis, by class and cause, with each class's worst slack.
 `make congestion` counts and draws the top's global-route congestion, and
